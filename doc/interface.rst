@@ -1,0 +1,326 @@
+ncal interface
+==============
+
+This manual gives what is seen at the ports and registers of ``ncal``. Function
+and timing inside the block are in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``stg1_fclk``
+     - in
+     - 1
+     - 
+     - west, upper half
+     - stage-1 forwarded clock, 1.2 GHz
+   * - ``stg1_data``
+     - in
+     - 16
+     - ``stg1_fclk``
+     - west, upper half
+     - stage-1 word, SDR on the rising edge, valid from 300 ps before to 300 ps
+       after the forwarded edge at the pins
+   * - ``stg1_rst_n``
+     - in
+     - 1
+     - async
+     - west, upper half
+     - stage-1 reset, active low
+   * - ``stg2_fclk``, ``stg2_data``, ``stg2_rst_n``
+     - in
+     - 1, 16, 1
+     - ``stg2_fclk``
+     - west, lower half
+     - as stage 1
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - north
+     - core clock, 1.2 GHz, sampling clock divided by 4
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``rx_en``
+     - in
+     - 1
+     - ``core_clk``
+     - north
+     - receive enable, 375 ps input delay
+   * - ``reg_clk``
+     - in
+     - 1
+     - 
+     - north
+     - register port clock, 250 MHz
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - register port reset, active low
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 8, 16
+     - ``reg_clk``
+     - north
+     - request, write, address and write data, 2.0 ns input delay
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 16
+     - ``reg_clk``
+     - north
+     - acknowledge and read data, 2.0 ns output delay
+   * - ``dec_data``
+     - out
+     - 60
+     - ``core_clk``
+     - east
+     - four 15-bit output samples, sample ``i`` in ``[15i+14:15i]``, 330 ps
+       output delay
+   * - ``dec_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - east
+     - ``dec_data`` holds a valid word
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - 
+     - south
+     - scan shift enable and scan mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 12
+     - per chain
+     - south
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 12
+     - per chain
+     - south
+     - chain outputs, 0 in functional mode
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output sees 5 fF.
+
+Sample stream
+-------------
+
+The input words and ``dec_data`` carry four samples each, sample ``i`` the
+``i``-th earliest. With ``rx_en`` high and the stream running, every
+``core_clk`` cycle carries one valid output word (four samples a cycle, no
+stalls). With ``rx_en`` low, ``dec_valid`` is 0 and ``dec_data`` is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - latency from the FIFO read register to ``dec_data``
+     - 6 ``core_clk`` cycles, plus ``ceil(DELAY/4)`` for stage 1 and ``SLIP``
+       for stage 2, at most 8
+   * - ``rx_en`` falling or rising to ``dec_valid`` following
+     - 7 ``core_clk`` edges (one to register ``rx_en``, six through the
+       pipeline)
+   * - first valid word after all resets are released
+     - within 20 ``core_clk`` cycles of the later of the two stage resets'
+       release, once ``rx_en`` is high
+
+The latency from the pins to ``dec_data`` also holds the FIFO delay, which is
+set at each start of the stream and stays constant until the next.
+
+Register port
+-------------
+
+Transfers use a four-phase handshake on ``reg_clk``.
+
+1. The controller raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` (for a write) and holds them stable.
+2. The block raises ``reg_ack`` when the access is complete. For a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is high, and 0 otherwise.
+3. The controller lowers ``reg_req``.
+4. The block lowers ``reg_ack``. A new transfer may start in the next cycle.
+
+A transfer takes at most 12 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``
+for local registers, and at most 40 for accesses that wait for the frozen copy
+or the gated units (``SLIP``, ``ENTRY0``, ``TAP``).
+
+The controller must hold ``reg_req`` until ``reg_ack`` unless it is itself
+reset. While either half of the handshake is in reset ``reg_ack`` stays low
+and the block ignores ``reg_req``. An access in flight when either reset is
+asserted is dropped, and is neither acknowledged nor performed later. A
+``reg_req`` that is still high when both halves leave reset starts a new
+access, which is performed and acknowledged once.
+
+Register map
+------------
+
+Addresses not listed read 0, and writes to them are acknowledged and ignored.
+Reserved bits read 0. Reset values hold after ``core_rst_n``. ``reg_rst_n``
+alone changes no register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4E43
+     - block identifier
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x0003
+     - [0] ``SEARCH_EN``: rounds run. [1] ``TRIAL_EN``: an alignment trial
+       follows every start of the stream
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - 
+     - [0] ``STREAM_RUN``: both read sides run. [1] ``RX_EN``: registered
+       ``rx_en``. [2] ``TRIAL_PENDING``. [3] ``ACTIVE``: a trial or round is
+       in progress. [6:4] ``STATE``: current state. [7] ``TRIAL``: the state
+       belongs to a trial. [8] ``EVAL``: the frozen copy is being evaluated.
+       [9] ``LIVE_B``: copy B is live
+   * - 0x03
+     - ``ERRORS``
+     - RW1C
+     - 0x0000
+     - sticky, a 1 written clears the bit. [0] ``FIFO1_UNDER``. [1]
+       ``FIFO1_OVER``. [2] ``FIFO2_UNDER``. [3] ``FIFO2_OVER``. [4]
+       ``STG1_RESET``. [5] ``STG2_RESET``. [6] ``TAP_IGNORED``: a tap write
+       was ignored because ``SEARCH_EN`` was set
+   * - 0x04
+     - ``DELAY``
+     - RW
+     - 0x0004
+     - [2:0] stage-1 delay match in samples
+   * - 0x05
+     - ``SLIP``
+     - RW
+     - 0x0001
+     - [1:0] stage-2 slip in words, 0 to 2. A write of 3 stores 2. The
+       alignment trial writes it. A write takes effect with a new tap set
+   * - 0x06
+     - ``DWELL``
+     - RW
+     - 0x0004
+     - [7:0] counted frames per state. A write of 0 stores 1
+   * - 0x07
+     - ``STEP``
+     - RW
+     - 0x0008
+     - [7:0] perturbation, in tap LSBs
+   * - 0x08
+     - ``MU``
+     - RW
+     - 0x0002
+     - [7:0] tap move per round, in tap LSBs
+   * - 0x09
+     - ``ROUNDS``
+     - RO
+     - 0x0000
+     - [15:0] completed rounds, wrapping
+   * - 0x0A
+     - ``CONFIG``
+     - RO
+     - NTAPS
+     - [4:0] ``NTAPS``
+   * - 0x0B
+     - ``ENTRY_SEL``
+     - RW
+     - 0x0000
+     - [2:0] state, [7:3] band of the frozen entry to read
+   * - 0x0C
+     - ``ENTRY0``
+     - RO
+     - 
+     - reading it copies the selected frozen entry into a holding register
+       and returns sum [15:0]
+   * - 0x0D
+     - ``ENTRY1``
+     - RO
+     - 
+     - holding register, sum [31:16]
+   * - 0x0E
+     - ``ENTRY2``
+     - RO
+     - 
+     - holding register, sum [47:32]
+   * - 0x0F
+     - ``ENTRY3``
+     - RO
+     - 
+     - holding register, frame count [15:0]
+   * - 0x10 to 0x17
+     - ``WEIGHT0`` to ``WEIGHT7``
+     - RW
+     - 0x0000 for ``WEIGHT0``, 0x1111 for the others
+     - band weights: register ``j`` holds band ``4j + i`` in bits
+       ``[4i+3:4i]``
+   * - 0x20 to 0x2F
+     - ``TAP0`` to ``TAP15``
+     - RW
+     - 512, -1024, 512, then 0
+     - [11:0] base tap ``k``, read sign-extended to 16 bits. Taps at and
+       above ``NTAPS`` read 0 and ignore writes
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - ``TAP`` write while ``SEARCH_EN`` is 1
+     - ignored, acknowledged, ``ERRORS.TAP_IGNORED`` set. Moves alone change
+       the taps during calibration
+   * - ``TAP`` or ``SLIP`` write while ``SEARCH_EN`` is 0
+     - the base tap or slip changes, and a new tap set (with a new tag) is
+       committed in the same access
+   * - ``SLIP`` write while ``SEARCH_EN`` is 1
+     - the stored slip changes and is used from the next state's commit. A
+       trial that ends later overwrites it
+   * - ``ENTRY0`` read while the controller evaluates the frozen copy
+     - the controller has the read port first. The register read waits until
+       the evaluation ends, then reads the same copy, which is still frozen
+   * - copies swap during a read of ``ENTRY0`` to ``ENTRY3``
+     - the four words come from the holding register, loaded at the ``ENTRY0``
+       read, so they always belong to one entry of one copy
+   * - ``DWELL``, ``STEP``, ``MU``, ``WEIGHT`` written during a round
+     - ``DWELL`` applies from the next state, ``STEP`` from the next commit,
+       ``MU`` and ``WEIGHT`` from the next evaluation
+   * - ``DELAY`` written while the stream runs
+     - applies from the next word. The output is not re-timed, so up to one
+       word may hold repeated or skipped stage-1 samples
+   * - ``CTRL.SEARCH_EN`` cleared during a round
+     - the round is abandoned and the taps keep their base values, which are
+       committed again
+   * - ``ERRORS`` write-one-to-clear in the cycle an error sets the same bit
+     - the bit stays set
+   * - register access while ``rx_en`` is low and the gated clock is stopped
+     - the access opens the clock gate until it completes, and is performed
+       as during traffic
+   * - ``core_rst_n`` or ``reg_rst_n`` during an access
+     - the access is dropped without ``reg_ack``. A held ``reg_req`` then
+       starts a new access

@@ -1,0 +1,627 @@
+ncal specification
+==================
+
+``ncal`` cancels first-stage quantization-noise leakage in a continuous-time
+MASH ADC. It receives the stage-1 and stage-2 sample buses, subtracts an
+adaptive FIR of the stage-2 stream from the delay-matched stage-1 stream and
+sends the result to the decimator. A filter bank measures the band powers of
+the result, and a search controller adjusts the FIR taps so that the weighted
+out-of-band energy falls. The chip places eight copies, one beside each
+modulator. The block is one flat level on ASAP7, timed at SS 0.63 V 100 C and
+FF, with the SRAM macros at their typical view.
+
+Ports and registers are specified in the interface manual (``interface.rst``).
+This manual covers function, clocking, sizes and margins, floorplan and test.
+
+Data flow
+---------
+
+The stream runs at one bus word (four samples) per clock in every domain and
+never stalls.
+
+.. code-block:: text
+
+   stg1_data -> rx_capture -> rx_fifo --+                      +-> dec_data
+                                        +-> combiner ----------+
+   stg2_data -> rx_capture -> rx_fifo --+   (align starts        +-> filter_bank -> energy <-> 8 SRAMs
+                                             both read sides)                         ^
+                                                              search ------taps-------+
+   reg_* <-> regbank (toggle handshake to core_clk)
+
+Sample order
+~~~~~~~~~~~~
+
+A bus word holds four 4-bit two's-complement samples, sample ``i`` in bits
+``[4i+3:4i]``, sample 0 the earliest. ``dec_data`` holds four 15-bit samples in
+the same order. Sample index ``n = 4m + i`` refers to sample ``i`` of word ``m``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``stg1_fclk``, ``stg2_fclk``
+     - 833.333 ps
+     - capture register and FIFO write side of their stage
+   * - ``core_clk``
+     - 833.333 ps
+     - always-on branch: FIFO read sides, ``align``, ``regbank``, ``rx_en``
+       register, drain counter. Gated branch (``dp_clk``): combiner, filter
+       bank, energy unit, search controller and the SRAM clock gates
+   * - ``reg_clk``
+     - 4.000 ns
+     - register port half of the handshake
+
+The four clocks are asynchronous to one another. The forwarded clocks and
+``core_clk`` have the same frequency, so FIFO levels are constant apart from
+synchroniser jitter, but their phases are unknown at every power-up.
+
+Reset structure
+~~~~~~~~~~~~~~~
+
+Each reset port is active low, asserted asynchronously and released through a
+``reset_sync`` of its own domain: two ``DFFASRHQNx1`` stages, followed by two
+ordinary registers of the same clock. Every other register resets
+synchronously from the last of these. The two ordinary stages make assertion
+as well as release synchronous for the logic that uses the reset, so that
+registers cleared on the same edge cannot see one another half-reset.
+
+The register handshake is reset from both sides. Each half uses the OR of its
+own domain's reset and the other domain's reset brought in through a further
+``reset_sync`` clocked by its own clock.
+
+Reset table
+~~~~~~~~~~~
+
+Lengths count cycles of a running clock while the reset port is low. A reset
+shorter than its minimum may leave a half-cleared state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What it clears
+     - Effect on the rest
+     - Minimum length
+   * - ``stg1_rst_n``
+     - stage-1 capture and FIFO write side
+     - read sides restart on the stage reset (seen in ``core_clk`` through a
+       ``reset_sync``), the round in progress is abandoned, ``ERRORS.STG1_RESET``
+       is set, the stream restarts and an alignment trial follows
+     - 4 ``stg1_fclk`` and 6 ``core_clk`` cycles
+   * - ``stg2_rst_n``
+     - as stage 1, for stage 2
+     - as stage 1, with ``ERRORS.STG2_RESET``
+     - 4 ``stg2_fclk`` and 6 ``core_clk`` cycles
+   * - ``core_rst_n``
+     - every ``core_clk`` register: read sides, align, regbank and all
+       configuration, taps, search, energy control, core half of the
+       handshake. The reg half is reset through its synchroniser
+     - write sides keep running. A register access in flight is dropped
+       without ``reg_ack``. ``reg_req`` still high when both halves are out
+       of reset starts a new access
+     - 6 ``core_clk`` and 6 ``reg_clk`` cycles
+   * - ``reg_rst_n``
+     - reg half of the handshake, and the core half through its
+       synchroniser
+     - configuration and the stream are unaffected. An access in flight is
+       dropped without ``reg_ack``
+     - 6 ``reg_clk`` and 6 ``core_clk`` cycles
+
+The minimum of 6 cycles covers the four reset stages of the destination
+domain plus one cycle for the asynchronous assertion and one of margin. While
+either half of the handshake is in reset, ``reg_ack`` is low and no access
+starts. While a stage is in reset its FIFO has no running writer, so the read
+sides do not start.
+
+Receivers and FIFOs
+-------------------
+
+``rx_capture`` is one register per data lane, clocked by the forwarded clock,
+without reset. The lanes are delay-matched to the clock's insertion in the
+layout, not in the RTL.
+
+``rx_fifo`` holds 8 words of 16 bits in registers written by the forwarded
+clock. The write pointer is a 4-bit binary count with a Gray copy. It
+increments every cycle from the release of the stage reset and never checks
+for full, because the source cannot stall. The Gray pointer crosses to
+``core_clk`` through a two-stage synchroniser and is converted back to binary
+(``wsync``).
+
+The read side is on the always-on branch and has two states.
+
+``idle``
+   The read pointer is loaded with ``wsync - 2`` every cycle. The side is
+   *ready* once ``wsync`` has changed in two cycles since it entered ``idle``
+   and its stage is out of reset.
+
+``run``
+   Entered on ``start`` from ``align``. The read register ``rd_q`` takes
+   ``mem[rptr]`` and the pointer increments every cycle, whatever ``rx_en``
+   is. The side leaves ``run`` on ``restart`` from ``align``.
+
+``align`` asserts ``start`` to both read sides in the same cycle when both are
+ready, and asserts ``restart`` to both when either side reports an error or
+either stage reset is seen. It pulses ``stream_start`` on every start.
+
+Depth budget
+~~~~~~~~~~~~
+
+The read side judges the level ``L = wsync - rptr`` (mod 16) before each read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Words
+   * - level loaded at start
+     - 2
+   * - synchroniser jitter, since clocks are of equal frequency but unknown phase
+     - ±1
+   * - seen level in steady state
+     - 1 to 3
+   * - words written but not yet seen: two synchroniser stages and up to one
+       cycle of phase
+     - up to 3
+   * - true level in steady state
+     - at most 6 of 8
+
+An underflow is flagged when ``L = 0`` or ``L >= 12`` (a negative level), and
+an overflow when ``5 <= L <= 11``. At ``L = 4`` the true level is at most 7, so
+the word under the read pointer is never being overwritten. At ``L >= 1`` the
+word at the read pointer was written at least two ``core_clk`` cycles earlier.
+Each error sets its ``ERRORS`` bit and restarts both read sides.
+
+Because each read pointer is loaded from its own synchronised write pointer
+minus two, in the same cycle, the streams leave the FIFOs aligned whatever
+order the stage resets were released in, up to one word of phase uncertainty
+that the alignment trial removes. A stage reset alone, or a core reset alone,
+leads to the same start sequence.
+
+Combiner
+--------
+
+Each output sample is
+
+.. math::
+
+   y[n] = \mathrm{sat}_{15}\Big(\big\lfloor \tfrac{2^{11}\, s_1[n-D] - \sum_{k=0}^{N-1} h_k\, s_2[n-4S-k] + 4}{8} \big\rfloor\Big)
+
+with ``D`` the stage-1 delay match (``DELAY``, 0 to 7 samples), ``S`` the slip
+(``SLIP``, 0 to 2 words, nominal 1), ``N = NTAPS`` and ``h_k`` the active
+12-bit taps (two's complement, 11 fraction bits, so a tap lies in [-1, 1)).
+The output has 8 fraction bits: one stage-1 sample step is 256 LSB.
+Saturation clamps to [-16384, 16383]. Products are 16 bits and the tap sum is
+20 bits, which cannot overflow for 16 taps (16 x 2048 x 8 = 2^18).
+
+The slip acts on the stage-2 stream ahead of the FIR, so the delay of the
+wanted signal through stage 1 never changes with the slip.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+A word loaded into ``rd_q`` at edge ``t`` leaves on ``dec_data`` at edge
+``t + 6`` (stage-1 samples at ``D = 0``, stage-2 samples at ``S = 0``). A
+stage-1 delay of ``D`` samples adds ``ceil(D/4)`` words for the oldest lane,
+and a slip adds ``S`` words, so the latency from the FIFO read register to
+``dec_data`` is at most 6 + 2 = 8 cycles for either stream at every setting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - ``t``
+     - ``rd_q`` (FIFO read register, always-on)
+   * - ``t+1``
+     - stage-1 and stage-2 word history (6 stage-2 words, 3 stage-1 words),
+       valid bit
+   * - ``t+2``
+     - products of the slipped stage-2 samples with the lane's tap copy, the
+       tap-set tag, the delayed stage-1 sample
+   * - ``t+3``
+     - partial sums
+   * - ``t+4``
+     - tap sum
+   * - ``t+5``
+     - difference
+   * - ``t+6``
+     - rounded, saturated output ``dec_data``, ``dec_valid``, tag and valid to
+       the filter bank
+
+A word is valid when ``rx_en`` was high at the edge that loaded it into
+``rd_q`` and both read sides are in ``run``. An invalid word leaves as
+``dec_valid = 0`` with ``dec_data = 0``.
+
+Tap copies and commit
+~~~~~~~~~~~~~~~~~~~~~
+
+``search`` holds the tap set to apply (taps, slip and a 3-bit tag) in its
+commit register. A commit loads the set and pulses ``commit``. Two broadcast
+register stages carry set and strobe to the four lane copies, which all load
+on the same edge. A set committed at edge ``c`` is in the lane copies after
+edge ``c + 2`` and is used first for the word loaded into ``rd_q`` at edge
+``c + 1``, in all four lanes. Each output word carries the tag of the set that
+produced all of its samples.
+
+Filter bank
+-----------
+
+Frames
+~~~~~~
+
+A frame is 64 consecutive output samples (16 words), and frames start every
+32 samples (8 words), so each sample belongs to two frames. The frame phase
+restarts at the first valid word after an invalid one, so the first frame
+after a gap holds only words from after it. A frame is marked *clean* when all
+16 words are valid and carry one tag, and the frame carries that tag.
+
+Window and packing
+~~~~~~~~~~~~~~~~~~
+
+The window is 64 unsigned 12-bit coefficients
+``w[n] = round(4095 sin^2(pi (n + 0.5) / 64))``. The windowed sample is
+``xw[n] = round(y[n] w[n] / 2^7)`` (20 bits, round half up by adding 2^6
+before the arithmetic shift). Even and odd samples form a 32-point complex
+sequence ``z[m] = xw[2m] + j xw[2m+1]``. The first half of each frame is held in
+an eight-word delay line, so that every frame is delivered in 8 cycles, four
+complex points a cycle.
+
+FFT
+~~~
+
+A 32-point complex FFT, decimation in frequency, radix 2^2, four lanes,
+feedforward, with a register after every butterfly and every twiddle
+multiplier. Data is 20 bits in each part. The scaling, twiddle word length and
+rounding of each stage are given in the filter-bank section of the model
+(``model/ncal_model/filter_bank.py``) and are the RTL's exactly.
+
+Real split and band power
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 64-point real spectrum follows from ``Z`` by
+
+.. math::
+
+   X[k] = \tfrac{1}{2}\big(Z[k] + Z^*[32-k]\big) - \tfrac{j}{2} W_{64}^{k}\big(Z[k] - Z^*[32-k]\big)
+
+with ``Z[32] = Z[0]``. A reorder buffer of one frame holds ``Z``. Two split
+units each take one pair ``(k, 32-k)`` a cycle and give ``X[k]`` and
+``X[32-k]`` (the pair ``(0, 16)`` gives ``X[0]`` and ``X[16]``). The band power
+of band ``b`` (0 to 31) is ``P[b] = |X[b]|^2`` truncated to 32 bits as the
+model states.
+
+Output order and bank mapping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The split units take the pairs in the order below, so four band powers leave
+in each of eight consecutive cycles. Band ``b`` is stored in bank ``b div 8``
+at slot ``b mod 8``. The table shows that every cycle's four bands fall in
+four different banks. Each pair ``(k, 32-k)`` with ``0 < k < 8`` falls in banks
+0 and 3, and each with ``8 < k < 16`` in banks 1 and 2. The pair ``(0, 16)``
+falls in banks 0 and 2, and ``(8, 24)`` in banks 1 and 3. Every cycle takes one
+pair of each kind. Over a frame each bank receives its eight slots once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit A pair
+     - Unit B pair
+     - Banks
+   * - 0
+     - (0, 16)
+     - (8, 24)
+     - 0, 2, 1, 3
+   * - 1
+     - (4, 28)
+     - (12, 20)
+     - 0, 3, 1, 2
+   * - 2
+     - (2, 30)
+     - (10, 22)
+     - 0, 3, 1, 2
+   * - 3
+     - (6, 26)
+     - (14, 18)
+     - 0, 3, 1, 2
+   * - 4
+     - (3, 29)
+     - (11, 21)
+     - 0, 3, 1, 2
+   * - 5
+     - (5, 27)
+     - (13, 19)
+     - 0, 3, 1, 2
+   * - 6
+     - (1, 31)
+     - (9, 23)
+     - 0, 3, 1, 2
+   * - 7
+     - (7, 25)
+     - (15, 17)
+     - 0, 3, 1, 2
+
+The order within each cycle is the filter bank's to choose. An RTL assertion
+checks that no bank port is accessed twice in a cycle.
+
+Energy memories
+---------------
+
+Eight ``fakeregfile_64x64`` macros form four banks, each with copies A and B.
+The address in a bank is ``{state[2:0], slot[2:0]}``. An entry holds a 48-bit
+saturating sum of band powers (bits 47:0) and a 16-bit saturating count of
+frames (bits 63:48). One copy of each bank is live and the other frozen.
+
+The live copy performs one read-add-write per bank per cycle: read address at
+edge ``e``, data captured at ``e + 1``, sum formed at ``e + 2``, write at
+``e + 3``. An entry recurs 8 cycles later, after its write, so no bypass is
+needed. The first counted frame of a state writes ``{1, P}`` without a read.
+
+A frame is counted when it is clean, its tag equals the tag of the current
+state, and a state is active. When the current state has counted ``DWELL``
+frames, ``energy`` pulses ``state_done`` in the cycle after the last write of
+that frame. Frames of other tags are dropped, so no latency sum has to be
+right for a frame made partly with old taps to be excluded.
+
+The frozen copy's read port is shared by ``search`` (priority) and register
+reads of entries.
+
+Search
+------
+
+A round has eight states. In round ``r``, state ``2i`` applies the base taps
+with ``+STEP`` added to tap ``p_i = (4r + i) mod NTAPS`` and state ``2i + 1``
+with ``-STEP`` added (saturated to 12 bits). Every commit increments the tag
+(mod 8). A state ends on ``state_done``, and the next state is committed on the
+following edge.
+
+After state 7 the round ends: the copies swap, and during the next round the
+controller reads the frozen copy (four banks in parallel, 64 cycles) and forms
+for each state
+
+.. math::
+
+   E(s) = \sum_{b=0}^{31} \mathrm{WEIGHT}[b] \cdot \mathrm{sum}(b, s)
+
+For each ``i`` it compares ``E(2i)`` with ``E(2i+1)`` and records a move of
+``-MU`` on tap ``p_i`` if ``E(2i) > E(2i+1)``, ``+MU`` if ``E(2i) < E(2i+1)``,
+and none if they are equal or if the frame counts of the two states differ.
+The moves are applied, saturated to 12 bits, at the start of the round after
+the one in which they were computed, so every state of a round sees the same
+base taps. ``ROUNDS`` counts completed rounds.
+
+A round in progress is abandoned when ``rx_en`` falls, a read side restarts,
+``SEARCH_EN`` is cleared or ``core_rst_n`` is asserted. An abandoned round
+leaves no moves and does not swap the copies. The next round starts at
+state 0 with the same ``r``.
+
+Alignment trial
+~~~~~~~~~~~~~~~
+
+Every start of the read sides sets ``trial_pending`` in the always-on branch.
+Before rounds resume, and if ``TRIAL_EN`` is set, the controller runs three
+states with the base taps unperturbed and slips 0, 1 and 2, stored at state
+addresses 0, 1 and 2. It then swaps the copies, evaluates ``E`` for the three
+states and keeps the slip of least energy (on a tie, slip 1, then the lower
+slip). ``trial_pending`` clears when the trial completes. Pending moves are
+discarded by a trial.
+
+The taps reset to the nominal cancellation filter of the modulator (a tap set
+of ``(1 - z^-1)^2 / 4``, that is 512, -1024, 512 and zeros), so the first trial
+after reset already sees cancellation differ between slips. A trial run with
+all taps zero cannot tell the slips apart, ends in a tie and keeps slip 1.
+
+Idle and clock gating
+---------------------
+
+With ``rx_en`` low, ``dec_valid`` is low and ``dec_data`` is zero, and the
+forwarded clocks, receivers and FIFO sides keep running so that FIFO delays
+and stream alignment survive the idle period.
+
+``dp_clk`` is ``core_clk`` through one integrated clock gate. Its enable is
+the OR of the registered ``rx_en``, a nonzero drain count, an active core
+reset, and a pending register access to a gated unit. ``scan_en`` drives the
+gate's test enable. The drain count is loaded with ``DRAIN = 64`` while
+``rx_en`` is high and counts down while it is low. 64 cycles cover the
+combiner (6), the filter bank, the energy pipeline (4) and the search
+controller's abandon, so the output register is cleared, read-add-writes
+finish and the round is abandoned before the gate closes.
+
+Each SRAM's read and write clocks have gates of their own, enabled only in
+cycles with a read or write of that macro.
+
+Timing of ``rx_en``
+~~~~~~~~~~~~~~~~~~~
+
+``rx_en`` is registered on ``core_clk``. When it falls before edge ``t``, the
+word loaded at ``t`` is invalid, and ``dec_valid`` is low from edge ``t + 6``.
+When it rises before edge ``t``, the word loaded at ``t`` is the first valid
+one, and ``dec_valid`` is high from edge ``t + 6``.
+
+Word lengths
+------------
+
+The widths were settled by the sizing simulation in the model
+(``model/ncal_model/sizing.py``), in the manner of the fixed-point sizing of
+*FPGA implementation of robot models*, chapter 4: the worst-case stimulus is
+run over many random seeds, and each word is widened until the error it adds
+to the band powers stops changing. The run record in ``runs/`` gives the
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+   * - sample in
+     - 4
+   * - tap
+     - 12
+   * - product, tap sum
+     - 16, 20
+   * - output sample
+     - 15
+   * - window coefficient
+     - 12 (unsigned)
+   * - FFT data (each part)
+     - 20
+   * - band power
+     - 32
+   * - energy sum, frame count
+     - 48, 16
+   * - band weight
+     - 4 (unsigned)
+
+Scan
+----
+
+Every register but the reset synchronisers' ``DFFASRHQNx1`` stages is a scan
+flip-flop (``SDFHx*``, QN only, so chains invert). Chains never mix clock
+domains: nine in ``core_clk``, one in each forwarded clock and one in
+``reg_clk``, twelve in all, with ``scan_in[11:0]`` and ``scan_out[11:0]`` on
+the south edge. No chain ends on a synchroniser's first stage. Flops are
+swapped after the floorplan and stitched by location after global placement.
+In shift mode all four clocks run at 5.0 ns from the tester.
+
+Units
+-----
+
+Every unit is one module in one file under ``rtl/``. Synchronous resets are
+active low and come from a ``reset_sync``. ``clk`` is ``core_clk`` on the
+always-on branch and ``dp_clk`` on the gated one. Multi-word buses pack word
+``i`` at ``[W*i+W-1:W*i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Role
+   * - ``ncal``
+     - all
+     - top: reset synchronisers, ``rx_en`` register, drain count, root gate
+   * - ``reset_sync``
+     - any
+     - two ``DFFASRHQNx1`` stages, then two ordinary stages
+   * - ``sync_2ff``
+     - any
+     - two-stage data synchroniser, parameter ``WIDTH``
+   * - ``clock_gate``
+     - any
+     - wraps one ``ICGx*`` cell (``clk``, ``en``, ``test_en``, ``gclk``)
+   * - ``sram_64x64``
+     - ``dp_clk``
+     - one ``fakeregfile_64x64`` with its read and write clock gates
+   * - ``rx_capture``
+     - ``stgN_fclk``
+     - capture register
+   * - ``rx_fifo``
+     - ``stgN_fclk``, ``core_clk``
+     - FIFO, both sides
+   * - ``align``
+     - ``core_clk``
+     - start and restart of both read sides
+   * - ``combiner``
+     - ``dp_clk``
+     - slip, FIR, subtraction, output register. Holds four ``tap_bank``
+   * - ``tap_bank``
+     - ``dp_clk``
+     - one lane's copy of the active tap set and tag
+   * - ``filter_bank``
+     - ``dp_clk``
+     - window, packing, FFT, reorder, real split, band power
+   * - ``energy``
+     - ``dp_clk``
+     - frame counting, read-add-write, copy swap, frozen reads. Holds the
+       eight ``sram_64x64``
+   * - ``search``
+     - ``dp_clk``
+     - states, rounds, trial, evaluation, base taps, commit register
+   * - ``reg_port``
+     - ``reg_clk``
+     - register port half of the handshake
+   * - ``regbank``
+     - ``core_clk``
+     - core half of the handshake, configuration and status registers
+
+Combiner to filter bank
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``y_word``
+     - 60
+     - ``dec_data`` as registered at edge ``t + 6``
+   * - ``y_valid``
+     - 1
+     - ``dec_valid``
+   * - ``y_tag``
+     - 3
+     - tag of the tap set that produced the word
+
+Search to combiner
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``commit``
+     - 1
+     - one-cycle strobe, the commit register was loaded at this edge
+   * - ``commit_taps``
+     - 12 NTAPS
+     - tap ``k`` at ``[12k+11:12k]``
+   * - ``commit_slip``
+     - 2
+     - slip, 0 to 2
+   * - ``commit_tag``
+     - 3
+     - tag
+
+The values are held until the next commit. The combiner's two broadcast
+stages register ``commit`` and the set, and the lane copies load on the
+second stage's strobe.
+
+Filter bank to energy
+~~~~~~~~~~~~~~~~~~~~~
+
+A frame's band powers arrive in eight consecutive cycles with ``fb_valid``
+high. ``fb_first`` marks the first of them. Frame flags are held over all
+eight cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``fb_valid``
+     - 1
+     - this cycle carries four band powers, one per bank
+   * - ``fb_first``
+     - 1
+     - first cycle of a frame
+   * - ``fb_clean``
+     - 1
+     - every word of the frame was valid and carried one tag
+   * - ``fb_tag``
+     - 3
+     - that tag
+   * - ``fb_slot``
+     - 4 x 3
+     - bank ``q``'s slot at ``[3q+2:3q]``
+   * - ``fb_power``
+     - 4 x 32
+     - bank ``q``'s band power at ``[32q+31:32q]``
