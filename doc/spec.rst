@@ -10,7 +10,7 @@ out-of-band energy falls. The chip places eight copies, one beside each
 modulator. The block is one flat level on ASAP7, timed at SS 0.63 V 100 C and
 FF, with the SRAM macros at their typical view.
 
-Ports and registers are specified in the interface manual (``interface.rst``).
+Ports and registers are specified in the interface manual.
 This manual covers function, clocking, sizes and margins, floorplan and test.
 
 Data flow
@@ -135,7 +135,9 @@ for full, because the source cannot stall. The Gray pointer crosses to
 The read side is on the always-on branch and has two states.
 
 ``idle``
-   The read pointer is loaded with ``wsync - 2`` every cycle. The side is
+   The read address follows ``wsync - 2`` in the same cycle, so the read on
+   the edge that enters ``run`` takes word ``wsync - 2`` and judges ``L = 2``.
+   The side is
    *ready* once ``wsync`` has changed in two cycles since it entered ``idle``
    and its stage is out of reset.
 
@@ -241,12 +243,14 @@ Tap copies and commit
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``search`` holds the tap set to apply (taps, slip and a 3-bit tag) in its
-commit register. A commit loads the set and pulses ``commit``. Two broadcast
-register stages carry set and strobe to the four lane copies, which all load
-on the same edge. A set committed at edge ``c`` is in the lane copies after
-edge ``c + 2`` and is used first for the word loaded into ``rd_q`` at edge
-``c + 1``, in all four lanes. Each output word carries the tag of the set that
-produced all of its samples.
+commit register. A commit loads the set and pulses ``commit``. The combiner's
+broadcast register loads the set when ``commit`` is high, at edge ``c + 1``.
+The four lane copies are the second stage and take the broadcast register on
+every edge, so all of them hold the set after edge ``c + 2``. A set committed
+at edge ``c`` is used first for the word loaded into ``rd_q`` at edge
+``c + 1``, in all four lanes. The active slip and tag are held once, beside the
+copies, and change on the same edge. Each output word carries the tag of the
+set that produced all of its samples.
 
 Filter bank
 -----------
@@ -531,7 +535,7 @@ always-on branch and ``dp_clk`` on the gated one. Multi-word buses pack word
      - slip, FIR, subtraction, output register. Holds four ``tap_bank``
    * - ``tap_bank``
      - ``dp_clk``
-     - one lane's copy of the active tap set and tag
+     - one lane's copy of the active taps
    * - ``filter_bank``
      - ``dp_clk``
      - window, packing, FFT, reorder, real split, band power
@@ -590,9 +594,9 @@ Search to combiner
      - 3
      - tag
 
-The values are held until the next commit. The combiner's two broadcast
-stages register ``commit`` and the set, and the lane copies load on the
-second stage's strobe.
+The values are held until the next commit. The combiner's broadcast
+register loads the set when ``commit`` is high, and the lane copies follow it
+one edge later.
 
 Filter bank to energy
 ~~~~~~~~~~~~~~~~~~~~~

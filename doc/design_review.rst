@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported faults that they could show. A second review of the
+plan followed later, on the same terms. Each finding below is closed by a fix
+in the specification or stands as stated, and names the test or run that
+covers it. Test names are the bench runs (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - With two-stage pointer synchronisers and a start level of 4, an
+       8-entry FIFO sits at 6 to 7 words, so a full flag on the write side
+       fires every cycle once the streams are a word apart.
+     - The write side never checks for full. Read sides start together at a
+       level of 2, and errors are judged on the read side with the thresholds
+       of the depth budget.
+     - ``phases``: extreme forwarded-clock phases with the buses a word apart,
+       no FIFO error in steady state
+   * - DR-2
+     - serious
+     - A fixed guard time left out the filter-bank latency, so frames made
+       partly with the previous state's taps were counted.
+     - Every committed tap set carries a 3-bit tag to the energy unit, which
+       counts only frames whose 16 words all carry the current tag.
+     - RTL assertion in ``energy``, ``dwell`` (DWELL = 1 against the model)
+   * - DR-3
+     - serious
+     - A root gate enabled by the registered ``rx_en`` closes before any gated
+       register sees ``rx_en`` low, leaving a stale valid word on the port.
+     - Words are marked invalid at once, and the gate stays open for a drain
+       count of 64 cycles.
+     - ``rxen``: ``rx_en`` falling mid-frame and mid-round
+   * - DR-4
+     - serious
+     - An ``rx_en`` synchroniser behind a forwarded clock's own root gate never
+       sees an edge after a stage reset.
+     - The forwarded domains have no root gate and no ``rx_en``.
+     - ``resets``: each stage reset alone in traffic, then ``rx_en`` cycles
+   * - DR-5
+     - serious
+     - FIFOs stopped by ``rx_en`` change their delay by a word at random at
+       each restart, and the streams drift apart unflagged.
+     - FIFOs never stop on ``rx_en``. Their delays change only at a start.
+     - ``rxen``: many ``rx_en`` cycles with bit-exact output
+   * - DR-6
+     - moderate
+     - A one-word shift between the streams cannot be absorbed by a causal
+       12-tap FIR.
+     - An alignment trial after every start measures three slips and keeps
+       the best.
+     - ``phases``: buses a word apart, slip and output checked
+   * - DR-7
+     - serious
+     - One half of the register handshake reset alone acknowledges a lost
+       write or performs a read nobody asked for.
+     - Both halves are reset by either reset, and ``reg_ack`` stays low while
+       either is in reset.
+     - ``resets``: each reset alone in mid-access and an access right after
+   * - DR-8
+     - serious
+     - Band ``b`` in bank ``b mod 4`` puts two or four of a cycle's bands in one
+       single-port bank.
+     - Bank ``b div 8``, slot ``b mod 8``, with the split units' pair order
+       proved in the specification to put each cycle's bands in four banks.
+     - RTL assertions in ``filter_bank`` and ``energy``, on in every run
+   * - DR-9
+     - moderate
+     - The filter-bank estimate was 10,000 cells low, so the tap range could
+       not reach the planned size.
+     - Word lengths settled before the first synthesis, and the planned size
+       corrected if ``NTAPS`` cannot reach it.
+     - first synthesis count by unit in the run records
+   * - DR-10
+     - moderate
+     - The output register 78 um from the east pins could not meet the output
+       budget.
+     - The combiner's last register is placed at the east edge.
+     - placed and routed timing of ``dec_*`` at SS
+   * - DR-11
+     - moderate
+     - With DWELL = 0 no frame is written and the taps walk to their limits.
+     - A write of 0 to ``DWELL`` stores 1.
+     - ``registers`` (read-back) and ``dwell`` (rounds progress)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-12
+     - serious
+     - Stage resets released two cycles apart leave the read sides, both
+       started at pointer 0, two words apart, beyond the trial's range. A
+       stage reset alone lets the other FIFO wrap, and a core reset clears the
+       read pointers under running writers.
+     - In ``idle`` each read pointer is loaded every cycle with its own
+       synchronised write pointer minus two, and both start in one cycle.
+     - ``phases``: stage resets released apart and a 20-cycle stage-1 reset
+       alone
+   * - DR-13
+     - serious
+     - With ``rx_en`` low and the gate closed, register accesses to gated units
+       are lost or never acknowledged, and a FIFO restart during idle is not
+       followed by a trial.
+     - A register access to a gated unit holds the gate open until it
+       completes. ``trial_pending`` is held in the always-on branch until the
+       trial has run.
+     - ``registers`` and ``idle``: accesses while the gate is closed
+   * - DR-14
+     - moderate
+     - With all taps zero the trial cannot tell the slips apart and may keep
+       a wrong one.
+     - The taps reset to the nominal cancellation filter, so the first trial
+       after reset sees cancellation differ. With all taps zero the trial
+       ties and keeps slip 1, which is the nominal alignment. A trial with
+       zero taps written on purpose still cannot resolve a real offset, and
+       this stays a limit of the method.
+     - ``fixed`` (zero taps, tie keeps slip 1)
+   * - DR-15
+     - serious
+     - A slip applied to stage 1 repeats or drops wanted samples during the
+       trial and changes the output latency with the chosen slip.
+     - The slip is applied to stage 2 ahead of the FIR. Stage-1 delay and the
+       latency of the wanted signal never depend on it.
+     - ``phases`` (stage-1 path bit-exact across the trial)
+   * - DR-15b
+     - serious
+     - An asynchronous reset assertion into synchronously reset registers
+       reaches them on different edges, so a toggle and its copy disagree for
+       a cycle and an old register write repeats.
+     - Each reset synchroniser is followed by two ordinary registers of its
+       clock, so assertion is synchronous for all synchronous-reset logic.
+     - structure of ``reset_sync``. Not observable in RTL simulation, where
+       all registers clear on one edge
+   * - DR-16
+     - serious
+     - A core reset alone during an access, with ``reg_req`` held, left the
+       port and the controller waiting for each other.
+     - A ``reg_req`` still high when both halves leave reset starts a new
+       access, performed and acknowledged once.
+     - ``resets``: ``reg_req`` held through a core reset

@@ -1,0 +1,13 @@
+module tap_bank #(
+    parameter int NTAPS = 12
+) (
+    input  logic                clk,
+    input  logic [12*NTAPS-1:0] taps_in,
+    output logic [12*NTAPS-1:0] taps
+);
+
+    always_ff @(posedge clk) begin
+        taps <= taps_in;
+    end
+
+endmodule
