@@ -166,6 +166,11 @@ asserted is dropped, and is neither acknowledged nor performed later. A
 ``reg_req`` that is still high when both halves leave reset starts a new
 access, which is performed and acknowledged once.
 
+A reset takes effect at the register-port half two ``reg_clk`` edges after its
+pin falls. An access acknowledged before then is complete. An access not yet
+acknowledged is dropped, but a write that had already reached the core half
+may have been performed.
+
 Register map
 ------------
 
@@ -208,7 +213,9 @@ alone changes no register.
      - sticky, a 1 written clears the bit. [0] ``FIFO1_UNDER``. [1]
        ``FIFO1_OVER``. [2] ``FIFO2_UNDER``. [3] ``FIFO2_OVER``. [4]
        ``STG1_RESET``. [5] ``STG2_RESET``. [6] ``TAP_IGNORED``: a tap write
-       was ignored because ``SEARCH_EN`` was set
+       was ignored because ``SEARCH_EN`` was set. A stage reset that outlasts
+       ``core_rst_n`` sets its bit, so after power-up the register can read
+       0x0030
    * - 0x04
      - ``DELAY``
      - RW
@@ -282,7 +289,7 @@ alone changes no register.
      - RW
      - 512, -1024, 512, then 0
      - [11:0] base tap ``k``, read sign-extended to 16 bits. Taps at and
-       above ``NTAPS`` read 0 and ignore writes
+       above ``NTAPS`` read 0, ignore writes and set no error
 
 Requests that meet
 ------------------
@@ -313,6 +320,12 @@ Requests that meet
    * - ``DELAY`` written while the stream runs
      - applies from the next word. The output is not re-timed, so up to one
        word may hold repeated or skipped stage-1 samples
+   * - ``TAP`` or ``SLIP`` write while ``SEARCH_EN`` is 0 during a trial
+     - the new set is committed and the trial restarts from its first state
+       with it
+   * - ``CTRL.TRIAL_EN`` cleared during a trial
+     - the trial is abandoned and ``TRIAL_PENDING`` stays set until a trial
+       completes
    * - ``CTRL.SEARCH_EN`` cleared during a round
      - the round is abandoned and the taps keep their base values, which are
        committed again

@@ -400,9 +400,18 @@ the one in which they were computed, so every state of a round sees the same
 base taps. ``ROUNDS`` counts completed rounds.
 
 A round in progress is abandoned when ``rx_en`` falls, a read side restarts,
-``SEARCH_EN`` is cleared or ``core_rst_n`` is asserted. An abandoned round
-leaves no moves and does not swap the copies. The next round starts at
-state 0 with the same ``r``.
+``SEARCH_EN`` is cleared or ``core_rst_n`` is asserted. An abandoned round or
+trial leaves no moves, does not swap the copies and commits the base taps with
+the stored slip. The next round starts at state 0 with the same ``r``.
+
+A round counts as complete, and swaps, once its last state ends. Its
+evaluation runs during the next round and is lost if that round is abandoned.
+Inside a round or trial the next state commits on the edge after
+``state_done``. At a round boundary the first state of the next round commits
+seven edges after the last ``state_done`` (swap, start of the evaluation,
+moves applied, two cycles to prepare the set). A round's evaluation reads 64
+entries and ends 71 cycles after it starts. A trial's reads 24 and ends after
+31 cycles.
 
 Alignment trial
 ~~~~~~~~~~~~~~~
@@ -417,7 +426,9 @@ discarded by a trial.
 
 The taps reset to the nominal cancellation filter of the modulator (a tap set
 of ``(1 - z^-1)^2 / 4``, that is 512, -1024, 512 and zeros), so the first trial
-after reset already sees cancellation differ between slips. A trial run with
+after reset already sees cancellation differ between slips. Clearing ``TRIAL_EN``
+abandons a trial. ``trial_pending`` stays set until a trial completes, and a
+pending trial pre-empts a round in progress. A trial run with
 all taps zero cannot tell the slips apart, ends in a tie and keeps slip 1.
 
 Idle and clock gating

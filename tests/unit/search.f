@@ -1,0 +1,3 @@
+rtl/ncal_pkg.sv
+rtl/search.sv
+tests/unit/search_tb.sv
