@@ -57,7 +57,7 @@ module regbank #(
     typedef enum logic [2:0] {
         IDLE,
         OPEN,
-        ISSUE,
+        SEND,
         HOLD,
         ENTRY_WAIT
     } phase_t;
@@ -181,11 +181,11 @@ module regbank #(
                 OPEN: begin
                     wait_count <= wait_count - 4'd1;
                     if (wait_count == 4'd1) begin
-                        phase <= ISSUE;
+                        phase <= SEND;
                     end
                 end
 
-                ISSUE: begin
+                SEND: begin
                     if (kind == ENTRY_ACCESS) begin
                         if (!entry_busy) begin
                             entry_read <= 1'b1;
@@ -280,7 +280,7 @@ module regbank #(
             slip <= SLIP_RESET;
         end else if (trial_done) begin
             slip <= trial_slip;
-        end else if ((write_now || (phase == ISSUE && kind == SLIP_ACCESS))
+        end else if ((write_now || (phase == SEND && kind == SLIP_ACCESS))
                      && req_address == ADDR_SLIP) begin
             slip <= slip_written;
         end
