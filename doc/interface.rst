@@ -230,12 +230,12 @@ alone changes no register.
    * - 0x06
      - ``DWELL``
      - RW
-     - 0x0004
+     - 0x0008
      - [7:0] counted frames per state. A write of 0 stores 1
    * - 0x07
      - ``STEP``
      - RW
-     - 0x0008
+     - 0x0010
      - [7:0] perturbation, in tap LSBs
    * - 0x08
      - ``MU``
@@ -281,7 +281,8 @@ alone changes no register.
    * - 0x10 to 0x17
      - ``WEIGHT0`` to ``WEIGHT7``
      - RW
-     - 0x0000 for ``WEIGHT0``, 0x1111 for the others
+     - 0x1100 for ``WEIGHT1``, 0x0011 for ``WEIGHT2``, 0x0000 for the
+       others (weight 1 on bands 6 to 9)
      - band weights: register ``j`` holds band ``4j + i`` in bits
        ``[4i+3:4i]``
    * - 0x20 to 0x2F

@@ -411,7 +411,21 @@ Inside a round or trial the next state commits on the edge after
 seven edges after the last ``state_done`` (swap, start of the evaluation,
 moves applied, two cycles to prepare the set). A round's evaluation reads 64
 entries and ends 71 cycles after it starts. A trial's reads 24 and ends after
-31 cycles.
+31 cycles. The first state of a trial commits on the third edge
+after the edge that loads the first valid word. After the trial's last
+``state_done`` the copies swap two edges later and the evaluation starts two
+edges after that. The base set with the chosen slip commits two edges after
+the trial completes, and the first state of round 0 commits 42 edges after the
+trial's last ``state_done``.
+
+The reset weights put weight 1 on bands 6 to 9, where leaked stage-1 noise is
+at least as strong as the signal's window sidelobes and the shaped stage-2
+noise. The reset ``STEP`` of 16 and ``DWELL`` of 8 make one step change ``E``
+by more than the scatter of ``E`` between states. Minimising ``E`` does not
+identify the cancelling filter when all taps are searched. Over a wide band
+weighting the stage-2 noise biases the taps low, and over a narrow one the
+taps are left unconstrained outside the weighted bands. The weighted energy
+falls, but the in-band leakage is not guaranteed to fall with it.
 
 Alignment trial
 ~~~~~~~~~~~~~~~

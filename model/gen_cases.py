@@ -106,64 +106,86 @@ def fixed_zero(ntaps):
     fixed_case("fixed_zero", s1, s2, writes, ntaps)
 
 
-def search_case(name, words, s1, s2, writes, ntaps, rounds, variants):
-    """Write a search case and its expected taps after the given rounds.
+def reset_writes(dwell=None):
+    """The search settings written out, so a case holds whatever the RTL resets to."""
+    regs = Registers()
+    writes = [(address.DWELL, regs.dwell if dwell is None else dwell),
+              (address.STEP, regs.step),
+              (address.MU, regs.mu)]
+    for j in range(8):
+        value = sum(regs.weights[4 * j + i] << (4 * i) for i in range(4))
+        writes.append((address.WEIGHT + j, value))
+    return writes
 
-    The tolerance comes from rerunning the model with shifted latencies and
-    start times, because the RTL's timing differs from the model's by a few
-    cycles and each shift changes which frames each state measures.
+
+def search_case(name, words, s1, s2, writes, ntaps, rounds, start_word, window):
+    """Write a search case and the base taps that the model reaches after R rounds.
+
+    The model's timing is the RTL's to the cycle, so the taps are exact when
+    the first valid word is input word start_word. Every other start puts
+    other samples in each frame, and tap_tol is the largest difference seen
+    over the starts within the window around it.
     """
     regs = Registers(ntaps)
     for a, d in writes:
         regs.write(a, d)
-    result = system.run(s1, s2, regs, rounds=rounds)
+    result = system.run(s1, s2, regs, rounds=rounds, start_word=start_word)
     if result.rounds_done < rounds:
         raise RuntimeError("%s: only %d of %d rounds in %d words"
                            % (name, result.rounds_done, rounds, words))
-    spread = system.tap_spread(s1, s2, writes, ntaps, rounds, result.base_taps,
-                               variants)
+    spread = 0
+    for start in range(start_word - window, start_word + window + 1):
+        other = system.run(s1, s2, regs, rounds=rounds, start_word=start)
+        if other.rounds_done < rounds:
+            raise RuntimeError("%s: start %d completes only %d rounds" % (name, start, other.rounds_done))
+        spread = max(spread, max(abs(a - b) for a, b in zip(other.base_taps, result.base_taps)))
     meta = {"words": words, "ntaps": ntaps, "search": 1,
             "delay": regs.delay, "slip": result.slip,
             "rounds": rounds,
             "taps": ",".join(str(t) for t in result.base_taps),
             "tap_tol": spread,
             "oob_ratio": "%.4f" % result.oob_ratio(),
+            "start_word": start_word,
+            "start_window": window,
             "end_word": result.round_end_word[rounds - 1]}
     write_case(name, s1, s2, writes, meta)
     return result
 
 
-def calibrate(ntaps, variants):
-    words = 24000
-    s1, s2 = mash.modulate(4 * words, mismatch=0.03, kind="tone",
-                           amplitude=4.0, seed=201)
-    return search_case("calibrate", words, s1, s2, [], ntaps,
-                       calibrate.rounds, variants)
+def calibrate(ntaps, window):
+    words = 25000
+    s1, s2 = mash.modulate(4 * words, mismatch=0.1, kind="band",
+                           amplitude=1.5, seed=201)
+    return search_case("calibrate", words, s1, s2, reset_writes(), ntaps,
+                       calibrate.rounds, START_WORD, window)
 
 
-calibrate.rounds = 25
+calibrate.rounds = 24
 
 
-def dwell1(ntaps, variants):
+def dwell1(ntaps, window):
     words = 7800
-    s1, s2 = mash.modulate(4 * words, mismatch=0.03, kind="tone",
-                           amplitude=4.0, seed=202)
-    return search_case("dwell1", words, s1, s2, [(address.DWELL, 1)], ntaps,
-                       dwell1.rounds, variants)
+    s1, s2 = mash.modulate(4 * words, mismatch=0.1, kind="band",
+                           amplitude=1.5, seed=202)
+    return search_case("dwell1", words, s1, s2, reset_writes(dwell=1), ntaps,
+                       dwell1.rounds, START_WORD, window)
 
 
 dwell1.rounds = 10
 
 
-def workload(ntaps, variants):
+def workload(ntaps, window):
     words = 20000
     s1, s2 = mash.modulate(4 * words, mismatch=0.03, kind="mixed",
                            amplitude=5.0, seed=203)
-    return search_case("workload", words, s1, s2, [], ntaps,
-                       workload.rounds, variants)
+    return search_case("workload", words, s1, s2, reset_writes(), ntaps,
+                       workload.rounds, START_WORD, window)
 
 
-workload.rounds = 20
+workload.rounds = 10
+
+# after the register writes of a search case, with room for the bench's own
+START_WORD = 1024
 
 
 GENERATORS = {
@@ -182,12 +204,12 @@ def main():
     parser = argparse.ArgumentParser(description="Write the test cases of ncal.")
     parser.add_argument("cases", nargs="*", default=list(GENERATORS))
     parser.add_argument("--ntaps", type=int, default=12)
-    parser.add_argument("--variants", type=int, default=32,
-                        help="timing variants run to set tap_tol")
+    parser.add_argument("--window", type=int, default=8,
+                        help="first valid words on either side of start_word covered by tap_tol")
     args = parser.parse_args()
     for name in args.cases:
         if name in SEARCH:
-            GENERATORS[name](args.ntaps, args.variants)
+            GENERATORS[name](args.ntaps, args.window)
         else:
             GENERATORS[name](args.ntaps)
 

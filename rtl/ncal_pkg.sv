@@ -25,11 +25,16 @@ package ncal_pkg;
     localparam logic [1:0] CTRL_RESET = 2'b11;
     localparam logic [2:0] DELAY_RESET = 3'd4;
     localparam logic [1:0] SLIP_RESET = 2'd1;
-    localparam logic [7:0] DWELL_RESET = 8'd4;
-    localparam logic [7:0] STEP_RESET = 8'd8;
+    localparam logic [7:0] DWELL_RESET = 8'd8;
+    localparam logic [7:0] STEP_RESET = 8'd16;
     localparam logic [7:0] MU_RESET = 8'd2;
-    localparam logic [15:0] WEIGHT0_RESET = 16'h0000;
-    localparam logic [15:0] WEIGHT_RESET = 16'h1111;
+    // Leaked stage-1 noise is strongest against the other terms in bands 6
+    // to 9. Lower bands hold the signal's window sidelobes and higher ones
+    // the shaped stage-2 noise, which would pull every tap low.
+    localparam logic [127:0] WEIGHT_RESET = {
+        16'h0000, 16'h0000, 16'h0000, 16'h0000,
+        16'h0000, 16'h0011, 16'h1100, 16'h0000
+    };
 
     // nominal cancellation filter, (1 - z^-1)^2 / 4
     localparam logic [11:0] TAP0_RESET = 12'd512;

@@ -242,9 +242,8 @@ module regbank #(
             step <= STEP_RESET;
             mu <= MU_RESET;
             entry_select <= '0;
-            weight[0] <= WEIGHT0_RESET;
-            for (int j = 1; j < 8; j++) begin
-                weight[j] <= WEIGHT_RESET;
+            for (int j = 0; j < 8; j++) begin
+                weight[j] <= WEIGHT_RESET[16*j +: 16];
             end
         end else if (write_now) begin
             case (req_address)

@@ -25,9 +25,9 @@ output) or zero taps (the largest). Every fourth seed is a full-scale tone
 (±16383) at a random frequency, which sets the range of every word.
 
 The band error is the RMS difference of bands 4 to 31 from the reference,
-and the E error that of the weighted energy with the reset weights. Both are
-divided by the frame's mean band power over all 32 bands, or by the noise
-floor of a calibrated modulator with no input (2.93e5 in units of
+and the E error that of the weighted energy with weight 1 on bands 4 to 31.
+Both are divided by the frame's mean band power over all 32 bands, or by the
+noise floor of a calibrated modulator with no input (2.93e5 in units of
 ``(xw / 32)^2``) where the frame lies below it. Without the floor, frames of an
 idle quantizer (all samples 0) gave relative errors of 25% at every width.
 

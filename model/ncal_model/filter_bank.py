@@ -48,7 +48,7 @@ WORDS_PER_HOP = 8
 WORDS_PER_FRAME = 16
 
 # cycles from the frame's first word on y_word to fb_first
-LATENCY = 31
+LATENCY = 32
 
 # unit A takes (k, 32-k), unit B (8+k, 24-k), in this order of k
 OUTPUT_ORDER = (0, 4, 2, 6, 3, 5, 1, 7)
@@ -60,7 +60,7 @@ def round_half_up(x):
     return int(math.floor(x + 0.5))
 
 
-WINDOW = tuple(round_half_up(4095 * math.sin(math.pi * (n + 0.5) / FRAME) ** 2)
+WINDOW = tuple(round_half_up(((1 << WINDOW_BITS) - 1) * math.sin(math.pi * (n + 0.5) / FRAME) ** 2)
                for n in range(FRAME))
 
 

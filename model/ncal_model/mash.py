@@ -32,6 +32,8 @@ def signal(count, kind, amplitude, rng):
         return tone(count, amplitude, 2.3, rng)
     if kind == "noise":
         return lowband_noise(count, amplitude / 3.0, 3, rng)
+    if kind == "band":
+        return lowband_noise(count, amplitude, 2, rng)
     if kind == "mixed":
         return (tone(count, 0.6 * amplitude, 1.7, rng)
                 + lowband_noise(count, 0.4 * amplitude / 3.0, 3, rng))
@@ -41,7 +43,7 @@ def signal(count, kind, amplitude, rng):
 
 
 def modulate(count, mismatch=0.0, kind="tone", amplitude=4.0,
-             stage2_order=1, thermal=0.02, seed=0):
+             stage2_order=1, thermal=0.02, seed=0, parts=False):
     """Two-stage MASH with 4-bit quantizers, returning sample arrays s1, s2.
 
     Stage 1 is an error-feedback modulator whose noise transfer function is
@@ -50,7 +52,8 @@ def modulate(count, mismatch=0.0, kind="tone", amplitude=4.0,
     digitizes 4 (v1 - x1), the stage-1 quantizer output minus its input,
     with shaping of its own, so that the nominal taps (1 - z^-1)^2 / 4
     cancel the stage-1 noise. Sample n of both outputs belongs to the same
-    sampling instant.
+    sampling instant. With parts set, the input and both quantization
+    errors are returned as well.
     """
     rng = np.random.default_rng(seed)
     u = signal(count, kind, amplitude, rng) + thermal * rng.standard_normal(count)
@@ -66,6 +69,8 @@ def modulate(count, mismatch=0.0, kind="tone", amplitude=4.0,
 
     s1 = np.zeros(count, dtype=np.int64)
     s2 = np.zeros(count, dtype=np.int64)
+    errors1 = np.zeros(count)
+    errors2 = np.zeros(count)
     e1 = [0.0, 0.0]
     e2 = [0.0, 0.0]
     for n in range(count):
@@ -77,8 +82,12 @@ def modulate(count, mismatch=0.0, kind="tone", amplitude=4.0,
         error2 = v2 - x2
         s1[n] = v1
         s2[n] = v2
+        errors1[n] = error1
+        errors2[n] = error2
         e1 = [error1, e1[0]]
         e2 = [error2, e2[0]]
+    if parts:
+        return s1, s2, u, errors1, errors2
     return s1, s2
 
 

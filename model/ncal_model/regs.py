@@ -9,6 +9,13 @@ address = SimpleNamespace(
 
 BANDS = 32
 
+# bands 6 to 9, where leaked stage-1 noise is largest against the signal's
+# window leakage and the stage-2 noise
+DWELL_RESET = 8
+STEP_RESET = 16
+MU_RESET = 2
+WEIGHT_RESET = (0x0000, 0x1100, 0x0011, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000)
+
 
 def signed12(value):
     value &= 0xFFF
@@ -24,10 +31,12 @@ class Registers:
         self.trial_en = True
         self.delay = 4
         self.slip = 1
-        self.dwell = 4
-        self.step = 8
-        self.mu = 2
-        self.weights = [0] * 4 + [1] * (BANDS - 4)
+        self.dwell = DWELL_RESET
+        self.step = STEP_RESET
+        self.mu = MU_RESET
+        self.weights = []
+        for value in WEIGHT_RESET:
+            self.weights += [(value >> (4 * i)) & 0xF for i in range(4)]
         self.taps = combiner.nominal_taps(ntaps)
         self.tap_ignored = False
 

@@ -4,7 +4,6 @@ import numpy as np
 
 from . import combiner, latency, spectrum
 from .energy import Accumulator, weighted_energy
-from .regs import Registers
 
 try:
     from . import filter_bank as _filter_bank
@@ -34,11 +33,14 @@ class Timing:
     commit_to_word: int = latency.COMMIT_TO_WORD
     filter_bank: int = latency.FILTER_BANK
     frame_cycles: int = latency.FRAME_CYCLES
+    entry: int = latency.ENTRY
     read_to_write: int = latency.READ_TO_WRITE
     write_to_done: int = latency.WRITE_TO_DONE
-    done_to_commit: int = latency.DONE_TO_COMMIT
     start_to_commit: int = latency.START_TO_COMMIT
-    evaluation: int = latency.EVALUATION
+    done_to_commit: int = latency.DONE_TO_COMMIT
+    round_to_commit: int = latency.ROUND_TO_COMMIT
+    trial_to_commit: int = latency.TRIAL_TO_COMMIT
+    evaluation: int = latency.ROUND_EVALUATION
 
 
 @dataclass
@@ -52,6 +54,8 @@ class Result:
     trial_energy: list = field(default_factory=list)
     trial_end_word: int = 0
     last_word: int = 0
+    commits: list = field(default_factory=list)
+    done: list = field(default_factory=list)
 
     def oob_ratio(self, last=None):
         last = len(self.round_oob) if last is None else last
@@ -82,7 +86,8 @@ class Stream:
     def measure(self, commit, taps, slip, dwell):
         """Band powers of the first DWELL clean frames and the state's done cycle."""
         start = self.first_frame(commit)
-        end = start + WORDS_PER_HOP * (dwell - 1) + WORDS_PER_FRAME
+        last = start + WORDS_PER_HOP * (dwell - 1)
+        end = last + WORDS_PER_FRAME
         if end > self.words:
             raise OutOfWords
         y = combiner.combine(self.s1, self.s2, taps, self.delay, slip, start, end)
@@ -90,8 +95,9 @@ class Stream:
                   for f in range(dwell)]
         powers = band_powers(np.array(frames))
         t = self.timing
-        first_power = end - 1 + t.combiner + t.filter_bank
-        done = first_power + t.frame_cycles - 1 + t.read_to_write + t.write_to_done
+        first_power = last + t.combiner + t.filter_bank
+        done = (first_power + t.frame_cycles - 1 + t.entry + t.read_to_write
+                + t.write_to_done)
         return powers, done, end
 
 
@@ -107,6 +113,7 @@ def run(s1, s2, regs, rounds=None, start_word=0, timing=None):
     The stream becomes valid at start_word and stays valid to its end.
     Returns once the given number of rounds has completed or the words run
     out, with the base taps in effect at the start of the next round.
+    Commit and done cycles are recorded relative to start_word.
     """
     timing = timing or Timing()
     stream = Stream(s1, s2, regs.delay, start_word, timing)
@@ -118,21 +125,30 @@ def run(s1, s2, regs, rounds=None, start_word=0, timing=None):
     commit = start_word + timing.start_to_commit
     ntaps = regs.ntaps
 
+    def state(taps, state_slip):
+        powers, done, result.last_word = stream.measure(commit, taps, state_slip, regs.dwell)
+        result.commits.append((commit - start_word, list(taps), state_slip))
+        result.done.append(done - start_word)
+        return powers, done
+
     pending = None
     finished = False
     try:
         if regs.trial_en:
             energy = Accumulator()
-            for state, trial_slip in enumerate(TRIAL_SLIPS):
-                powers, done, result.last_word = stream.measure(commit, base, trial_slip, regs.dwell)
-                energy.add(state, powers)
+            for index, trial_slip in enumerate(TRIAL_SLIPS):
+                powers, done = state(base, trial_slip)
+                energy.add(index, powers)
                 commit = done + timing.done_to_commit
-            trial = [weighted_energy(energy, state, regs.weights) for state in range(3)]
+            trial = [weighted_energy(energy, index, regs.weights) for index in range(3)]
             result.trial_energy = trial
             least = min(trial)
             slip = 1 if trial[1] == least else trial.index(least)
             result.trial_end_word = result.last_word
-            commit = done + timing.evaluation + timing.done_to_commit
+            commit = done + timing.trial_to_commit
+        else:
+            # a round without a trial begins with its apply cycle
+            commit += 1
 
         computed = None
         r = 0
@@ -145,18 +161,18 @@ def run(s1, s2, regs, rounds=None, start_word=0, timing=None):
             result.round_taps.append(list(base))
             round_start = commit
             energy = Accumulator()
-            for state in range(STATES):
-                tap = (4 * r + state // 2) % ntaps
-                delta = regs.step if state % 2 == 0 else -regs.step
-                taps = perturbed(base, tap, delta)
-                powers, done, result.last_word = stream.measure(commit, taps, slip, regs.dwell)
-                energy.add(state, powers)
+            for index in range(STATES):
+                tap = (4 * r + index // 2) % ntaps
+                delta = regs.step if index % 2 == 0 else -regs.step
+                powers, done = state(perturbed(base, tap, delta), slip)
+                energy.add(index, powers)
                 commit = done + timing.done_to_commit
             if done - round_start < timing.evaluation:
                 raise RuntimeError("round shorter than its evaluation")
+            commit = done + timing.round_to_commit
             computed = moves(energy, r, ntaps, regs)
-            result.round_oob.append(np.mean([weighted_energy(energy, s, regs.weights)
-                                             / energy.count[s] for s in range(STATES)]))
+            result.round_oob.append(np.mean([weighted_energy(energy, index, regs.weights)
+                                             / energy.count[index] for index in range(STATES)]))
             result.round_end_word.append(result.last_word)
             r += 1
             result.rounds_done = r
@@ -187,28 +203,3 @@ def moves(energy, r, ntaps, regs):
         elif plus < minus:
             out[tap] = regs.mu
     return out
-
-
-def variant_timings(count, seed=7):
-    rng = np.random.default_rng(seed)
-    out = []
-    for _ in range(count):
-        out.append((int(rng.integers(0, 48)),
-                    Timing(filter_bank=latency.FILTER_BANK + int(rng.integers(-16, 25)),
-                           done_to_commit=latency.DONE_TO_COMMIT + int(rng.integers(0, 4)),
-                           start_to_commit=latency.START_TO_COMMIT + int(rng.integers(0, 8)))))
-    return out
-
-
-def tap_spread(s1, s2, writes, ntaps, rounds, reference, count):
-    """Largest tap difference over timing variants, plus one move."""
-    regs = Registers(ntaps)
-    for a, d in writes:
-        regs.write(a, d)
-    worst = 0
-    for start_word, timing in variant_timings(count):
-        result = run(s1, s2, regs, rounds=rounds, start_word=start_word, timing=timing)
-        if result.rounds_done < rounds:
-            raise RuntimeError("variant completed only %d rounds" % result.rounds_done)
-        worst = max(worst, max(abs(a - b) for a, b in zip(result.base_taps, reference)))
-    return worst + regs.mu

@@ -329,15 +329,14 @@ module regbank_tb;
         expect_read(ADDR_ERRORS, 16'h0000);
         expect_read(ADDR_DELAY, 16'h0004);
         expect_read(ADDR_SLIP, 16'h0001);
-        expect_read(ADDR_DWELL, 16'h0004);
-        expect_read(ADDR_STEP, 16'h0008);
+        expect_read(ADDR_DWELL, 16'h0008);
+        expect_read(ADDR_STEP, 16'h0010);
         expect_read(ADDR_MU, 16'h0002);
         expect_read(ADDR_ROUNDS, 16'h0000);
         expect_read(ADDR_CONFIG, 16'(NTAPS));
         expect_read(ADDR_ENTRY_SEL, 16'h0000);
-        expect_read(ADDR_WEIGHT0, 16'h0000);
-        for (int j = 1; j < 8; j++) begin
-            expect_read(ADDR_WEIGHT0 + 8'(j), 16'h1111);
+        for (int j = 0; j < 8; j++) begin
+            expect_read(ADDR_WEIGHT0 + 8'(j), j == 1 ? 16'h1100 : j == 2 ? 16'h0011 : 16'h0000);
         end
         expect_read(ADDR_TAP0, 16'd512);
         expect_read(ADDR_TAP0 + 8'd1, 16'hFC00);
@@ -468,7 +467,7 @@ module regbank_tb;
         // core_rst_n restores the reset values
         pulse_reset(1'b1);
         wait (reg_sync_n && core_in_reg_n && core_sync_n);
-        expect_read(ADDR_DWELL, 16'h0004);
+        expect_read(ADDR_DWELL, 16'h0008);
         expect_read(ADDR_ROUNDS, 16'd0);
 
         // each reset alone in every phase of an access
