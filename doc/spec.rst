@@ -261,7 +261,11 @@ Frames
 A frame is 64 consecutive output samples (16 words), and frames start every
 32 samples (8 words), so each sample belongs to two frames. The frame phase
 restarts at the first valid word after an invalid one, so the first frame
-after a gap holds only words from after it. A frame is marked *clean* when all
+after a gap holds only words from after it. A frame ends at every eighth word of
+the framing, valid or not, except the first after a restart, whose frame would
+reach back before it. ``fb_tag`` is the tag of the frame's last word.
+``fb_first`` is high 33 cycles after the frame's first word is on the
+combiner's output. A frame is marked *clean* when all
 16 words are valid and carry one tag, and the frame carries that tag.
 
 Window and packing
@@ -278,11 +282,22 @@ complex points a cycle.
 FFT
 ~~~
 
-A 32-point complex FFT, decimation in frequency, radix 2^2, four lanes,
-feedforward, with a register after every butterfly and every twiddle
-multiplier. Data is 20 bits in each part. The scaling, twiddle word length and
-rounding of each stage are given in the filter-bank section of the model
-(``model/ncal_model/filter_bank.py``) and are the RTL's exactly.
+A 32-point complex FFT by decimation in frequency, four lanes wide and
+feedforward, with radix 2^3 in the first three stages and radix 2^2 in the last
+two, and a register after every butterfly and every twiddle multiplier. Every
+one of the five butterfly stages halves its sum and difference and rounds half
+up (add 1, then shift right by 1), which gives ``Z = DFT32(z)/32``. The
+rotations by -j in stages 1, 2 and 4 are exact and are applied to the
+difference before its stage rounds it. After stage 1 the points with
+``k0 = 1`` are turned by ``W8`` where ``b2 = 1``. After stage 3 the points are
+turned by ``W32^((2 b1 + b0)(k0 + 2 k1 + 4 k2))``, which is trivial in lane 0, so
+three lanes multiply. A twiddle ``W = c - j s`` has 13 bits, with
+``c = round(2^11 cos θ)`` and ``s = round(2^11 sin θ)``, and each product is
+rounded half up by adding 2^10 before the arithmetic shift by 11. Delay
+commutators of 4, 2 and 1 words stand before stages 2, 3 and 4. No part can
+exceed 370,602 for any input, against the 20-bit limit of 524,287. Lanes 0 to
+3 carry ``Z[r]``, ``Z[r+16]``, ``Z[r+8]`` and ``Z[r+24]``, with
+``r = 0, 4, 2, 6, 1, 5, 3, 7`` over the eight cycles of a frame.
 
 Real split and band power
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,11 +308,21 @@ The 64-point real spectrum follows from ``Z`` by
 
    X[k] = \tfrac{1}{2}\big(Z[k] + Z^*[32-k]\big) - \tfrac{j}{2} W_{64}^{k}\big(Z[k] - Z^*[32-k]\big)
 
-with ``Z[32] = Z[0]``. A reorder buffer of one frame holds ``Z``. Two split
-units each take one pair ``(k, 32-k)`` a cycle and give ``X[k]`` and
-``X[32-k]`` (the pair ``(0, 16)`` gives ``X[0]`` and ``X[16]``). The band power
-of band ``b`` (0 to 31) is ``P[b] = |X[b]|^2`` truncated to 32 bits as the
-model states.
+with ``Z[32] = Z[0]``. The reorder holds each half of a group in a two-word
+delay and one hold register, and registers the inputs of the two split units.
+A unit forms ``S = Z[k] + Z*[32-k]`` and ``D = Z[k] - Z*[32-k]`` in 21 bits and
+``Q = -j W64^k D`` with the twiddles above. Per part,
+``U = (S 2^11 + Q + 2^11) >> 12`` and ``V = (S 2^11 - Q + 2^11) >> 12`` give
+``X[k] = U`` and ``X[32-k] = V*`` in 20 bits, with ``X = DFT64(xw)/32``. For the
+pair (0, 16), unit A takes ``S = (Zr[0] + Zi[0] + Zr[16], Zi[16])`` and
+``D = (Zi[16], Zr[0] + Zi[0] - Zr[16])`` at ``W64^0``, which gives ``U = X[0]``
+and ``V = Z[16] = X*[16]``.
+
+The band power is ``P = (Ur^2 + Ui^2) >> 6``, bits 37 to 6 of the sum of
+squares. ``|X|`` is at most 524,237 for any input, rounding errors included, so
+the sum stays below 2^38 and bits 39 and 38 are always zero. The power
+therefore never saturates and needs no clamp. The largest power is
+4,292,870,400, for a constant full-scale negative input.
 
 Output order and bank mapping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -479,8 +504,13 @@ The widths were settled by the sizing simulation in the model
 (``model/ncal_model/sizing.py``), in the manner of the fixed-point sizing of
 *FPGA implementation of robot models*, chapter 4: the worst-case stimulus is
 run over many random seeds, and each word is widened until the error it adds
-to the band powers stops changing. The run record in ``runs/`` gives the
-figures.
+to the band powers stops changing. The window (12 bits), twiddle (13) and band
+power (32) settle so. The FFT data settles only at 23 bits, and is kept at 20
+because the error that it then adds, 3.6e-4 of the frame energy, lies far
+below the 3 to 22 percent scatter of ``E`` between states. The energy sum
+needs 40 bits and the count 8, and they stay at 48 and 16 because together
+they fill the 64-bit memory word. The run record of the sizing simulation
+gives the figures.
 
 .. list-table::
    :header-rows: 1
@@ -499,6 +529,8 @@ figures.
      - 12 (unsigned)
    * - FFT data (each part)
      - 20
+   * - twiddle
+     - 13
    * - band power
      - 32
    * - energy sum, frame count

@@ -203,7 +203,7 @@ SEARCH = ("calibrate", "dwell1", "workload")
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of ncal.")
     parser.add_argument("cases", nargs="*", default=list(GENERATORS))
-    parser.add_argument("--ntaps", type=int, default=12)
+    parser.add_argument("--ntaps", type=int, default=8)
     parser.add_argument("--window", type=int, default=8,
                         help="first valid words on either side of start_word covered by tap_tol")
     args = parser.parse_args()

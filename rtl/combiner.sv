@@ -1,5 +1,5 @@
 module combiner #(
-    parameter int NTAPS = 12
+    parameter int NTAPS = 8
 ) (
     input  logic                clk,
     input  logic                rst_n,

@@ -1,5 +1,5 @@
 module ncal #(
-    parameter int NTAPS = 12
+    parameter int NTAPS = 8
 ) (
     input  logic        stg1_fclk,
     input  logic [15:0] stg1_data,

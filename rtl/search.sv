@@ -1,5 +1,5 @@
 module search #(
-    parameter int NTAPS = 12
+    parameter int NTAPS = 8
 ) (
     input  logic                clk,
     input  logic                rst_n,

@@ -1,5 +1,5 @@
 module tap_bank #(
-    parameter int NTAPS = 12
+    parameter int NTAPS = 8
 ) (
     input  logic                clk,
     input  logic [12*NTAPS-1:0] taps_in,

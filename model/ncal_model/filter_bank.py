@@ -48,7 +48,7 @@ WORDS_PER_HOP = 8
 WORDS_PER_FRAME = 16
 
 # cycles from the frame's first word on y_word to fb_first
-LATENCY = 32
+LATENCY = 33
 
 # unit A takes (k, 32-k), unit B (8+k, 24-k), in this order of k
 OUTPUT_ORDER = (0, 4, 2, 6, 3, 5, 1, 7)
