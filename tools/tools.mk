@@ -1,0 +1,18 @@
+THREADS ?= 4
+SS_LIBS = $(foreach vt,LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+
+# synthesis: netlist, stage folder and reference for the equivalence check
+SYNTHESIZE = gatesyn tools/synth.tcl
+REFERENCE = gatesyn ref --top ncal --remove-port scan_out --threads $(THREADS) $(addprefix --lib ,$(SS_LIBS))
+
+# layout
+LAYOUT = laypnr -exit -no_init -threads $(THREADS)
+
+# equivalence of the placed netlist with the RTL
+EQUIVALENCE = tools/equivalence.sh
+
+# simulation
+SIMULATE = poppy sim
