@@ -538,6 +538,16 @@ gives the figures.
    * - band weight
      - 4 (unsigned)
 
+Size
+----
+
+The tap count ``NTAPS`` is 8. At the planned 12 taps the first synthesis gave
+63,895 cells, and each tap costs about 1,060 cells, so no count in the accepted
+range of 8 to 16 reaches the planned 50,000. Eight taps come nearest. The
+planned size is corrected to about 62,000 placed cells before the clock tree,
+of which the filter bank is about 39,000. The run record of the first
+synthesis gives the counts by unit.
+
 Scan
 ----
 

@@ -25,3 +25,51 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped and stitched in the layout flow; the RTL ties scan_out low"
+
+# scan chain ends in functional mode, half a core period outside
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.416667]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.416667]
+
+# scan shift from a 200 MHz tester, 1.5 ns of each cycle outside the block
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 1.5]
+
+# functional ports keep their budgets during shift
+[[timing.port]]
+name = ["stg1_data*", "stg2_data*"]
+modes = ["shift"]
+input_ns = [0.300, 0.533333]
+
+[[timing.port]]
+name = ["rx_en"]
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["dec_data*", "dec_valid"]
+modes = ["shift"]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["reg_req", "reg_write", "reg_addr*", "reg_wdata*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["reg_ack", "reg_rdata*"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
