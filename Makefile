@@ -25,7 +25,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(addprefix flow/,floorplan.tcl setting
 	$(LAYOUT) -log $(BUILD)/floorplan.log flow/floorplan.tcl
 
 place: $(BUILD)/place.odb
-$(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl flow/rc.tcl flow/scan.tcl flow/report.tcl
+$(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl flow/rc.tcl flow/scan.tcl flow/report.tcl flow/gates.tcl
 	$(LAYOUT) -log $(BUILD)/place.log flow/place.tcl
 
 $(BUILD)/place.def: $(BUILD)/place.odb
@@ -46,3 +46,117 @@ early: $(BUILD)/place.def
 
 clean:
 	rm -rf $(BUILD)
+
+# continuous integration: function checks, the flow through placement with its
+# gates, equivalence, the early sign-off run and the floorplan and scan targets
+CI_STEPS = function place check equivalence early
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "ci step $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/ncal.toml --only lock,design,bench,mutants --out build/ci/function
+ci-place: place
+ci-check: check
+ci-equivalence: equivalence
+ci-early: early
+
+include tools/checks.mk
+
+# checks of the targets that sign-off does not measure
+CHECKS ?= $(BUILD)/checks
+FINAL_DEF ?= $(BUILD)/final.def
+FINAL_NETLIST ?= $(BUILD)/final.v
+SPEF_SS ?= $(BUILD)/final.spef
+SPEF_FF ?= $(BUILD)/final.spef
+SPEF_TT ?= $(BUILD)/final.spef
+CHECK_DEF = $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(BUILD)/place.def)
+CHECK_NETLIST = $(if $(wildcard $(FINAL_DEF)),$(FINAL_NETLIST),$(BUILD)/place.v)
+BENCH_FILES = $(filter-out tb/ncal_tb.sv,$(wildcard tb/*.sv)) tb/ncal_tb.sv
+
+.PHONY: check-always checks check-slvt check-clock-tree check-lane-skew check-latency check-four-state check-scan check-idle-power check-failures
+check-always:
+
+checks: check-slvt check-clock-tree check-lane-skew check-latency check-four-state check-scan check-idle-power
+
+check-slvt:
+	python3 scripts/slvt_share.py $(CHECK_DEF)
+
+check-clock-tree check-lane-skew: check-%:
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in SS FF; do \
+	    spef=$(SPEF_SS); [ $$corner = FF ] && spef=$(SPEF_FF); \
+	    CHECK_DESIGN=$(CHECK_DEF) CHECK_CORNER=$$corner CHECK_SPEF=$$spef \
+	        $(CHECK_TIMING) scripts/$(subst -,_,$*).tcl > $(CHECKS)/$*.$$corner.log 2>&1 || status=1; \
+	    grep -E '^(corner|core_clk|stg[12]_data|$(subst -,_,$*):|FAIL)' $(CHECKS)/$*.$$corner.log; \
+	done; exit $$status
+
+$(CHECKS)/rtl_cells.f: $(RTL)
+	@mkdir -p $(CHECKS)
+	python3 scripts/cell_wrappers.py $(CHECKS)/rtl_cells.v $@ $(RTL)
+
+check-latency check-four-state: check-%: $(CHECKS)/rtl_cells.f
+	$(CHECK_SIMULATE) -f $< $(RTL) models/fakeregfile_64x64.v tests/$(subst -,_,$*)/$(subst -,_,$*)_tb.sv \
+	    --top $(subst -,_,$*)_tb > $(CHECKS)/$*.log 2>&1; status=$$?; grep -E '^(DELAY|unknown)' $(CHECKS)/$*.log; \
+	    grep -E '$(subst -,_,$*): (PASS|FAIL)' $(CHECKS)/$*.log; [ $$status -eq 0 ] && grep -q '$(subst -,_,$*): PASS' $(CHECKS)/$*.log
+
+check-scan:
+	python3 scripts/scan_setup.py $(CHECK_NETLIST) $(BUILD)/scan_chains.txt $(CHECKS)/scan
+	$(CHECK_GATE_SIMULATE) -f $(CHECKS)/scan/scan.f --top scan_shift_tb > $(CHECKS)/scan/scan.log 2>&1; status=$$?; \
+	    grep -E '^chain|scan_shift: (PASS|FAIL)' $(CHECKS)/scan/scan.log; \
+	    [ $$status -eq 0 ] && grep -q 'scan_shift: PASS' $(CHECKS)/scan/scan.log
+
+# The bench's power windows come from a run on the RTL, and the netlist run must pass over the same windows.
+check-idle-power: $(CHECKS)/power/workload.power $(CHECKS)/power/idle.power
+	python3 scripts/idle_power.py judge $^
+
+$(CHECKS)/power/%.power: $(CHECKS)/rtl_cells.f check-always
+	@mkdir -p $(CHECKS)/power
+	$(CHECK_SIMULATE) -f $< $(RTL) models/fakeregfile_64x64.v $(BENCH_FILES) --top ncal_tb \
+	    +test=$* +period_ns=0.833333 > $(CHECKS)/power/rtl_$*.log 2>&1 || (tail -3 $(CHECKS)/power/rtl_$*.log; false)
+	python3 scripts/idle_power.py window $* $(CHECKS)/power/rtl_$*.log > $(CHECKS)/power/$*.window
+	python3 scripts/cell_wrappers.py $(CHECKS)/power/cells.v $(CHECKS)/power/cells.f $(CHECK_NETLIST)
+	$(CHECK_GATE_SIMULATE) -f $(CHECKS)/power/cells.f $(CHECK_NETLIST) models/fakeregfile_64x64.v $(BENCH_FILES) \
+	    tests/power/power_window.sv --top ncal_tb --top power_window +test=$* +period_ns=0.833333 \
+	    $$(cat $(CHECKS)/power/$*.window) +vcd=$(CHECKS)/power/$*.full.vcd \
+	    > $(CHECKS)/power/gate_$*.log 2>&1 || (tail -3 $(CHECKS)/power/gate_$*.log; false)
+	python3 scripts/idle_power.py bench $* $(CHECKS)/power/rtl_$*.log $(CHECKS)/power/gate_$*.log
+	python3 scripts/vcd_window.py $(CHECKS)/power/$*.full.vcd $(CHECKS)/power/$*.vcd
+	rm $(CHECKS)/power/$*.full.vcd
+	CHECK_DESIGN=$(CHECK_DEF) CHECK_VCD=$(CHECKS)/power/$*.vcd CHECK_SPEF=$(SPEF_TT) \
+	    openroad -exit -no_init -threads $(THREADS) scripts/cell_power.tcl > $(CHECKS)/power/$*.log 2>&1 \
+	    || (tail -3 $(CHECKS)/power/$*.log; false)
+	grep '^cell_power:' $(CHECKS)/power/$*.log > $@
+
+# Each check must fail on a bad input: two SLVT cells of three, a missing file, the layout before its clock tree,
+# a tighter latency limit, a floating input, a broken chain and swapped power windows. Run it after the checks.
+check-failures: $(CHECKS)/rtl_cells.f
+	@mkdir -p $(CHECKS)/failures
+	printf 'DESIGN ncal ;\nCOMPONENTS 3 ;\n- a INVx1_ASAP7_75t_SL ;\n- b NAND2xp5_ASAP7_75t_SL ;\n- c INVx1_ASAP7_75t_L ;\nEND COMPONENTS\nEND DESIGN\n' \
+	    > $(CHECKS)/failures/slvt.def
+	! python3 scripts/slvt_share.py $(CHECKS)/failures/slvt.def > $(CHECKS)/failures/slvt.log
+	grep 'slvt_share: FAIL SLVT' $(CHECKS)/failures/slvt.log
+	! python3 scripts/slvt_share.py $(CHECKS)/failures/missing.def > $(CHECKS)/failures/slvt_missing.log
+	grep 'slvt_share: FAIL cannot read' $(CHECKS)/failures/slvt_missing.log
+	! CHECK_DESIGN=$(BUILD)/place.def CHECK_CORNER=SS $(CHECK_TIMING) scripts/clock_tree.tcl > $(CHECKS)/failures/clock_tree.log 2>&1
+	grep 'clock_tree: FAIL core_clk' $(CHECKS)/failures/clock_tree.log
+	! CHECK_DESIGN=$(BUILD)/place.def CHECK_CORNER=SS $(CHECK_TIMING) scripts/lane_skew.tcl > $(CHECKS)/failures/lane_skew.log 2>&1
+	grep 'lane_skew: FAIL worst' $(CHECKS)/failures/lane_skew.log
+	! $(CHECK_SIMULATE) -f $< $(RTL) models/fakeregfile_64x64.v tests/latency/latency_tb.sv \
+	    --top latency_tb +limit=7 > $(CHECKS)/failures/latency.log 2>&1
+	grep 'latency: FAIL worst' $(CHECKS)/failures/latency.log
+	! $(CHECK_SIMULATE) -f $< $(RTL) models/fakeregfile_64x64.v tests/four_state/four_state_tb.sv \
+	    --top four_state_tb +floating_rx_en > $(CHECKS)/failures/four_state.log 2>&1
+	grep 'four_state: FAIL' $(CHECKS)/failures/four_state.log
+	python3 scripts/scan_setup.py $(CHECK_NETLIST) $(BUILD)/scan_chains.txt $(CHECKS)/failures/scan --break-chain 4
+	! $(CHECK_GATE_SIMULATE) -f $(CHECKS)/failures/scan/scan.f --top scan_shift_tb > $(CHECKS)/failures/scan.log 2>&1
+	grep -E '^chain  4|scan_shift: FAIL' $(CHECKS)/failures/scan.log
+	! python3 scripts/idle_power.py judge $(CHECKS)/power/idle.power $(CHECKS)/power/workload.power \
+	    > $(CHECKS)/failures/idle_power.log
+	grep 'idle_power: FAIL idle is' $(CHECKS)/failures/idle_power.log

@@ -26,6 +26,7 @@ repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
+source flow/gates.tcl
 
 estimate_parasitics -placement
 source flow/report.tcl
