@@ -74,7 +74,37 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "ncal_tb",
+    "files": [
+      "tb/verdict.sv",
+      "tb/case_data.sv",
+      "tb/spectrum.sv",
+      "tb/stage_driver.sv",
+      "tb/reg_master.sv",
+      "tb/dec_checker.sv",
+      "tb/ncal_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 2,
+    "plusargs": [
+      "+test=workload +seed=2",
+      "+test=idle +seed=3",
+      "+test=registers +seed=4",
+      "+test=resets +seed=5",
+      "+test=reset_lengths +seed=7",
+      "+test=phases +seed=6 +phase1=3 +phase2=830 +skew2=1 +stagger=7",
+      "+test=phases +seed=9 +phase1=830 +phase2=3 +skew2=-1 +hold1=20",
+      "+test=rx_en +seed=8 +phase1=2",
+      "+test=dwell +seed=10",
+      "+test=calibrate +seed=11",
+      "+test=fixed +seed=12",
+      "+test=spectrum +seed=13"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/ncal_model/__init__.py",
   "macros": [

@@ -132,11 +132,12 @@ Second review
      - With all taps zero the trial cannot tell the slips apart and may keep
        a wrong one.
      - The taps reset to the nominal cancellation filter, so the first trial
-       after reset sees cancellation differ. With all taps zero the trial
-       ties and keeps slip 1, which is the nominal alignment. A trial with
-       zero taps written on purpose still cannot resolve a real offset, and
-       this stays a limit of the method.
-     - ``fixed`` (zero taps, tie keeps slip 1)
+       after reset sees cancellation differ. With all taps zero the chosen
+       slip follows the scatter between frames, and the output does not
+       depend on it. A trial with zero taps written on purpose cannot resolve
+       a real offset, and this stays a limit of the method.
+     - ``phases`` (trial from the reset taps), ``spectrum`` (a true tie keeps
+       slip 1)
    * - DR-15
      - serious
      - A slip applied to stage 1 repeats or drops wanted samples during the

@@ -141,7 +141,10 @@ stalls). With ``rx_en`` low, ``dec_valid`` is 0 and ``dec_data`` is 0.
        release, once ``rx_en`` is high
 
 The latency from the pins to ``dec_data`` also holds the FIFO delay, which is
-set at each start of the stream and stays constant until the next.
+set at each start of the stream and stays constant until the next. If word 0
+of a stage arrives with the forwarded edge in the ``core_clk`` cycle after edge
+``K``, word ``j`` of that stage leaves on ``dec_data`` after ``core_clk`` edge
+``K + j + 11`` (at ``DELAY`` and ``SLIP`` of zero for the stage concerned).
 
 Register port
 -------------
@@ -153,7 +156,10 @@ Transfers use a four-phase handshake on ``reg_clk``.
 2. The block raises ``reg_ack`` when the access is complete. For a read,
    ``reg_rdata`` is valid while ``reg_ack`` is high, and 0 otherwise.
 3. The controller lowers ``reg_req``.
-4. The block lowers ``reg_ack``. A new transfer may start in the next cycle.
+4. The block lowers ``reg_ack`` within 12 ``reg_clk`` cycles. A new transfer
+   may start in the next cycle.
+
+``reg_rdata`` reads 0 while a write is acknowledged.
 
 A transfer takes at most 12 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``
 for local registers, and at most 40 for accesses that wait for the frozen copy

@@ -497,6 +497,13 @@ word loaded at ``t`` is invalid, and ``dec_valid`` is low from edge ``t + 6``.
 When it rises before edge ``t``, the word loaded at ``t`` is the first valid
 one, and ``dec_valid`` is high from edge ``t + 6``.
 
+The combiner's history is on the gated branch, so after a gap longer than the
+drain count, or after a start of the stream, the first
+``max(SLIP + ceil((NTAPS - 1)/4), ceil(DELAY/4))`` valid words still hold
+samples from before it. After a stage reset is asserted, ``dec_valid`` is low
+from the 16th ``core_clk`` edge until the stream restarts, and the reset may
+also set that stage's FIFO error bits.
+
 Word lengths
 ------------
 

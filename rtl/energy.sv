@@ -298,10 +298,20 @@ module energy (
     end
 
 `ifndef SYNTHESIS
+    // checks start once reset has been seen, since the start state is arbitrary
+    logic checking;
+    initial checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     // A live read of an entry whose write is still in flight would return a
     // stale sum, so each read is checked against the three pending writes.
     always_ff @(posedge clk) begin
-        if (rst_n && live_read) begin
+        if (checking && rst_n && live_read) begin
             for (int q = 0; q < BANKS; q++) begin
                 assert (!(p1_valid && p1_address[q] == live_address[q]))
                     else $error("energy: bank %0d read of 0x%02h meets its write at e+1", q, live_address[q]);
@@ -322,14 +332,14 @@ module energy (
                 slots_seen[q] <= 8'd1 << fb_slot[3*q+:3];
             end else if (continue_now) begin
                 slots_seen[q] <= slots_seen[q] | (8'd1 << fb_slot[3*q+:3]);
-                assert (!slots_seen[q][fb_slot[3*q+:3]])
+                assert (!checking || !slots_seen[q][fb_slot[3*q+:3]])
                     else $error("energy: bank %0d takes slot %0d twice in a frame", q, fb_slot[3*q+:3]);
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (checking && rst_n) begin
             assert (!(swap_go && (frame_on || p3_valid)))
                 else $error("energy: swap with a write in flight");
         end
@@ -337,7 +347,7 @@ module energy (
 
     // every counted cycle carries the tag of the state
     always_ff @(posedge clk) begin
-        if (rst_n && take) begin
+        if (checking && rst_n && take) begin
             assert (fb_clean && fb_tag == state_tag)
                 else $error("energy: counted frame with tag %0d in state of tag %0d", fb_tag, state_tag);
         end

@@ -378,6 +378,16 @@ module filter_bank #(
     end
 
 `ifndef SYNTHESIS
+    // checks start once reset has been seen, since the start state is arbitrary
+    logic checking;
+    initial checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     // every bank gets each of its eight slots once a frame
     logic [3:0][7:0] slots_seen;
 
@@ -388,11 +398,11 @@ module filter_bank #(
             for (int bank = 0; bank < 4; bank++) begin
                 automatic logic [7:0] seen = fb_first ? 8'd0 : slots_seen[bank];
                 if (fb_first || !fb_valid) begin
-                    assert (slots_seen[bank] == 8'd0 || slots_seen[bank] == 8'hFF)
+                    assert (!checking || slots_seen[bank] == 8'd0 || slots_seen[bank] == 8'hFF)
                         else $error("bank %0d: frame ended with slots %b", bank, slots_seen[bank]);
                 end
                 if (fb_valid) begin
-                    assert (!seen[fb_slot[3*bank +: 3]])
+                    assert (!checking || !seen[fb_slot[3*bank +: 3]])
                         else $error("bank %0d: slot %0d repeated in a frame", bank, fb_slot[3*bank +: 3]);
                     slots_seen[bank] <= seen | (8'd1 << fb_slot[3*bank +: 3]);
                 end else begin
