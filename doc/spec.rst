@@ -467,8 +467,10 @@ The taps reset to the nominal cancellation filter of the modulator (a tap set
 of ``(1 - z^-1)^2 / 4``, that is 512, -1024, 512 and zeros), so the first trial
 after reset already sees cancellation differ between slips. Clearing ``TRIAL_EN``
 abandons a trial. ``trial_pending`` stays set until a trial completes, and a
-pending trial pre-empts a round in progress. A trial run with
-all taps zero cannot tell the slips apart, ends in a tie and keeps slip 1.
+pending trial pre-empts a round in progress. With all taps zero the three
+states measure the stage-1 stream alone, so the chosen slip follows the
+scatter between frames and the output does not depend on it. Only equal
+energies tie, and a tie keeps slip 1.
 
 Idle and clock gating
 ---------------------
