@@ -382,7 +382,7 @@ module filter_bank #(
     logic checking;
     initial checking = 1'b0;
 
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
         if (!rst_n) begin
             checking <= 1'b1;
         end
