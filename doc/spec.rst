@@ -568,6 +568,15 @@ the south edge. No chain ends on a synchroniser's first stage. Flops are
 swapped after the floorplan and stitched by location after global placement.
 In shift mode all four clocks run at 5.0 ns from the tester.
 
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 8 are in
+``core_clk``, chain 9 in ``stg1_fclk``, chain 10 in ``stg2_fclk`` and chain 11
+in ``reg_clk``. The core chains hold about 1,100 flops each, somewhat above the
+first estimate of 1,000. The tester shifts at 200 MHz. It places its drive
+edges and strobes within 500 ps, and the board and probe take up to 1,000 ps
+each way, so 1,500 ps of each 5,000 ps cycle lie outside the block at
+``scan_in`` and ``scan_out``. In functional mode the chain ends are held to
+half a core period.
+
 Units
 -----
 
