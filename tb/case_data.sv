@@ -63,7 +63,7 @@ package case_data;
     for (int i = 0; i <= text.len(); i++) begin
       if (i == text.len() || text.getc(i) == ",") begin
         if (i > start && count < 16) begin
-          taps[count] = text.substr(start, i - 1).atoi();
+          void'($sscanf(text.substr(start, i - 1), "%d", taps[count]));
           count++;
         end
         start = i + 1;

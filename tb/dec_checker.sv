@@ -190,11 +190,11 @@ module dec_checker (
         verdict::fail("dec_valid is high during core reset");
       if (stage_reset_edges >= STAGE_EFFECT && dec_valid)
         verdict::fail("dec_valid is high while a stage is in reset");
-      if (dec_valid && !rx_en_at[8'(edge_number - PIPELINE)])
+      if (dec_valid && !rx_en_at[(edge_number - PIPELINE) & 255])
         verdict::fail("dec_valid is high for a word loaded while rx_en was low");
-      if (steady && dec_valid != rx_en_at[8'(edge_number - PIPELINE)])
+      if (steady && dec_valid != rx_en_at[(edge_number - PIPELINE) & 255])
         verdict::fail($sformatf("dec_valid is %0d, but rx_en was %0d six edges earlier", dec_valid,
-                                rx_en_at[8'(edge_number - PIPELINE)]));
+                                rx_en_at[(edge_number - PIPELINE) & 255]));
       if (dec_valid)
         valid_words++;
       // the first words after a gap hold history from before it
