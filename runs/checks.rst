@@ -50,8 +50,8 @@ Results
      - PASS
    * - ``check-idle-power``
      - idle at most 15% of workload
-     - not measured
-     - FAIL, cannot run
+     - 2.22 of 48.70 mW, 4.6%, final database with extracted parasitics, bench corrected in a copy
+     - FAIL in the repository, the bench stops early
 
 Clock tree and lane skew
 ------------------------
@@ -83,17 +83,102 @@ is reached at ``DELAY`` 5 to 7 and at ``SLIP`` 2, with no margin left.
 Idle power
 ----------
 
-The check could not run. Both bench runs that give the activity stop early on the RTL:
+The check fails in the repository. Both bench runs that give the activity stop early on the RTL in the
+simulator, while Verilator passes them with the same bench and RTL:
 
 .. code-block:: text
 
    BENCH FAIL dec_valid is high for a word loaded while rx_en was low (at 1464023 ps)
-   BENCH FAIL dec_valid is high for a word loaded while rx_en was low (at 1179970 ps)
+   idle_power: FAIL the workload run on the RTL did not pass
 
-A trial of the remaining steps on the placed netlist, with the bench told not to stop at a failure,
-dumped the workload window (1,814 to 4,534 ns) and the idle window (1,890 to 2,890 ns) and gave 194.9
-and 4.4 mW of standard-cell power, 2.3%. That figure is no result: the bench was failing, the clock
-nets had no tree, so flop internal power dominates both windows, and the wires were estimated.
+All twelve sign-off runs of the bench fail in the simulator with this line. A race at the root gate
+(``u_dp_gate``, ``core_clk`` to ``dp_clk``) was suspected first and is ruled out. A flop on
+``core_clk`` feeding a flop on the gated clock of the kit's ICGx2 model, and back, moved data by
+exactly one edge in the simulator, in Verilator and in Icarus. The same test caught the race in all
+three when the gated clock was made one non-blocking step late. In the failing run ``dec_valid``
+rises six edges after ``rx_en_q``, which is the pipeline depth that the checker expects.
+
+The fault is in the bench. The checker reads its history as ``rx_en_at[8'(edge_number -
+PIPELINE)]``. A size cast keeps the sign of the ``longint``, so the index is negative whenever the
+low byte of the edge number is 128 or more, and a read out of range returns 0 (IEEE 1800-2017,
+section 7.4.6). Verilator wraps the index into range instead. With the index masked, ten runs pass,
+and the ``dwell`` and ``calibrate`` runs fail on a second fault:
+
+.. code-block:: text
+
+   BENCH FAIL TAP1 is -1026 after 10 rounds from the model's first word, the model's is 0 (at 5572154 ps)
+
+The case loader reads the tap list with the string method ``atoi``, which takes digits only and no
+sign (IEEE 1800-2017, section 6.16.9), so every negative tap of a case is read as 0. Icarus gives 0
+as well. Verilator reads the sign. All twelve runs pass in the simulator with these two changes to the
+bench, which are not yet made:
+
+.. code-block:: systemverilog
+
+   // dec_checker.sv, three places
+   rx_en_at[(edge_number - PIPELINE) & 255]
+
+   // case_data.sv, parse_taps
+   void'($sscanf(text.substr(start, i - 1), "%d", taps[count]));
+
+The power simulations stay in the simulator. Verilator can't take the netlist run with the kit's cell
+models, because it updates the outputs of their flop primitives within the clock edge. Four
+DFFHQNx1 in a chain passed a bit in two edges instead of four, and the RTL reset synchronizer with
+the kit's DFFASRHQNx1 released after three edges instead of four. The simulator and Icarus gave four
+in both cases.
+
+The figures below were measured with the two changes applied to a copy of the bench, on the routed
+database written by the final stage (DEF, netlist and SPEF), at the TT corner. Both netlist runs
+passed over the windows of their RTL runs, and every one of the 251,281 pins was annotated from
+their activity. The earlier trial, on the placed database with the bench failing, is shown for
+comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power (mW)
+     - Trial, placed
+     - Idle, final
+     - Workload, final
+   * - window
+     - 1,890 to 2,890 and 1,814 to 4,534 ns
+     - 1,890 to 2,890 ns
+     - 1,815 to 4,534 ns
+   * - sequential
+     -
+     - 1.231
+     - 22.614
+   * - combinational
+     -
+     - 0.398
+     - 18.952
+   * - clock
+     -
+     - 0.592
+     - 7.132
+   * - standard cells
+     - 4.4 and 194.9
+     - 2.222
+     - 48.697
+   * - macros, not counted
+     -
+     - 1.031
+     - 15.565
+   * - parasitics
+     - estimated from placement
+     - extracted
+     - extracted
+
+.. code-block:: text
+
+   idle_power: idle 2.2216 mW, workload 48.6971 mW, standard cells only, parasitics extracted
+   idle_power: PASS idle is 4.6% of workload power (limit 15%)
+
+Idle power is 4.6% of workload power, against the limit of 15%. With the root gate closed, the
+forwarded-clock receivers and the always-on control keep running, and sequential internal power is
+more than half of what remains. The make rules start the bench with its default seed, while the
+sign-off power check takes the workload run with ``+seed=2``, so the two workload figures come from
+different stimulus.
 
 Seen failures
 -------------
@@ -126,12 +211,13 @@ its own FAIL line.
      - a copy of the netlist with the SI of the 550th flop of chain 4 tied low
      - ``chain 4: 1100 flops, 96 bits compared, 45 wrong``
    * - ``idle_power.py``
-     - the trial's idle and workload powers swapped
-     - ``FAIL idle is 4427.4% of workload power (limit 15%)``
+     - the measured idle and workload powers swapped
+     - ``FAIL idle is 2192.0% of workload power (limit 15%)``
 
 Not checked
 -----------
 
-The clock tree, lane skew and idle power checks have not yet seen a built tree, a routed database or
-extracted parasitics. The scan check shifts every chain but does not capture, so it says nothing of
+The clock tree and lane skew checks have not yet seen a built tree, a routed database or extracted
+parasitics. The idle power check has, but only with the bench corrected outside the repository, and
+the routed database may change after this run. The scan check shifts every chain but does not capture, so it says nothing of
 the functional paths in shift mode. The latency and four-state benches run on the RTL only.

@@ -1,0 +1,108 @@
+ncal integration notes
+======================
+
+These notes are for the chip team that places the eight copies of ``ncal``.
+Ports, registers and the sample stream are specified in the interface manual,
+and function and margins in the specification.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Make target
+     - File
+   * - layout
+     - ``make gds``
+     - ``build/ncal/final.gds``
+   * - routed database and DEF
+     - ``make final``
+     - ``build/ncal/final.odb``, ``build/ncal/final.def``
+   * - scan-inserted netlist
+     - ``make final``
+     - ``build/ncal/final.v``
+   * - parasitics
+     - ``make final``
+     - ``build/ncal/final.spef``
+   * - constraints by mode
+     - 
+     - ``constraints/func.sdc``, ``constraints/shift.sdc`` and the shared
+       ``constraints/clocks_ports.sdc``
+   * - abstract and timing views
+     - ``make views``
+     - ``build/ncal/views/ncal.lef`` and one Liberty file a corner
+
+The timing views are written in one session a corner, from constraints
+without the driving-cell lines that name the slow library, so that the fast
+view keeps the fast clock-to-output. They are not written yet.
+
+Outline and pins
+----------------
+
+The die is 183.654 x 123.930 um with a core of 179.334 x 119.610 um, 2.16 um in
+from each edge. Signals use M1 to M7. M8 and M9 carry power only, and the
+block's supply pins are its M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west
+     - ``stg1_*`` in the upper half and ``stg2_*`` in the lower half, each bus
+       in bit order with its forwarded clock among its lanes
+   * - north
+     - ``core_clk`` at the centre, ``core_rst_n``, ``rx_en``, ``reg_*``
+   * - east
+     - ``dec_data``, ``dec_valid``
+   * - south, west part
+     - ``scan_*``
+
+The forwarded-clock buses must reach the west pins with the window that the
+interface manual states. The receivers are fenced beside those pins and match
+each data lane's delay to its clock's insertion inside the block.
+
+Power and IR drop
+-----------------
+
+The block's static drop is judged with the supply fed at assumed bump points on
+its M9 straps. Each rail has bumps on a 50 um grid, each moved to the nearest
+strap of its rail, since the straps of one rail stand 21.6 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Strap x positions of the bumps (um)
+     - Bump y positions (um)
+   * - VDD
+     - 30.36, 73.56, 116.76, 159.96
+     - 25.0, 75.0
+   * - VSS
+     - 6.16, 49.36, 92.56, 135.76, 178.96
+     - 50.0, 100.0
+
+The requirements allow 3% of the supply on each rail. Inside a chip the drop of
+the chip's own grid adds to the block's, so the block takes the whole 3% only
+where the chip grid's drop at the bumps is taken as zero. A chip whose own drop
+at the bumps is not zero must give the block the remainder, and the block's
+figure must then be read against that share. Each macro is counted at 2.5 mW.
+
+Clocks and resets
+-----------------
+
+The four clocks are asynchronous. ``core_clk`` enters at the north edge centre
+and its tree is balanced over registers and macro clock pins. Each forwarded
+clock has a small tree inside its receiver fence. Every reset is asynchronous
+in assertion and released through the block's own synchronisers. The minimum
+reset lengths are in the specification's reset table.
+
+Scan
+----
+
+Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``: nine in ``core_clk``,
+one in each forwarded clock and one in ``reg_clk``. Chains invert, because the
+scan flops have only an inverted output. The tester shifts at 200 MHz with all
+four clocks at 5.0 ns, ``scan_en`` and ``scan_mode`` high.
