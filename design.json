@@ -89,7 +89,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 2,
+    "seconds": 3,
     "plusargs": [
       "+test=workload +seed=2",
       "+test=idle +seed=3",

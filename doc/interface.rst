@@ -155,7 +155,8 @@ Transfers use a four-phase handshake on ``reg_clk``.
    ``reg_wdata`` (for a write) and holds them stable.
 2. The block raises ``reg_ack`` when the access is complete. For a read,
    ``reg_rdata`` is valid while ``reg_ack`` is high, and 0 otherwise.
-3. The controller lowers ``reg_req``.
+3. The controller lowers ``reg_req`` at any time after ``reg_ack`` rises.
+   ``reg_ack`` and ``reg_rdata`` hold until then.
 4. The block lowers ``reg_ack`` within 12 ``reg_clk`` cycles. A new transfer
    may start in the next cycle.
 

@@ -112,6 +112,10 @@ shorter than its minimum may leave a half-cleared state.
        dropped without ``reg_ack``
      - 6 ``reg_clk`` and 6 ``core_clk`` cycles
 
+The two stages are built alike. With equal forwarded-clock phases, a reset of
+either stage alone, released at the same point of the clocks, restarts the
+stream on the same ``core_clk`` edge.
+
 The minimum of 6 cycles covers the four reset stages of the destination
 domain plus one cycle for the asynchronous assertion and one of margin. While
 either half of the handshake is in reset, ``reg_ack`` is low and no access
@@ -430,7 +434,8 @@ trial leaves no moves, does not swap the copies and commits the base taps with
 the stored slip. The next round starts at state 0 with the same ``r``.
 
 A round counts as complete, and swaps, once its last state ends. Its
-evaluation runs during the next round and is lost if that round is abandoned.
+evaluation runs during the next round and is lost if that round is abandoned,
+whether or not the evaluation has finished.
 Inside a round or trial the next state commits on the edge after
 ``state_done``. At a round boundary the first state of the next round commits
 seven edges after the last ``state_done`` (swap, start of the evaluation,

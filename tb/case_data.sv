@@ -217,6 +217,30 @@ package case_data;
     settle_regs();
   endfunction
 
+  // every sample of a stage holds one value, so that each output word shows the sum of the taps
+  function automatic void make_constant(int first, int second);
+    name = "constant";
+    words = MAX_WORDS;
+    ntaps = 0;
+    search = 0;
+    delay = 4;
+    slip = 1;
+    rounds = 0;
+    start_word = -1;
+    has_dec = 0;
+    reg_count = 0;
+    set_constant(first, second);
+    settle_regs();
+  endfunction
+
+  // changes the samples while the stream runs
+  function automatic void set_constant(int first, int second);
+    for (int m = 0; m < MAX_WORDS; m++) begin
+      stg1[m] = {4{4'(first)}};
+      stg2[m] = {4{4'(second)}};
+    end
+  endfunction
+
   // sample n of a stage, zero before word 0 and past the last word
   function automatic int sample(bit second, int n);
     logic [15:0] word;

@@ -152,6 +152,7 @@ module ncal_tb;
   longint run_limit = 0;
   int ntaps_dut = 12;
   longint latency_ref = -1;
+  longint restart_edges = -1;
   int slip_offset = 0;
   int shadow[256];
   bit trial_on = 0;
@@ -551,6 +552,10 @@ module ncal_tb;
     phase1 = case_data::random_range(3, int'(period) - 3);
     phase2 = case_data::random_range(3, int'(period) - 3);
     void'($value$plusargs("phase1=%d", phase1));
+
+    // equal phases let the two stages' restarts be compared cycle for cycle
+    if (test_name == "reset_lengths")
+      phase2 = phase1;
     void'($value$plusargs("phase2=%d", phase2));
     if (phase1 < 2 || phase1 > period - 2 || phase2 < 2 || phase2 > period - 2)
       fail("forwarded-clock phases must lie 2 ps or more from a core_clk edge");
@@ -989,6 +994,27 @@ module ncal_tb;
     write_reg(STATUS, 16'hFFFF);
     read_status(status);
 
+    // the controller may keep reg_req high after reg_ack, which then stays high with its data
+    for (int extra = 1; extra <= 3; extra++) begin
+      regs.raise(extra == 2, extra == 2 ? MU : ID, 16'h0003);
+      while (!reg_ack)
+        @(negedge reg_clk);
+      data = reg_rdata;
+      repeat (extra) begin
+        @(negedge reg_clk);
+        if (!reg_ack || reg_rdata != data)
+          fail($sformatf("reg_ack %0d and reg_rdata 0x%04h while reg_req is held after the acknowledge", reg_ack,
+                         reg_rdata));
+      end
+      if (data != (extra == 2 ? 16'h0000 : 16'h4E43))
+        fail($sformatf("reg_rdata reads 0x%04h with reg_ack", data));
+      regs.drop();
+      while (reg_ack)
+        @(negedge reg_clk);
+    end
+    shadow_write(MU, 16'h0003);
+    check_reg(MU);
+
     // read-write registers, search off first so that taps take writes
     write_reg(CTRL, 16'h0000);
     check_reg(CTRL);
@@ -1219,7 +1245,7 @@ module ncal_tb;
   endtask
 
   // after a stage reset alone: access in the first reg_clk cycle, quick restart, trial, same timing
-  task automatic follow_stage_reset(int mask, longint released);
+  task automatic follow_stage_reset(int mask, longint asserted, longint released);
     logic [15:0] data;
     logic [15:0] expected;
     expected = 16'(((mask & STG1) ? 16'h0010 : 16'h0000) | ((mask & STG2) ? 16'h0020 : 16'h0000));
@@ -1232,11 +1258,18 @@ module ncal_tb;
           fail($sformatf("ERRORS reads 0x%04h after%s alone", data, reset_names(mask)));
       end
       begin
+        // a short reset is released before its gap reaches dec_valid
+        while (dec_valid) begin
+          if (edge_now() - asserted >= 16)
+            fail($sformatf("dec_valid is still high 16 core_clk edges after%s was asserted", reset_names(mask)));
+          @(negedge core_clk);
+        end
         while (!dec_valid) begin
           @(negedge core_clk);
           if (edge_now() - released > 20)
             fail($sformatf("no valid word within 20 core_clk cycles of releasing%s", reset_names(mask)));
         end
+        restart_edges = edge_now() - released;
       end
     join
     clear_errors();
@@ -1246,13 +1279,15 @@ module ncal_tb;
   endtask
 
   task automatic stage_reset_alone(int mask, int length);
+    longint asserted;
     longint released;
     out.stop();
     assert_resets(mask);
+    asserted = edge_now();
     cycles(length);
     release_resets(mask);
     released = edge_now();
-    follow_stage_reset(mask, released);
+    follow_stage_reset(mask, asserted, released);
   endtask
 
   // harmless settings, to see a core reset clear them
@@ -1488,18 +1523,29 @@ module ncal_tb;
   task automatic test_reset_lengths();
     logic [15:0] data;
     int span;
+    longint asserted;
+    longint first_restart;
     start_case("calibrate", 2, 0, 0);
     run_checked(100);
 
     // each reset alone at its minimum length, with the stream running
     out.stop();
+    asserted = edge_now();
     pulse_resets(STG1, 0);
-    follow_stage_reset(STG1, edge_now());
+    follow_stage_reset(STG1, asserted, edge_now());
+    first_restart = restart_edges;
     run_checked(60);
     out.stop();
+    asserted = edge_now();
     pulse_resets(STG2, 0);
-    follow_stage_reset(STG2, edge_now());
+    follow_stage_reset(STG2, asserted, edge_now());
     run_checked(60);
+
+    // the stages are alike and their clocks in phase, so each restarts as fast as the other
+    if (restart_edges != first_restart)
+      fail($sformatf("the stream restarted %0d core_clk edges after stg1_rst_n was released, but %0d after stg2_rst_n",
+                     first_restart, restart_edges));
+    $display("stream restarted %0d core_clk edges after either stage reset", restart_edges);
     out.stop();
     scribble();
     pulse_resets(CORE, 0);
@@ -1547,6 +1593,7 @@ module ncal_tb;
     int skew2;
     int stagger;
     int hold1;
+    longint asserted;
     longint released;
     if (!$value$plusargs("skew2=%d", skew2))
       skew2 = 0;
@@ -1561,12 +1608,13 @@ module ncal_tb;
     if (stagger > 0) begin
       out.stop();
       assert_resets(STG1 | STG2);
+      asserted = edge_now();
       cycles(8);
       release_resets(STG1);
       cycles(stagger);
       release_resets(STG2);
       released = edge_now();
-      follow_stage_reset(STG1 | STG2, released);
+      follow_stage_reset(STG1 | STG2, asserted, released);
       run_checked(200);
     end
     if (hold1 > 0) begin
@@ -1687,6 +1735,163 @@ module ncal_tb;
 
     // clearing SEARCH_EN commits the base taps again
     stop_search_and_compare(0);
+    abandon_sweep();
+  endtask
+
+  // output sample of a stream in which every sample of each stage holds one value
+  function automatic int constant_output(int first, int second, int tap_sum);
+    int value;
+    value = (2048 * first - tap_sum * second + 4) >>> 3;
+    if (value > 16383)
+      value = 16383;
+    if (value < -16384)
+      value = -16384;
+    return value;
+  endfunction
+
+  // tap sets of a constant stream, known by their tap sums. After a gap the base set may show first, then the
+  // states alternate between +STEP and -STEP, and the ninth is the first state of the next round.
+  bit sets_on = 0;
+  int set_base = 0;
+  int set_plus = 0;
+  int set_minus = 0;
+  int set_value = 0;
+  int set_states = 0;
+  longint set_boundary = -1;
+  bit set_valid_before = 0;
+
+  always @(negedge core_clk) begin
+    int value;
+    if (sets_on && dec_valid) begin
+      value = int'(signed'(dec_data[14:0]));
+      for (int i = 1; i < 4; i++)
+        if (int'(signed'(dec_data[15 * i +: 15])) != value)
+          fail($sformatf("dec_data 0x%015h holds unequal samples of a constant stream", dec_data));
+      if (!set_valid_before)
+        set_states = 0;
+      if (!set_valid_before || value != set_value) begin
+        if (value == set_base && set_states == 0) begin
+          ;
+        end else if (value == (set_states % 2 == 0 ? set_plus : set_minus)) begin
+          if (set_states == 8)
+            set_boundary = edge_now();
+          set_states++;
+        end else begin
+          fail($sformatf("dec_data sample %0d after %0d states since rx_en rose, expected %0d with %s", value,
+                         set_states, set_states % 2 == 0 ? set_plus : set_minus,
+                         set_states % 2 == 0 ? "+STEP" : "-STEP"));
+        end
+        set_value = value;
+      end
+    end
+    set_valid_before = sets_on && dec_valid;
+  end
+
+  // rx_en falls at each cycle near the end of a round's evaluation, which is then lost with its moves
+  task automatic abandon_sweep();
+    logic [15:0] data;
+    int sum;
+    int reached;
+    int rounds_start;
+    int attempts;
+    int base[16];
+    longint commit_edge;
+    longint start;
+    reset_all();
+    case_data::make_constant(0, 7);
+    release_core_side();
+
+    // band 0 alone is weighted, so that +STEP and -STEP states differ in energy
+    write_reg(CTRL, 16'h0000);
+    write_reg(TAP0 + 3, 16'd160);
+    write_reg(WEIGHT0, 16'h0001);
+    write_reg(WEIGHT0 + 1, 16'h0000);
+    write_reg(WEIGHT0 + 2, 16'h0000);
+    write_reg(DWELL, 16'h0001);
+    write_reg(CTRL, 16'h0003);
+    trial_on = 1;
+    settings_from_shadow();
+    set_rx_en(1);
+    release_stages(0, 0);
+    first_valid_within(20, "the stage resets' release");
+    expect_errors(16'h0030, 16'hFFFF);
+    clear_errors();
+    wait_trial(4000);
+    out.steady = 1;
+    wait_rounds(2, 8000, reached);
+
+    // the base set, read while the round is abandoned
+    set_rx_en(0);
+    sum = 0;
+    for (int k = 0; k < ntaps_dut; k++) begin
+      read_reg(TAP0 + 8'(k), data);
+      base[k] = int'(signed'(data));
+      sum += base[k];
+    end
+    read_reg(ROUNDS, data);
+    rounds_start = int'(data);
+    set_base = constant_output(0, 7, sum);
+    set_plus = constant_output(0, 7, sum + shadow[STEP]);
+    set_minus = constant_output(0, 7, sum - shadow[STEP]);
+    sets_on = 1;
+    set_rx_en(1);
+
+    // the evaluation starts within seven edges before the next round's first commit and lasts 71 cycles
+    attempts = 0;
+    for (int offset = 50; offset <= 72; offset++) begin
+      set_boundary = -1;
+      start = edge_now();
+      while (set_boundary < 0) begin
+        @(negedge core_clk);
+        if (edge_now() - start > 3000)
+          fail("no round boundary seen in dec_data within 3000 core_clk cycles");
+      end
+      commit_edge = set_boundary - 7;
+      if ($test$plusargs("verbose"))
+        $display("round boundary committed at edge %0d, rx_en falls before edge %0d", commit_edge, commit_edge + offset);
+      while (edge_now() < commit_edge + offset - 1)
+        @(negedge core_clk);
+      rx_en = 0;
+      cycles(4);
+      rx_en = 1;
+      attempts++;
+    end
+
+    // the restarted round shows its first state before the counts are read
+    start = edge_now();
+    while (set_states == 0 || set_valid_before == 0) begin
+      @(negedge core_clk);
+      if (edge_now() - start > 200)
+        fail("no state committed after rx_en rose");
+    end
+    expect_reg(ROUNDS, 16'(rounds_start + attempts), " (ROUNDS after each round was followed by an abandoned one)");
+    for (int k = 0; k < ntaps_dut; k++)
+      expect_reg(TAP0 + 8'(k), 16'(base[k]), $sformatf(" (TAP%0d after evaluations lost to abandoned rounds)", k));
+    sets_on = 0;
+    $display("rx_en fell %0d times near the end of an evaluation", attempts);
+
+    // full-scale inputs and taps drive the output into both limits
+    write_reg(CTRL, 16'h0000);
+    for (int k = 0; k < ntaps_dut; k++)
+      write_reg(TAP0 + 8'(k), 16'h07FF);
+    case_data::set_constant(7, -8);
+    expect_constant(constant_output(7, -8, 2047 * ntaps_dut));
+    for (int k = 0; k < ntaps_dut; k++)
+      write_reg(TAP0 + 8'(k), 16'h0800);
+    case_data::set_constant(-8, -8);
+    expect_constant(constant_output(-8, -8, -2048 * ntaps_dut));
+  endtask
+
+  // waits for a new constant input to pass the pipeline, then checks 32 words
+  task automatic expect_constant(int value);
+    logic [59:0] word;
+    word = {4{15'(value)}};
+    cycles(40);
+    for (int i = 0; i < 32; i++) begin
+      cycles(1);
+      if (!dec_valid || dec_data != word)
+        fail($sformatf("dec_data 0x%015h (valid %0d) for a constant input, expected 0x%015h", dec_data, dec_valid, word));
+    end
   endtask
 
   // weighted energy per frame of one state of the frozen copy
