@@ -78,3 +78,65 @@ input_ns = [0.0, 2.0]
 name = ["reg_ack", "reg_rdata*"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+# crossings between the four asynchronous clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stg1_fifo.wptr_gray", "u_stg2_fifo.wptr_gray"]
+reason = "Gray write pointers of the receive FIFOs, two stages into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_toggle", "u_regbank.ack_toggle"]
+reason = "request and acknowledge toggles of the register handshake, two stages each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stg1_fifo.mem", "u_stg2_fifo.mem"]
+to = ["u_stg1_fifo.rdata", "u_stg2_fifo.rdata"]
+reason = "FIFO words are read only behind the synchronised write pointer, two or more cycles after their write"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.req_address", "u_reg_port.req_wdata", "u_reg_port.req_write"]
+reason = "held by the register port from before the request toggle until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regbank.ack_rdata"]
+to = ["u_reg_port.rdata_q"]
+reason = "read data held by the core half from before the acknowledge toggle until the next request"
+
+# resets, asserted asynchronously and released through each domain's own synchroniser
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.u_first", "u_core_reset.u_second", "u_core_reg_reset.u_first", "u_core_reg_reset.u_second"]
+reason = "core reset into core_clk, and into reg_clk for the register half of the handshake"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["reg_rst_n"]
+to = ["u_reg_reset.u_first", "u_reg_reset.u_second", "u_reg_core_reset.u_first", "u_reg_core_reset.u_second"]
+reason = "register-port reset into reg_clk, and into core_clk for the core half of the handshake"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["stg1_rst_n"]
+to = ["u_stg1_reset.u_first", "u_stg1_reset.u_second", "u_stg1_core_reset.u_first", "u_stg1_core_reset.u_second"]
+reason = "stage-1 reset into its forwarded clock, and into core_clk to restart the read sides"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["stg2_rst_n"]
+to = ["u_stg2_reset.u_first", "u_stg2_reset.u_second", "u_stg2_core_reset.u_first", "u_stg2_core_reset.u_second"]
+reason = "stage-2 reset into its forwarded clock, and into core_clk to restart the read sides"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode belongs to the block's test interface and is held by case analysis in both modes; the chains are selected by scan_en alone, so no cell reads it"
