@@ -10,6 +10,8 @@ REFERENCE = gatesyn ref --top ncal --remove-port scan_out --threads $(THREADS) $
 
 # layout
 LAYOUT = laypnr -exit -no_init -threads $(THREADS)
+# laypnr's tree builder spends skew on slack unless -max_skew bounds it. The bound is a flow setting.
+export TREE_SKEW_OPTION = -max_skew
 
 # equivalence of the placed netlist with the RTL
 EQUIVALENCE = tools/equivalence.sh
