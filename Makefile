@@ -6,7 +6,7 @@ SDC = constraints/func.sdc constraints/shift.sdc constraints/clocks_ports.sdc
 export BUILD_DIR = $(BUILD)
 export THREADS NTAPS
 
-.PHONY: all synth floorplan place check picture equivalence early clean
+.PHONY: all synth floorplan place cts route final gds eco check picture picture-placed equivalence early clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -30,13 +30,43 @@ $(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl flow/rc.tcl flow/scan.
 
 $(BUILD)/place.def: $(BUILD)/place.odb
 
+# scripts that every stage from the clock tree on sources
+STAGE_TCL = $(addprefix flow/,settings.tcl libraries.tcl scenes.tcl queries.tcl regions.tcl report.tcl rc.tcl)
+
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl flow/lanes.tcl $(STAGE_TCL)
+	$(LAYOUT) -log $(BUILD)/cts.log flow/cts.tcl
+
+route: $(BUILD)/route.odb
+$(BUILD)/route.odb: $(BUILD)/cts.odb flow/route.tcl $(STAGE_TCL)
+	$(LAYOUT) -log $(BUILD)/route.log flow/route.tcl
+
+final: $(BUILD)/final.odb
+$(BUILD)/final.odb: $(BUILD)/route.odb flow/finish.tcl $(STAGE_TCL)
+	$(LAYOUT) -log $(BUILD)/final.log flow/finish.tcl
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	python3 flow/gds.py --def $(BUILD)/final.def --out $@
+
+# The change stage edits the routed database in place and writes the final files again.
+eco: $(BUILD)/final.odb
+	$(LAYOUT) -log $(BUILD)/eco.log flow/eco.tcl
+	python3 flow/gds.py --def $(BUILD)/final.def --out $(BUILD)/final.gds
+
 check: $(BUILD)/place.odb
 	$(LAYOUT) -log $(BUILD)/check.log flow/check.tcl
 
 picture: doc/layout.png
-doc/layout.png: $(BUILD)/place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
-	python3 flow/png_palette.py $(BUILD)/layout.png $@
+doc/layout.png: $(BUILD)/final.odb flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture_routed.tcl > $(BUILD)/picture.log 2>&1
+	python3 flow/png_palette.py $(BUILD)/layout_routed.png $@
+
+# the placed block, without wires
+picture-placed: $(BUILD)/place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture_placed.log 2>&1
 
 equivalence: $(BUILD)/place.odb
 	$(EQUIVALENCE) $(BUILD)
@@ -113,17 +143,20 @@ check-scan:
 	    [ $$status -eq 0 ] && grep -q 'scan_shift: PASS' $(CHECKS)/scan/scan.log
 
 # The bench's power windows come from a run on the RTL, and the netlist run must pass over the same windows.
+# Each run takes the seed that design.json gives it, so the stimulus is the sign-off power check's.
+SEED_workload = 2
+SEED_idle = 3
 check-idle-power: $(CHECKS)/power/workload.power $(CHECKS)/power/idle.power
 	python3 scripts/idle_power.py judge $^
 
 $(CHECKS)/power/%.power: $(CHECKS)/rtl_cells.f check-always
 	@mkdir -p $(CHECKS)/power
 	$(CHECK_SIMULATE) -f $< $(RTL) models/fakeregfile_64x64.v $(BENCH_FILES) --top ncal_tb \
-	    +test=$* +period_ns=0.833333 > $(CHECKS)/power/rtl_$*.log 2>&1 || (tail -3 $(CHECKS)/power/rtl_$*.log; false)
+	    +test=$* +seed=$(SEED_$*) +period_ns=0.833333 > $(CHECKS)/power/rtl_$*.log 2>&1 || (tail -3 $(CHECKS)/power/rtl_$*.log; false)
 	python3 scripts/idle_power.py window $* $(CHECKS)/power/rtl_$*.log > $(CHECKS)/power/$*.window
 	python3 scripts/cell_wrappers.py $(CHECKS)/power/cells.v $(CHECKS)/power/cells.f $(CHECK_NETLIST)
 	$(CHECK_GATE_SIMULATE) -f $(CHECKS)/power/cells.f $(CHECK_NETLIST) models/fakeregfile_64x64.v $(BENCH_FILES) \
-	    tests/power/power_window.sv --top ncal_tb --top power_window +test=$* +period_ns=0.833333 \
+	    tests/power/power_window.sv --top ncal_tb --top power_window +test=$* +seed=$(SEED_$*) +period_ns=0.833333 \
 	    $$(cat $(CHECKS)/power/$*.window) +vcd=$(CHECKS)/power/$*.full.vcd \
 	    > $(CHECKS)/power/gate_$*.log 2>&1 || (tail -3 $(CHECKS)/power/gate_$*.log; false)
 	python3 scripts/idle_power.py bench $* $(CHECKS)/power/rtl_$*.log $(CHECKS)/power/gate_$*.log

@@ -122,6 +122,20 @@ either half of the handshake is in reset, ``reg_ack`` is low and no access
 starts. While a stage is in reset its FIFO has no running writer, so the read
 sides do not start.
 
+Clock trees
+~~~~~~~~~~~
+
+Every port except the clocks has a ``BUFx2`` buffer beside its pin. The sixteen
+memory clock gates are taken off ``dp_clk`` while the register trees are built
+with a skew bound of 40 ps. Each gate is then hung on the branch net at which
+the arrival at its macro comes nearest the mean arrival at the gated
+registers. Trunk nets route on M5 to M7 at twice the minimum spacing and
+minimum width, because ASAP7 allows no width between one and five tracks on
+these layers. Each forwarded-clock tree lies inside its receiver fence. Each
+data lane has two ``BUFx2`` delay cells inside the fence in front of its
+capture register, which bring its pin-to-capture delay within 11 ps of its
+clock's insertion.
+
 Receivers and FIFOs
 -------------------
 

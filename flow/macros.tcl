@@ -31,7 +31,7 @@ for {set bank [expr {$bank_count - 1}]} {$bank >= 0} {incr bank -1} {
     set x_a [snap_west [expr {$x_b - $channel - $memory_width}] [$core xMin] $site_step]
     place_macro -macro_name $copy_b -orientation R0 -location [list [expr {double($x_b) / $dbu}] [expr {double([$core yMin]) / $dbu}]]
     place_macro -macro_name $copy_a -orientation MY -location [list [expr {double($x_a) / $dbu}] [expr {double([$core yMin]) / $dbu}]]
-    set right $x_a
+    set right [expr {$x_a - $site_step}]
 }
 dict for {bank copies} $memories {
     dict for {copy name} $copies { [$block findInst $name] setPlacementStatus FIRM }

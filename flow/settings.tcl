@@ -45,3 +45,35 @@ set scan_chain_first {core_clk 0 stg1_fclk 9 stg2_fclk 10 reg_clk 11}
 # placement
 set place_density 0.60
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# port buffers
+set port_buffer BUFx2_ASAP7_75t_L
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+# half of the 80 ps budget, the rest kept for routing and the spread between corners
+set clock_max_skew 40
+set clock_trunk_layers M5-M7
+set fences {rx1 stg1_* rx2 stg2_*}
+
+# lane delay match, each lane within this of its clock's insertion at SS before routing
+set lane_delay_cell BUFx2_ASAP7_75t_L
+set lane_match_tolerance 8
+
+# repair after the tree
+set setup_margin 10
+set hold_margin 5
+
+# routing
+set route_hold_margin 5
+set route_setup_margin 5
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# change stage
+# A hold margin just under zero mends only the ends that miss and pads no others, so a layout
+# that meets timing passes through unchanged.
+set eco_hold_margin -0.01
+set eco_parasitics build/signoff/ncal/parasitics

@@ -1,0 +1,6 @@
+stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,date,commit
+cts,18.0,0,,,,9607,2026-12-23,39ba230
+cts,18.9,0,,,,9553,2026-12-23,39ba230
+final,28.4,0,2.1,0,9,9659,2026-12-23,fae26f1
+final,33.2,0,5.5,0,9,9675,2026-12-23,223cf61
+eco,33.2,0,5.5,0,9,9675,2026-12-23,a92cc32
