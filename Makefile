@@ -91,7 +91,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/ncal.toml --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/ncal.toml --only lock,design,bench,mutants,coverage --out build/ci/function
 ci-place: place
 ci-check: check
 ci-equivalence: equivalence
@@ -193,3 +193,12 @@ check-failures: $(CHECKS)/rtl_cells.f
 	! python3 scripts/idle_power.py judge $(CHECKS)/power/idle.power $(CHECKS)/power/workload.power \
 	    > $(CHECKS)/failures/idle_power.log
 	grep 'idle_power: FAIL idle is' $(CHECKS)/failures/idle_power.log
+
+# the whole sign-off: every result rebuilt, the sign-off command, then the project's checks
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	signoff run signoff/ncal.toml || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory check-failures || status=1; \
+	exit $$status

@@ -29,7 +29,9 @@ First review
        level of 2, and errors are judged on the read side with the thresholds
        of the depth budget.
      - ``phases``: extreme forwarded-clock phases with the buses a word apart,
-       no FIFO error in steady state
+       no FIFO error in steady state. This is a bench check, not an RTL
+       assertion, because a stage reset can raise a FIFO error while the read
+       sides still run, before the reset reaches ``core_clk``
    * - DR-2
      - serious
      - A fixed guard time left out the filter-bank latency, so frames made

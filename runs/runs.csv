@@ -1,4 +1,6 @@
 stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,date,commit
+synth,,,,,,8494,2026-12-23,0c65dfa
+place,30.5,0,,,,,2026-12-23,c62650b
 cts,18.0,0,,,,9607,2026-12-23,39ba230
 cts,18.9,0,,,,9553,2026-12-23,39ba230
 final,28.4,0,2.1,0,9,9659,2026-12-23,fae26f1
