@@ -5,6 +5,35 @@ Seven scripts cover the targets that the sign-off command does not measure. Each
 FAIL line with its figure and exits non-zero on a failure or when it cannot run. The make targets
 run them on the final database when it exists, and otherwise on the placed one.
 
+Routed layout
+-------------
+
+``make -k checks`` ran on the routed layout built by ``make gds`` from commit
+``6ed170a``, with the SPEF that the flow extracts, and every check passed::
+
+    slvt_share: PASS SLVT 6.7% of standard cells (limit 35%) in build/ncal/final.def
+    clock_tree: PASS core_clk skew 33.1 ps (limit 80) at SS
+    clock_tree: PASS core_clk insertion 247.4 ps (limit 350) at SS
+    clock_tree: PASS stg1_fclk insertion 65.5 ps (limit 150) over 156 pins, skew 2.1 ps, at SS
+    clock_tree: PASS stg2_fclk insertion 64.9 ps (limit 150) over 156 pins, skew 2.3 ps, at SS
+    clock_tree: PASS core_clk skew 18.0 ps (limit 80) at FF
+    clock_tree: PASS core_clk insertion 141.6 ps (limit 350) at FF
+    clock_tree: PASS stg1_fclk insertion 38.2 ps (limit 150) over 156 pins, skew 2.0 ps, at FF
+    clock_tree: PASS stg2_fclk insertion 38.2 ps (limit 150) over 156 pins, skew 2.2 ps, at FF
+    lane_skew: PASS worst lane difference -7.2 ps (limit 30) at SS, parasitics extracted (build/ncal/final.spef)
+    lane_skew: PASS worst lane difference -6.1 ps (limit 30) at FF, parasitics extracted (build/ncal/final.spef)
+    latency: PASS worst 8 core_clk cycles (limit 8) over 48 measurements
+    four_state: PASS no unknown bit on any output in 5296 samples after reset
+    scan_shift: PASS 12 chains shifted, 4098 bits compared at scan_out
+    idle_power: idle 2.2653 mW, workload 48.4139 mW, standard cells only, parasitics extracted (build/ncal/final.spef)
+    idle_power: PASS idle is 4.7% of workload power (limit 15%)
+
+The latency and four-state checks run on the RTL. The scan check shifts the
+routed netlist and does not capture.
+
+Placed database
+---------------
+
 The run below was made on the placed database before clock tree synthesis: 61,606 standard cells
 and 8 macros, scan chains stitched (nine of 1,095 to 1,100 flops in ``core_clk``, 154 in each
 forwarded clock, 51 in ``reg_clk``). No SPEF existed, so every timing and power figure rests on the
