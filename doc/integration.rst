@@ -67,9 +67,13 @@ each data lane's delay to its clock's insertion inside the block.
 Power and IR drop
 -----------------
 
-The block's static drop is judged with the supply fed at assumed bump points on
-its M9 straps. Each rail has bumps on a 50 um grid, each moved to the nearest
-strap of its rail, since the straps of one rail stand 21.6 um apart.
+The block's supply pins are its M9 straps, 2 um wide and 6 um apart on each
+rail, with VSS and VDD alternating. The static drop is judged with the supply
+fed at assumed bump points on these straps. Each rail has bumps on a 50 um
+grid, and the two grids are offset by 25 um in x and in y. In the block's
+coordinates the VDD bumps stand at x = 25, 75, 125 and 175 um and the VSS bumps
+at x = 0, 50, 100 and 150 um, at the heights in the table. Each bump is moved
+in x to the nearest strap of its rail.
 
 .. list-table::
    :header-rows: 1
@@ -78,10 +82,10 @@ strap of its rail, since the straps of one rail stand 21.6 um apart.
      - Strap x positions of the bumps (um)
      - Bump y positions (um)
    * - VDD
-     - 30.36, 73.56, 116.76, 159.96
+     - 24.16, 72.16, 126.16, 174.16
      - 25.0, 75.0
    * - VSS
-     - 6.16, 49.36, 92.56, 135.76, 178.96
+     - 3.16, 51.16, 99.16, 147.16
      - 50.0, 100.0
 
 The requirements allow 3% of the supply on each rail. Inside a chip the drop of

@@ -8,8 +8,8 @@ gds = "build/ncal/final.gds"
 
 # assumed bump points on the M9 straps, 50 um apart per rail (integration notes)
 [power]
-sources.VDD = [["M9", 30.36, 25.0], ["M9", 73.56, 25.0], ["M9", 116.76, 25.0], ["M9", 159.96, 25.0], ["M9", 30.36, 75.0], ["M9", 73.56, 75.0], ["M9", 116.76, 75.0], ["M9", 159.96, 75.0]]
-sources.VSS = [["M9", 6.16, 50.0], ["M9", 49.36, 50.0], ["M9", 92.56, 50.0], ["M9", 135.76, 50.0], ["M9", 178.96, 50.0], ["M9", 6.16, 100.0], ["M9", 49.36, 100.0], ["M9", 92.56, 100.0], ["M9", 135.76, 100.0], ["M9", 178.96, 100.0]]
+sources.VDD = [["M9", 24.16, 25.0], ["M9", 72.16, 25.0], ["M9", 126.16, 25.0], ["M9", 174.16, 25.0], ["M9", 24.16, 75.0], ["M9", 72.16, 75.0], ["M9", 126.16, 75.0], ["M9", 174.16, 75.0]]
+sources.VSS = [["M9", 3.16, 50.0], ["M9", 51.16, 50.0], ["M9", 99.16, 50.0], ["M9", 147.16, 50.0], ["M9", 3.16, 100.0], ["M9", 51.16, 100.0], ["M9", 99.16, 100.0], ["M9", 147.16, 100.0]]
 
 [[macro]]
 name = "fakeregfile_64x64"
