@@ -194,6 +194,14 @@ check-failures: $(CHECKS)/rtl_cells.f
 	    > $(CHECKS)/failures/idle_power.log
 	grep 'idle_power: FAIL idle is' $(CHECKS)/failures/idle_power.log
 
+# hand-off views for the radio top: abstract and one timing view a corner
+.PHONY: views
+views: $(BUILD)/views/ncal.lef
+$(BUILD)/views/ncal.lef: $(BUILD)/final.odb flow/views.tcl constraints/clocks_ports.sdc
+	for corner in SS TT FF; do \
+	    VIEW_CORNER=$$corner $(LAYOUT) -log $(BUILD)/views.$$corner.log flow/views.tcl || exit 1; \
+	done
+
 # the whole sign-off: every result rebuilt, the sign-off command, then the project's checks
 .PHONY: signoff
 signoff: gds

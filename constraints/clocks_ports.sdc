@@ -22,7 +22,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# A timing view for the radio top is written without the drivers, because the
+# top times its own, and a driver here would count into every arc of the view.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -32,11 +32,15 @@ Hand-off views
        ``constraints/clocks_ports.sdc``
    * - abstract and timing views
      - ``make views``
-     - ``build/ncal/views/ncal.lef`` and one Liberty file a corner
+     - ``build/ncal/views/ncal.lef`` and ``ncal_SS.lib``, ``ncal_TT.lib``,
+       ``ncal_FF.lib``
 
-The timing views are written in one session a corner, from constraints
-without the driving-cell lines that name the slow library, so that the fast
-view keeps the fast clock-to-output. They are not written yet.
+The timing views are written in one session a corner, so that each view keeps
+its own corner's clock-to-output, from the functional constraints without the
+input drivers, which the top times itself. The timing-model writer leaves out
+path exceptions given with ``-through`` or ``-to``, so a view may be tighter than
+the block. The views are written but not yet compared against a flat run of
+the top.
 
 Outline and pins
 ----------------
