@@ -9,6 +9,11 @@ export THREADS NTAPS
 .PHONY: all synth floorplan place cts route final gds eco check picture picture-placed equivalence early clean
 .DELETE_ON_ERROR:
 
+# A stage is redone when the content of its inputs changes, not only their dates.
+CONTENT_STAGES = $(addprefix $(BUILD)/,synth.v floorplan.odb place.odb cts.odb route.odb final.odb final.gds)
+CONTENT = python3 flow/content.py
+$(shell $(CONTENT) settle $(BUILD) $(CONTENT_STAGES))
+
 all: place
 
 synth: $(BUILD)/synth.v
@@ -19,14 +24,17 @@ $(BUILD)/synth.v: $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
 		> $(BUILD)/reference.log 2>&1 || (cat $(BUILD)/reference.log; false)
 	python3 flow/units.py $@ > $(BUILD)/synth.units.txt
 	cat $(BUILD)/synth.units.txt
+	$(CONTENT) record $(BUILD) $@ $^
 
 floorplan: $(BUILD)/floorplan.odb
 $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(addprefix flow/,floorplan.tcl settings.tcl libraries.tcl rc.tcl macros.tcl pins.tcl pdn.tcl fences.tcl scan.tcl queries.tcl)
 	$(LAYOUT) -log $(BUILD)/floorplan.log flow/floorplan.tcl
+	$(CONTENT) record $(BUILD) $@ $^
 
 place: $(BUILD)/place.odb
 $(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl flow/rc.tcl flow/scan.tcl flow/report.tcl flow/gates.tcl
 	$(LAYOUT) -log $(BUILD)/place.log flow/place.tcl
+	$(CONTENT) record $(BUILD) $@ $^
 
 $(BUILD)/place.def: $(BUILD)/place.odb
 
@@ -36,20 +44,24 @@ STAGE_TCL = $(addprefix flow/,settings.tcl libraries.tcl scenes.tcl queries.tcl 
 cts: $(BUILD)/cts.odb
 $(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl flow/lanes.tcl $(STAGE_TCL)
 	$(LAYOUT) -log $(BUILD)/cts.log flow/cts.tcl
+	$(CONTENT) record $(BUILD) $@ $^
 
 route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(BUILD)/cts.odb flow/route.tcl $(STAGE_TCL)
 	$(LAYOUT) -log $(BUILD)/route.log flow/route.tcl
+	$(CONTENT) record $(BUILD) $@ $^
 
 final: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(BUILD)/route.odb flow/finish.tcl $(STAGE_TCL)
 	$(LAYOUT) -log $(BUILD)/final.log flow/finish.tcl
+	$(CONTENT) record $(BUILD) $@ $^
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
 gds: $(BUILD)/final.gds
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
 	python3 flow/gds.py --def $(BUILD)/final.def --out $@
+	$(CONTENT) record $(BUILD) $@ $^
 
 # The change stage edits the routed database in place and writes the final files again.
 eco: $(BUILD)/final.odb
