@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. They worked concrete cases
-through it and reported faults that they could show. A second review of the
-plan followed later, on the same terms. Each finding below is closed by a fix
+The plan was reviewed before design work, independently of its writing and
+from the requirements and the plan alone, by working concrete cases through it.
+Only faults that a case could show were kept. A second review of the plan
+followed later, on the same terms. Each finding below is closed by a fix
 in the specification or stands as stated, and names the test or run that
 covers it. Test names are the bench runs (``+test=NAME``).
 
