@@ -5,6 +5,33 @@ Seven scripts cover the targets that the sign-off command does not measure. Each
 FAIL line with its figure and exits non-zero on a failure or when it cannot run. The make targets
 run them on the final database when it exists, and otherwise on the placed one.
 
+Routed layout with the final grid
+---------------------------------
+
+``make -k checks`` on the layout that ``make gds`` built from commit
+``cfde1d8`` (the power grid of the IR-drop record), with the flow's SPEF::
+
+    slvt_share: PASS SLVT 4.5% of standard cells (limit 35%) in build/ncal/final.def
+    clock_tree: PASS core_clk skew 40.3 ps (limit 80) at SS
+    clock_tree: PASS core_clk insertion 269.0 ps (limit 350) at SS
+    clock_tree: PASS stg1_fclk insertion 68.3 ps (limit 150) over 156 pins, skew 1.9 ps, at SS
+    clock_tree: PASS stg2_fclk insertion 68.1 ps (limit 150) over 156 pins, skew 3.5 ps, at SS
+    clock_tree: PASS core_clk skew 26.4 ps (limit 80) at FF
+    clock_tree: PASS core_clk insertion 157.8 ps (limit 350) at FF
+    clock_tree: PASS stg1_fclk insertion 40.4 ps (limit 150) over 156 pins, skew 1.7 ps, at FF
+    clock_tree: PASS stg2_fclk insertion 41.1 ps (limit 150) over 156 pins, skew 3.5 ps, at FF
+    lane_skew: PASS worst lane difference -15.0 ps (limit 30) at SS, parasitics extracted (build/ncal/final.spef)
+    lane_skew: PASS worst lane difference -10.5 ps (limit 30) at FF, parasitics extracted (build/ncal/final.spef)
+    latency: PASS worst 8 core_clk cycles (limit 8) over 48 measurements
+    four_state: PASS no unknown bit on any output in 5296 samples after reset
+    scan_shift: PASS 12 chains shifted, 4098 bits compared at scan_out
+    idle_power: idle 2.2920 mW, workload 48.4933 mW, standard cells only, parasitics extracted (build/ncal/final.spef)
+    idle_power: PASS idle is 4.7% of workload power (limit 15%)
+
+Against the layout of ``6ed170a`` below, the denser grid took routing room, so
+the tree grew: skew rose from 33.1 to 40.3 ps and insertion from 247 to 269 ps
+at SS, and the worst lane difference from 7.2 to 15.0 ps.
+
 Routed layout
 -------------
 

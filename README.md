@@ -19,43 +19,48 @@ notes for chip integration are `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run on the layout of
-commit `6ed170a` ends in SIGNOFF OPEN: 27 checks pass and static IR drop fails
-(`runs/second-signoff.rst`, `runs/signoff.csv`), which stands open in
-`signoff/pending`. The RTL is frozen at commit `223cf61`.
+The whole sign-off run on the layout of commit `cfde1d8` gives **SIGNOFF
+PASS** (28 checks pass, `runs/third-signoff.rst`, `runs/signoff.csv`), and the
+project's own checks pass on the same layout (`runs/checks.rst`). The RTL is
+frozen at commit `223cf61`. `signoff/pending` holds only a project note on the
+planned size.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, both modes, SS and FF | met | +22.3 ps worst | sign-off `slack`, layout of `6ed170a` |
-| Hold, both modes, SS and FF | met | +6.5 ps worst | sign-off `slack`, layout of `6ed170a` |
+| Setup, both modes, SS and FF | met | +27.4 ps worst | sign-off `slack`, layout of `cfde1d8` |
+| Hold, both modes, SS and FF | met | +3.7 ps worst | sign-off `slack`, layout of `cfde1d8` |
+| Static IR drop per rail | 3% | 1.57% VDD, 2.62% VSS | sign-off `ir`, layout of `cfde1d8` |
 | Sustained stream | 4 samples a cycle | 4.000 | bench `+test=workload` under sign-off |
-| core_clk skew, insertion | 80 ps, 350 ps | 33 ps, 247 ps at SS (18, 142 at FF) | `make check-clock-tree` on `6ed170a` |
-| Forwarded-clock insertion | 150 ps | 65 ps at SS, 38 ps at FF | `make check-clock-tree` on `6ed170a` |
-| Lane skew | 30 ps | 7.2 ps worst at SS, 6.1 at FF | `make check-lane-skew` on `6ed170a` |
-| Idle against workload power | at most 15% | 4.7% (2.27 against 48.41 mW) | `make check-idle-power` on `6ed170a` |
-| SLVT share | at most 35% | 6.7% | `make check-slvt` on `6ed170a` |
+| core_clk skew, insertion | 80 ps, 350 ps | 40 ps, 269 ps at SS (26, 158 at FF) | `make check-clock-tree` on `cfde1d8` |
+| Forwarded-clock insertion | 150 ps | 68 ps at SS, 41 ps at FF | `make check-clock-tree` on `cfde1d8` |
+| Lane skew | 30 ps | 15.0 ps worst at SS, 10.5 at FF | `make check-lane-skew` on `cfde1d8` |
+| Idle against workload power | at most 15% | 4.7% (2.29 against 48.49 mW) | `make check-idle-power` on `cfde1d8` |
+| SLVT share | at most 35% | 4.5% | `make check-slvt` on `cfde1d8` |
 | Latency, FIFO read register to `dec_data` | at most 8 cycles | 6 to 8 | `make check-latency`, RTL |
 | Unknown outputs after reset | none | none in 5,296 samples | `make check-four-state`, RTL |
-| Scan shift through every chain | 12 chains | 12 of 12 | `make check-scan` on `6ed170a` |
+| Scan shift through every chain | 12 chains | 12 of 12 | `make check-scan` on `cfde1d8` |
 | Utilization | 52% at the floorplan | 52.0% (core 179.3 x 119.6 um), 54.2% routed | `make place`, `make final` |
-| Static IR drop per rail | 3% | **8.9% VDD, 9.0% VSS** at a macro | sign-off `ir`, layout of `6ed170a` |
 | Mutants | 85% all, 70% control | 93%, 75% | sign-off `mutants`, `runs/mutants.rst` |
 | Coverage | 90% lines and branches | 99.4%, 98.4% | sign-off `coverage` |
-| Planned size | about 50,000 cells | 64,597 routed cells at 8 taps | `runs/first-synthesis.rst` |
+| Planned size | about 50,000 cells | 64,815 routed cells at 8 taps | `runs/first-synthesis.rst` |
 
 Open items and known weaknesses:
 
-- Static IR drop peaks at the south-east macros, which the grid feeds through
-  one or two thin M5 straps each.
 - The planned size of about 50,000 cells cannot be reached within the
   accepted tap range; the filter bank alone is about 39,000 cells, and the
-  specification records the corrected size.
+  specification records the corrected size. The locked setting of 100,000
+  cells differs from both.
 - The calibration lowers the weighted out-of-band energy, but the reference
   model shows that the in-band leakage is not guaranteed to fall with it
   (`runs/model.rst`).
-- Paths and power of the register-file macros rest on their typical-only view
-  and are estimates.
-- Timing abstracts for the radio top are not written yet.
+- Paths, power and IR drop of the register-file macros rest on their
+  typical-only view and are estimates. VSS drop has 0.38% of margin.
+- The timing views for the radio top (`make views`) are written but not yet
+  compared against a flat run of a top.
+- FIFO errors in steady state (DR-1) are checked by the bench, not by an RTL
+  assertion.
+- Eight mutants survive, each worked through as invisible at the ports
+  (`runs/mutants.rst`).
 - The block has one level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
@@ -90,6 +95,7 @@ check.
 | `make checks` | the project's checks of targets that sign-off does not measure |
 | `make check-failures` | each of those checks shown to fail on a bad input |
 | `make signoff` | everything from a clean checkout, sign-off and the checks |
+| `make views` | abstract LEF and timing views at SS, TT and FF |
 | `make picture` | `doc/layout.png` from the routed DEF |
 
 The reference model is in `model/`. `python3 model/gen_cases.py` writes the
