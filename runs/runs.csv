@@ -6,3 +6,5 @@ cts,18.9,0,,,,9553,2026-12-23,39ba230
 final,28.4,0,2.1,0,9,9659,2026-12-23,fae26f1
 final,33.2,0,5.5,0,9,9675,2026-12-23,223cf61
 eco,33.2,0,5.5,0,9,9675,2026-12-23,a92cc32
+final,22.3,0,6.5,0,0,9662,2026-12-23,6ed170a
+final,27.4,0,3.7,0,0,9663,2026-12-23,cfde1d8
