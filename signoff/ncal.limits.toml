@@ -73,3 +73,8 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 4.0
+
+# outline at rtl freeze, 1.5:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22761
