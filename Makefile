@@ -179,10 +179,20 @@ $(CHECKS)/power/%.power: $(CHECKS)/rtl_cells.f check-always
 	    || (tail -3 $(CHECKS)/power/$*.log; false)
 	grep '^cell_power:' $(CHECKS)/power/$*.log > $@
 
-# Each check must fail on a bad input: two SLVT cells of three, a missing file, the layout before its clock tree,
-# a tighter latency limit, a floating input, a broken chain and swapped power windows. Run it after the checks.
+# Each check must fail on a bad input: an outline wider than the settings, two SLVT cells of three, a missing
+# file, the layout before its clock tree, a tighter latency limit, a floating input, a broken chain and swapped
+# power windows. Run it after the checks.
+OUTLINE_FAULT = $(abspath $(CHECKS))/failures/outline
 check-failures: $(CHECKS)/rtl_cells.f
 	@mkdir -p $(CHECKS)/failures
+	rm -rf $(OUTLINE_FAULT) && mkdir -p $(OUTLINE_FAULT)/build
+	cp -r flow constraints $(OUTLINE_FAULT)/
+	sed -i 's/^set die_width .*/set die_width 195.0/' $(OUTLINE_FAULT)/flow/settings.tcl
+	ln -s $(abspath $(BUILD))/synth.v $(OUTLINE_FAULT)/build/synth.v
+	cd $(OUTLINE_FAULT) && BUILD_DIR=build $(LAYOUT) -log floorplan.log flow/floorplan.tcl > /dev/null
+	! CHECK_DB=$(OUTLINE_FAULT)/build/floorplan.odb BUILD_DIR=$(OUTLINE_FAULT)/build \
+	    $(LAYOUT) -log $(CHECKS)/failures/outline.log flow/check.tcl > /dev/null
+	grep -E '^FAIL  (outline|utilization)' $(CHECKS)/failures/outline.log
 	printf 'DESIGN ncal ;\nCOMPONENTS 3 ;\n- a INVx1_ASAP7_75t_SL ;\n- b NAND2xp5_ASAP7_75t_SL ;\n- c INVx1_ASAP7_75t_L ;\nEND COMPONENTS\nEND DESIGN\n' \
 	    > $(CHECKS)/failures/slvt.def
 	! python3 scripts/slvt_share.py $(CHECKS)/failures/slvt.def > $(CHECKS)/failures/slvt.log

@@ -576,6 +576,46 @@ planned size is corrected to about 62,000 placed cells before the clock tree,
 of which the filter bank is about 39,000. The run record of the first
 synthesis gives the counts by unit.
 
+Floorplan
+---------
+
+The outline was fixed at RTL freeze and the layout flow takes it from its
+settings as numbers, so that no later synthesis can move it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 183.654 x 123.930 um (22,760 um2)
+   * - core
+     - 179.334 x 119.610 um, 2.16 um in from each die edge, 1.5:1
+   * - starting utilization at freeze
+     - 52.0% (8,532.6 um2 of cells, 747.5 um2 of scan growth and 1,872.6 um2
+       of macros over 21,450.0 um2)
+   * - signal layers
+     - M1 to M7
+   * - supply layers
+     - M8 and M9, straps 2 um wide on a 6 um pitch per rail pair
+
+The starting utilization counts the synthesized cells with their scan twins
+and the macros against the core. The floorplan check holds it to 52% within
+one point (51.0% to 53.0%), holds the die and margin to the settings, and
+fails outside either. A change that needs more than 53% needs a new outline
+and a new freeze.
+
+The four banks of register files stand along the south edge in the east three
+quarters of the core, flush with its east edge. Each bank is a pair: copy A
+mirrored with its pins to the east, copy B as drawn with its pins to the west,
+both facing a channel of up to 16.2 um between them that holds the bank's
+read-add-write logic. The ADC buses enter on the west edge, stage 1 above
+stage 2, each with its forwarded clock between lanes 7 and 8, and each
+receiver is fenced beside its pins. ``core_clk`` enters at the centre of the
+north edge with ``rx_en`` and the register port, the decimator outputs leave
+on the east edge and the scan ports stand in the west quarter of the south
+edge.
+
 Scan
 ----
 

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/queries.tcl
 set build $::env(BUILD_DIR)
-read_db $build/place.odb
+read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/place.odb"}]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,9 +23,18 @@ proc um {value} {
 # outline and utilization
 set aspect [expr {double([$core dx]) / [$core dy]}]
 judge aspect [expr {abs($aspect - $core_aspect) < 0.01}] [format "core %s x %s um, %.3f:1" [um [$core dx]] [um [$core dy]] $aspect]
+set fixed [expr {[um [$die dx]] == [format %.3f $die_width] && [um [$die dy]] == [format %.3f $die_height] &&
+    [um [$core xMin]] == [format %.3f $die_margin] && [um [$core yMin]] == [format %.3f $die_margin]}]
+judge outline $fixed "die [um [$die dx]] x [um [$die dy]] um, settings $die_width x $die_height um, margin $die_margin um"
+# The netlist's area with scan, from the floorplan stage, over this database's core.
 set outline [read [open $build/outline.txt]]
-regexp {utilization ([\d.]+)%} $outline -> planned
-judge utilization [expr {abs($planned - 100 * $core_utilization) < 0.5}] "$planned% of the core with scan, before placement"
+if {![regexp {cells ([\d.]+) um2, scan growth ([\d.]+) um2, macros ([\d.]+) um2} $outline -> cells growth memory]} {
+    error "no areas in $build/outline.txt"
+}
+set starting [expr {($cells + $growth + $memory) / ([um [$core dx]] * [um [$core dy]])}]
+judge utilization [expr {abs($starting - $core_utilization) <= $core_utilization_band}] \
+    [format "%.1f%% of the core with scan before placement, %.0f%% to %.0f%% allowed" [expr {100 * $starting}] \
+    [expr {100 * ($core_utilization - $core_utilization_band)}] [expr {100 * ($core_utilization + $core_utilization_band)}]]
 
 set macros {}
 set area 0.0

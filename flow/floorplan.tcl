@@ -15,7 +15,7 @@ source flow/rc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# core size from the netlist with scan
+# starting utilization of the netlist with scan
 set cell_area 0.0
 set macro_area 0.0
 set scan_growth 0.0
@@ -33,16 +33,11 @@ foreach inst [$block getInsts] {
         set scan_growth [expr {$scan_growth + double([$twin getWidth] - [$master getWidth]) * [$twin getHeight] / $dbu / $dbu}]
     }
 }
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $core_utilization}]
 foreach lib [$db getLibs] {
     if {[$lib findSite $site_name] ne "NULL"} { set site [$lib findSite $site_name] }
 }
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $die_margin}]
-set die_height [expr {$core_height + 2 * $die_margin}]
+set core_width [expr {$die_width - 2 * $die_margin}]
+set core_height [expr {$die_height - 2 * $die_margin}]
 
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \

@@ -1,8 +1,13 @@
 # floorplan
+# The outline was fixed at RTL freeze, 1.5:1 at 52% starting utilization, and no longer follows
+# the netlist's area.
 set site_name asap7sc7p5t
-set core_utilization 0.52
-set core_aspect 1.5
+set die_width 183.654
+set die_height 123.930
 set die_margin 2.16
+set core_utilization 0.52
+set core_utilization_band 0.01
+set core_aspect 1.5
 set tap_distance 25
 
 # energy memories
