@@ -6,11 +6,11 @@ SDC = constraints/func.sdc constraints/shift.sdc constraints/clocks_ports.sdc
 export BUILD_DIR = $(BUILD)
 export THREADS NTAPS
 
-.PHONY: all synth floorplan place cts route final gds eco check picture picture-placed equivalence early clean
+.PHONY: all synth floorplan place cts route final eco gds check picture picture-placed equivalence early clean
 .DELETE_ON_ERROR:
 
 # A stage is redone when the content of its inputs changes, not only their dates.
-CONTENT_STAGES = $(addprefix $(BUILD)/,synth.v floorplan.odb place.odb cts.odb route.odb final.odb final.gds)
+CONTENT_STAGES = $(addprefix $(BUILD)/,synth.v floorplan.odb place.odb cts.odb route.odb final.odb eco.odb eco.gds)
 CONTENT = python3 flow/content.py
 $(shell $(CONTENT) settle $(BUILD) $(CONTENT_STAGES))
 
@@ -58,21 +58,25 @@ $(BUILD)/final.odb: $(BUILD)/route.odb flow/finish.tcl $(STAGE_TCL)
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
-gds: $(BUILD)/final.gds
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
-	python3 flow/gds.py --def $(BUILD)/final.def --out $@
+# The change stage reads the routed database and writes its own, with its own parasitics.
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(BUILD)/final.odb flow/eco.tcl $(STAGE_TCL)
+	$(LAYOUT) -log $(BUILD)/eco.log flow/eco.tcl
 	$(CONTENT) record $(BUILD) $@ $^
 
-# The change stage edits the routed database in place and writes the final files again.
-eco: $(BUILD)/final.odb
-	$(LAYOUT) -log $(BUILD)/eco.log flow/eco.tcl
-	python3 flow/gds.py --def $(BUILD)/final.def --out $(BUILD)/final.gds
+$(BUILD)/eco.def $(BUILD)/eco.v $(BUILD)/eco.spef: $(BUILD)/eco.odb
+
+# the layout of the last stage
+gds: $(BUILD)/eco.gds
+$(BUILD)/eco.gds: $(BUILD)/eco.odb flow/gds.py
+	python3 flow/gds.py --def $(BUILD)/eco.def --out $@
+	$(CONTENT) record $(BUILD) $@ $^
 
 check: $(BUILD)/place.odb
 	$(LAYOUT) -log $(BUILD)/check.log flow/check.tcl
 
 picture: doc/layout.png
-doc/layout.png: $(BUILD)/final.odb flow/picture_routed.tcl
+doc/layout.png: $(BUILD)/eco.odb flow/picture_routed.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture_routed.tcl > $(BUILD)/picture.log 2>&1
 	python3 flow/png_palette.py $(BUILD)/layout_routed.png $@
 
@@ -113,11 +117,11 @@ include tools/checks.mk
 
 # checks of the targets that sign-off does not measure
 CHECKS ?= $(BUILD)/checks
-FINAL_DEF ?= $(BUILD)/final.def
-FINAL_NETLIST ?= $(BUILD)/final.v
-SPEF_SS ?= $(BUILD)/final.spef
-SPEF_FF ?= $(BUILD)/final.spef
-SPEF_TT ?= $(BUILD)/final.spef
+FINAL_DEF ?= $(BUILD)/eco.def
+FINAL_NETLIST ?= $(BUILD)/eco.v
+SPEF_SS ?= $(BUILD)/eco.spef
+SPEF_FF ?= $(BUILD)/eco.spef
+SPEF_TT ?= $(BUILD)/eco.spef
 CHECK_DEF = $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(BUILD)/place.def)
 CHECK_NETLIST = $(if $(wildcard $(FINAL_DEF)),$(FINAL_NETLIST),$(BUILD)/place.v)
 BENCH_FILES = $(filter-out tb/ncal_tb.sv,$(wildcard tb/*.sv)) tb/ncal_tb.sv
@@ -219,7 +223,7 @@ check-failures: $(CHECKS)/rtl_cells.f
 # hand-off views for the radio top: abstract and one timing view a corner
 .PHONY: views
 views: $(BUILD)/views/ncal.lef
-$(BUILD)/views/ncal.lef: $(BUILD)/final.odb flow/views.tcl constraints/clocks_ports.sdc
+$(BUILD)/views/ncal.lef: $(BUILD)/eco.odb flow/views.tcl constraints/clocks_ports.sdc
 	for corner in SS TT FF; do \
 	    VIEW_CORNER=$$corner $(LAYOUT) -log $(BUILD)/views.$$corner.log flow/views.tcl || exit 1; \
 	done

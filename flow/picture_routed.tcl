@@ -5,7 +5,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
-read_def $build/final.def
+read_def $build/eco.def
 
 # cells, memories and the signal layers M4 to M7, without fill or the supply grid, at 4 pixels a micron
 set options {}

@@ -81,4 +81,3 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # A hold margin just under zero mends only the ends that miss and pads no others, so a layout
 # that meets timing passes through unchanged.
 set eco_hold_margin -0.01
-set eco_parasitics build/signoff/ncal/parasitics

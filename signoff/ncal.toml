@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/ncal/synth.v"
-def = "build/ncal/final.def"
-gds = "build/ncal/final.gds"
+def = "build/ncal/eco.def"
+gds = "build/ncal/eco.gds"
 
 # assumed bump points on the M9 straps, 50 um apart per rail (integration notes)
 [power]
