@@ -42,7 +42,7 @@ $(BUILD)/place.def: $(BUILD)/place.odb
 STAGE_TCL = $(addprefix flow/,settings.tcl libraries.tcl scenes.tcl queries.tcl regions.tcl report.tcl rc.tcl)
 
 cts: $(BUILD)/cts.odb
-$(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl flow/lanes.tcl $(STAGE_TCL)
+$(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl flow/lanes.tcl flow/scan.tcl $(STAGE_TCL)
 	$(LAYOUT) -log $(BUILD)/cts.log flow/cts.tcl
 	$(CONTENT) record $(BUILD) $@ $^
 

@@ -125,6 +125,15 @@ puts "clock trunk nets double spaced: $trunks"
 # forwarded-clock trees into their fences
 puts "cells joined to the receiver fences: [adopt_fence_cells $block $fences]"
 
+# scan chains again, by clock leaf
+source flow/scan.tcl
+set chains [open $build/scan_chains.txt w]
+foreach line [restitch_by_leaf] {
+    puts $line
+    puts $chains $line
+}
+close $chains
+
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement

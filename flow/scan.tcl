@@ -154,3 +154,122 @@ proc stitch_scan_chains {} {
     }
     return $report
 }
+
+# The net that feeds a chain's first flop from scan_in, past the port buffer.
+proc chain_head {block chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_buffer $inst]} { return [[$inst findITerm Y] getNet] }
+    }
+    return $net
+}
+
+# The input pin that drives scan_out, the port buffer's where there is one.
+proc chain_tail {block chain} {
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set driver [net_driver $net]
+    if {$driver ne "" && [is_buffer [$driver getInst]]} { return [[$driver getInst] findITerm A] }
+    return ""
+}
+
+# Chains by clock leaf, after the tree. A step between flops of different leaves sees their skew
+# as a hold miss, so each chain takes whole leaf clusters where it can, in a snake of cluster
+# centres up the west half of its column and down the east half, and runs up or down each cluster
+# with the snake. Chains keep their domain and their balanced length.
+proc restitch_by_leaf {} {
+    global scan_chains scan_chain_first
+    set block [ord::get_db_block]
+    set domains [flops_by_clock $block]
+    set domain_of {}
+    dict for {clock insts} $domains {
+        foreach inst $insts {
+            if {[string match SDF* [[$inst getMaster] getName]]} { dict set domain_of [$inst getName] $clock }
+        }
+    }
+    set crossing [crossing_flops $block $domain_of]
+    set report {}
+    set old_nets {}
+
+    dict for {clock count} $scan_chains {
+        set clusters {}
+        foreach inst [dict get $domains $clock] {
+            if {![string match SDF* [[$inst getMaster] getName]]} continue
+            dict lappend clusters [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set centres {}
+        dict for {leaf insts} $clusters {
+            set x 0.0
+            set y 0.0
+            foreach inst $insts {
+                lassign [$inst getLocation] inst_x inst_y
+                set x [expr {$x + $inst_x}]
+                set y [expr {$y + $inst_y}]
+            }
+            lappend centres [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}] $leaf]
+        }
+        set flops [concat {*}[lmap centre [lsort -real -index 0 $centres] {
+            lsort -integer -index 1 [lmap inst [dict get $clusters [lindex $centre 2]] {
+                list [lindex $centre 2] [lindex [$inst getLocation] 1] $inst
+            }]
+        }]]
+        set per_chain [expr {int(ceil(double([llength $flops]) / $count))}]
+
+        for {set column 0} {$column < $count} {incr column} {
+            set chain [expr {[dict get $scan_chain_first $clock] + $column}]
+            set members [lrange $flops [expr {$column * $per_chain}] [expr {($column + 1) * $per_chain - 1}]]
+            set groups {}
+            foreach entry $members { dict lappend groups [lindex $entry 0] $entry }
+            set ranked [lsort -real -index 0 [lmap centre $centres {
+                if {![dict exists $groups [lindex $centre 2]]} continue
+                set centre
+            }]]
+            set half [expr {[llength $ranked] / 2}]
+            set order {}
+            foreach centre [lsort -real -index 1 [lrange $ranked 0 [expr {$half - 1}]]] {
+                lappend order {*}[lmap entry [lsort -integer -index 1 [dict get $groups [lindex $centre 2]]] { lindex $entry 2 }]
+            }
+            foreach centre [lsort -real -decreasing -index 1 [lrange $ranked $half end]] {
+                lappend order {*}[lmap entry [lsort -integer -decreasing -index 1 [dict get $groups [lindex $centre 2]]] { lindex $entry 2 }]
+            }
+
+            for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
+                if {![dict exists $crossing [[lindex $order $last] getName]]} break
+            }
+            set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+            set previous [chain_head $block $chain]
+            set steps 0
+            set leaf ""
+            foreach inst $order {
+                set si [$inst findITerm SI]
+                lappend old_nets [[$si getNet] getName]
+                $si disconnect
+                $si connect $previous
+                set previous [output_net $inst QN]
+                set here [[[$inst findITerm CLK] getNet] getName]
+                if {$here ne $leaf} { incr steps }
+                set leaf $here
+            }
+            set tail [chain_tail $block $chain]
+            if {$tail ne ""} {
+                lappend old_nets [[$tail getNet] getName]
+                $tail disconnect
+                $tail connect $previous
+            } else {
+                connect_port $block "scan_out\[$chain\]" $previous
+            }
+            lappend report [format "chain %2d %-9s %5d flops, %4d leaf clusters, first %s, last %s" $chain $clock \
+                [llength $order] $steps [[lindex $order 0] getName] [[lindex $order end] getName]]
+        }
+    }
+
+    # buffers that fed only the old chain steps
+    foreach name [lsort -unique $old_nets] {
+        set net [$block findNet $name]
+        if {[is_null $net]} continue
+        set driver [net_driver $net]
+        if {$driver ne "" && [is_buffer [$driver getInst]]} { remove_unread $net }
+    }
+    return $report
+}
