@@ -625,12 +625,40 @@ domains: nine in ``core_clk``, one in each forwarded clock and one in
 ``reg_clk``, twelve in all, with ``scan_in[11:0]`` and ``scan_out[11:0]`` on
 the south edge. No chain ends on a synchroniser's first stage. Flops are
 swapped after the floorplan and stitched by location after global placement.
+Once the clock tree is built the chains are stitched again by clock leaf, so
+that a chain steps between leaves about 60 times rather than at almost every
+link, and each step between leaves carries their skew as a hold requirement.
 In shift mode all four clocks run at 5.0 ns from the tester.
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 8 are in
 ``core_clk``, chain 9 in ``stg1_fclk``, chain 10 in ``stg2_fclk`` and chain 11
-in ``reg_clk``. The core chains hold about 1,100 flops each, somewhat above the
-first estimate of 1,000. The tester shifts at 200 MHz. It places its drive
+in ``reg_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0 to 7
+     - ``core_clk``
+     - 1,100
+   * - 8
+     - ``core_clk``
+     - 1,095
+   * - 9
+     - ``stg1_fclk``
+     - 154
+   * - 10
+     - ``stg2_fclk``
+     - 154
+   * - 11
+     - ``reg_clk``
+     - 51
+
+The core chains are somewhat above the first estimate of 1,000 flops. One load
+takes 1,100 shift cycles, 5.5 us at 200 MHz, and a pattern adds one capture
+cycle. The tester shifts at 200 MHz. It places its drive
 edges and strobes within 500 ps, and the board and probe take up to 1,000 ps
 each way, so 1,500 ps of each 5,000 ps cycle lie outside the block at
 ``scan_in`` and ``scan_out``. In functional mode the chain ends are held to
