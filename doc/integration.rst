@@ -1,90 +1,367 @@
 ncal integration notes
 ======================
 
-These notes are for the chip team that places the eight copies of ``ncal``.
-Ports, registers and the sample stream are specified in the interface manual,
-and function and margins in the specification.
+``ncal`` is a hard block of one flat level on ASAP7. The chip places eight
+copies, an I and a Q copy beside each of the four modulators. Every copy has
+its own clocks, resets, register port and supply pins, and the copies share
+nothing inside. The ports and registers are specified in the interface manual
+(sections Ports and Register map), and function, clocking and resets in the
+specification.
 
-Hand-off views
---------------
+Every measured figure below comes from the routed layout of commit
+``cfde1d8``, which the third whole sign-off run passed, and names the run or
+the file of that layout that it was read from.
+
+Outline
+-------
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Make target
-     - File
-   * - layout
-     - ``make gds``
-     - ``build/ncal/final.gds``
-   * - routed database and DEF
-     - ``make final``
-     - ``build/ncal/final.odb``, ``build/ncal/final.def``
-   * - scan-inserted netlist
-     - ``make final``
-     - ``build/ncal/final.v``
-   * - parasitics
-     - ``make final``
-     - ``build/ncal/final.spef``
-   * - constraints by mode
-     - 
-     - ``constraints/func.sdc``, ``constraints/shift.sdc`` and the shared
-       ``constraints/clocks_ports.sdc``
-   * - abstract and timing views
-     - ``make views``
-     - ``build/ncal/views/ncal.lef`` and ``ncal_SS.lib``, ``ncal_TT.lib``,
-       ``ncal_FF.lib``
+   * - Figure
+     - Value
+   * - die
+     - 183.654 x 123.930 um, 22,760.2 um2
+   * - core
+     - 179.334 x 119.610 um (3,321 sites of 0.054 um, 443 rows of 0.27 um)
+   * - margin between core and die edge
+     - 2.16 um on every side (eight rows)
+   * - core aspect
+     - 1.499:1
+   * - starting utilization
+     - 52.0%
 
-The timing views are written in one session a corner, so that each view keeps
-its own corner's clock-to-output, from the functional constraints without the
-input drivers, which the top times itself. The timing-model writer leaves out
-path exceptions given with ``-through`` or ``-to``, so a view may be tighter than
-the block. The views are written but not yet compared against a flat run of
-the top.
+The netlist holds 8,532.6 um2 of standard cells, 747.5 um2 more once the
+scan flops are swapped in, and 1,872.6 um2 of memories (floorplan stage of the
+layout of ``cfde1d8``). At 52% utilization and 1.5:1 this area gives the core
+above, rounded to whole rows and sites, and the margin on each side gives the
+die. The outline was fixed at RTL freeze and now stands in the flow's
+settings, so it no longer follows the netlist. The floorplan check fails when
+a netlist's starting utilization in this outline leaves 51% to 53%, and the
+sign-off limits hold the die area to 22,761 um2.
 
-Outline and pins
-----------------
+Pins
+----
 
-The die is 183.654 x 123.930 um with a core of 179.334 x 119.610 um, 2.16 um in
-from each edge. Signals use M1 to M7. M8 and M9 carry power only, and the
-block's supply pins are its M9 straps.
+Positions are pin centres in the block's own coordinates at R0 (routed DEF,
+layout of ``cfde1d8``). Every signal pin is 0.024 um wide and reaches
+0.084 um in from the outline.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Ports
-   * - west
-     - ``stg1_*`` in the upper half and ``stg2_*`` in the lower half, each bus
-       in bit order with its forwarded clock among its lanes
+     - Layer
+     - Ports in order
+     - Span (um)
+     - Pitch (um)
+   * - west, upper half
+     - M4
+     - from south to north: ``stg1_data[0]`` to ``stg1_data[7]``,
+       ``stg1_fclk``, ``stg1_data[8]`` to ``stg1_data[15]``, ``stg1_rst_n``
+     - y 84.972 to 99.660, ``stg1_fclk`` at 91.884
+     - 0.864
+   * - west, lower half
+     - M4
+     - the same for stage 2
+     - y 25.164 to 39.852, ``stg2_fclk`` at 32.076
+     - 0.864
    * - north
-     - ``core_clk`` at the centre, ``core_rst_n``, ``rx_en``, ``reg_*``
+     - M5
+     - from west to east: ``rx_en``, ``core_rst_n``, ``core_clk``,
+       ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``,
+       ``reg_addr[7:0]``, ``reg_wdata[15:0]``, ``reg_ack``,
+       ``reg_rdata[15:0]``, each bus from its top bit
+     - x 89.916 to 135.036, ``core_clk`` at 91.836
+     - 0.96
    * - east
-     - ``dec_data``, ``dec_valid``
-   * - south, west part
-     - ``scan_*``
+     - M4
+     - from south to north: ``dec_valid``, ``dec_data[0]`` to
+       ``dec_data[59]``
+     - y 34.140 to 106.140
+     - 1.2
+   * - south
+     - M5
+     - from west to east: ``scan_en``, ``scan_mode``, then ``scan_in[i]``
+       and ``scan_out[i]`` for each chain ``i`` from 0 to 11
+     - x 4.140 to 40.140
+     - 1.44
 
-The forwarded-clock buses must reach the west pins with the window that the
-interface manual states. The receivers are fenced beside those pins and match
-each data lane's delay to its clock's insertion inside the block.
+Each forwarded clock stands between lanes 7 and 8 of its bus, at the height
+of the centre of the core's upper or lower half. ``core_clk`` stands at the
+centre of the north edge. ``scan_mode`` is read by no cell and has no wire
+inside the block.
+
+The supply pins are the M9 straps of the block's grid, 2 um wide and 6 um
+apart within a rail, with VSS and VDD alternating. VSS straps are centred at
+x = 3.16 + 6k um and VDD straps at x = 6.16 + 6k um (k = 0 to 29), and all of
+them run from y = 2.151 to 121.779 um.
+
+Orientation and placement of the copies
+---------------------------------------
+
+The block allows R0 and MX. MX mirrors it about the x axis, so the north and
+south edges swap while the west edge stays west, facing the modulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - ADC-bus edge
+     - Allowed
+   * - R0
+     - west
+     - yes
+   * - MX
+     - west
+     - yes
+   * - MY, R180
+     - east, away from the modulator
+     - no
+   * - R90, R270 and their mirrors
+     - north or south
+     - no, because the M4 and M5 pins and the M8 and M9 straps would lie
+       across their layers' preferred direction
+
+The abstract has no SYMMETRY statement, so the chip's floorplan must set each
+copy's orientation explicitly. Mirroring changes where the pins lie, but no
+timing figure of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - R0 (um)
+     - MX (um)
+   * - stage-1 bus
+     - west, y 84.972 to 99.660, ``stg1_fclk`` at 91.884
+     - west, y 24.270 to 38.958, ``stg1_fclk`` at 32.046
+   * - stage-2 bus
+     - west, y 25.164 to 39.852, ``stg2_fclk`` at 32.076
+     - west, y 84.078 to 98.766, ``stg2_fclk`` at 91.854
+   * - order along each bus, south to north
+     - ``data[0]`` to ``data[7]``, clock, ``data[8]`` to ``data[15]``,
+       reset
+     - reset, ``data[15]`` to ``data[8]``, clock, ``data[7]`` to ``data[0]``
+   * - ``core_clk``, ``rx_en``, resets and register port
+     - north, x 89.916 to 135.036
+     - south, same x
+   * - ``dec_valid``, ``dec_data``
+     - east, ``dec_valid`` at y 34.140, ``dec_data[59]`` at 106.140
+     - east, ``dec_valid`` at y 89.790, ``dec_data[59]`` at 17.790
+   * - scan
+     - south, x 4.140 to 40.140
+     - north, same x
+   * - M9 supply straps
+     - x as above
+     - same x
+
+In an MX copy the forwarded clock keeps its place between lanes 7 and 8, but
+the two stages swap halves. The stage-1 clock of an MX copy lies 30 nm below
+the place of an R0 copy's stage-2 clock, so the chip must route each
+modulator's stage-1 bus to the lower half of an MX copy.
+
+The two copies of a modulator stand in one column, with their west edges on
+one line beside the modulator, one copy at R0 and the other at MX. With the MX
+copy above, the two north edges face each other and the two ``core_clk`` pins
+stand opposite one another at x = 91.836 um. With the MX copy below, the two
+scan edges face each other instead. The four pairs are independent. Copies
+cannot abut, because every edge carries pins that the chip reaches from
+outside.
+
+Keep-out
+--------
+
+The keep-out is the outline itself. The block needs no halo outside it,
+because no cell of the block lies within its 2.16 um margin. The table gives
+what the margin holds, from the abstract LEF and the routed DEF of
+``cfde1d8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - In the block's margin
+     - For the chip
+   * - M1
+     - only the edges of the outermost cell rails, 9 nm past the core
+     - no wires inside the outline
+   * - M2 to M7
+     - the pins at the outline (M4 west and east, M5 north and south), and
+       the wires of every routed port net from its pin to the core, mostly
+       on M2 to M5. Along the south edge, 109 internal nets also run in the
+       margin on M2 to M7
+     - no wires inside the outline, and the layer's spacing from it
+   * - M8, M9
+     - the supply grid covers the core (x 2.16 to 181.16 um, y 2.15 to
+       121.78 um) and the abstract blocks both layers there
+     - no wires over the core. The supply connects to the M9 straps from
+       above. The ring of 2.15 to 2.49 um between the grid and the outline
+       is free on these layers in the abstract
+
+Clocks
+------
+
+The four clocks are asynchronous to one another, and the chip needs no phase
+relation between them. ``stg1_fclk`` and ``stg2_fclk`` arrive with their buses
+from the modulator, ``core_clk`` is the ADC sampling clock divided by 4 and
+``reg_clk`` comes from the radio controller. The block has no divider, so the
+chip delivers the divided ``core_clk`` itself at the pin.
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+Each bus is captured on the rising edge of its forwarded clock. At the pins,
+data must be valid from 300 ps before to 300 ps after the forwarded edge. The
+constraints time the buses against the clock at the pins, so the whole window
+belongs to the chip. The modulator's output and the chip's wires to the block
+must keep every lane within it. Inside the block, each lane has two delay
+cells in front of its capture register to match its clock's insertion, and
+the receivers are held to the budget below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure inside the block
+     - Limit
+     - SS
+     - FF
+     - Run
+   * - pin-to-capture skew of a lane against its clock
+     - 30 ps
+     - 15.0 ps
+     - 10.5 ps
+     - project checks, ``check-lane-skew``
+   * - ``stg1_fclk`` insertion
+     - 150 ps
+     - 68.3 ps
+     - 40.4 ps
+     - project checks, ``check-clock-tree``
+   * - ``stg2_fclk`` insertion
+     - 150 ps
+     - 68.1 ps
+     - 41.1 ps
+     - project checks, ``check-clock-tree``
+
+Core clock
+~~~~~~~~~~
+
+The ``core_clk`` tree spans every register and memory clock pin of the block.
+The chip delivers ``core_clk`` at the pin with a period of 833.333 ps, and
+the block's own tree then gives the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - SS
+     - TT
+     - FF
+     - Run
+   * - insertion, pin to the latest clock pin
+     - 350 ps
+     - 269.0 ps
+     - 
+     - 157.8 ps
+     - project checks, ``check-clock-tree``
+   * - skew over all clock pins
+     - 80 ps
+     - 40.3 ps
+     - 
+     - 26.4 ps
+     - project checks, ``check-clock-tree``
+   * - mean arrival at the port registers
+     - 
+     - 220 ps
+     - 161 ps
+     - 128 ps
+     - third sign-off run, ``clocks``
+   * - port registers' spread about that mean
+     - 41.7 ps (5% of the period)
+     - 18.6 ps
+     - 15.9 ps
+     - 15.1 ps
+     - third sign-off run, ``clocks``
+   * - ``reg_clk`` mean arrival at the port registers
+     - 
+     - 67.3 ps
+     - 48.8 ps
+     - 38.5 ps
+     - third sign-off run, ``clocks``
+
+The port budgets (``rx_en`` 375 ps input delay, ``dec_data`` and ``dec_valid``
+330 ps output delay, the register port 2.0 ns each way on ``reg_clk``) count
+from the mean clock arrival at the block's port registers, not from the pin.
+The chip meets them when its own registers at the far end of these ports see
+their clock edge at that mean arrival. Its clock tree can do this by taking
+the block's clock pin as a sink whose latency is that mean arrival. The timing
+views also carry the block's clock latency at each corner, as minimum and
+maximum clock-tree path arcs.
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and released through the
+block's synchronisers, so it needs no timing relation to any clock. A length
+counts cycles of running clocks while the pin is low, so the clocks named must
+run for the whole reset. The lengths are those of the specification's reset
+table, and the time column gives them at the functional clock rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Time
+     - Effect of this reset alone
+   * - ``stg1_rst_n``
+     - 4 ``stg1_fclk`` and 6 ``core_clk`` cycles
+     - 5.0 ns
+     - clears the stage-1 capture and FIFO write side. Both read sides
+       restart, the round in progress is abandoned, ``ERRORS.STG1_RESET`` is
+       set, and an alignment trial follows the restart. ``dec_valid`` is low
+       from the 16th ``core_clk`` edge after assertion until the stream
+       restarts
+   * - ``stg2_rst_n``
+     - 4 ``stg2_fclk`` and 6 ``core_clk`` cycles
+     - 5.0 ns
+     - as ``stg1_rst_n``, for stage 2, with ``ERRORS.STG2_RESET``
+   * - ``core_rst_n``
+     - 6 ``core_clk`` and 6 ``reg_clk`` cycles
+     - 24.0 ns
+     - clears every ``core_clk`` register, configuration and taps included.
+       The FIFO write sides keep running. A register access in flight is
+       dropped without ``reg_ack``
+   * - ``reg_rst_n``
+     - 6 ``reg_clk`` and 6 ``core_clk`` cycles
+     - 24.0 ns
+     - clears the register-port half of the handshake. Configuration and
+       stream are unaffected. A register access in flight is dropped without
+       ``reg_ack``
+
+A stage reset that outlasts ``core_rst_n`` sets its ``ERRORS`` bit, so after
+power-up the register can read 0x0030. Once both stage resets are released and
+``rx_en`` is high, the first valid word leaves within 20 ``core_clk`` cycles
+(interface manual, section Sample stream).
 
 Power and IR drop
 -----------------
 
-The block's supply pins are its M9 straps, 2 um wide and 6 um apart on each
-rail, with VSS and VDD alternating. The static drop is judged with the supply
-fed at assumed bump points on these straps. Each rail has bumps on a 50 um
-grid, and the two grids are offset by 25 um in x and in y. In the block's
-coordinates the VDD bumps stand at x = 25, 75, 125 and 175 um and the VSS bumps
-at x = 0, 50, 100 and 150 um, at the heights in the table. Each bump is moved
-in x to the nearest strap of its rail.
+The third sign-off run computed the static drop at TT on the functional
+workload, at 81.2 mW for the whole block. The supply was fed at ideal points
+on the M9 straps, which stand for the chip's bumps. Each rail has a 50 um grid
+of points, the two grids are offset by 25 um in x and in y, and each point is
+moved in x onto the nearest strap of its rail. The sign-off configuration
+lists the points that were used, which the table gives. VSS has no point in
+the east column, whose grid position (x = 200 um) lies off the die.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Strap x positions of the bumps (um)
-     - Bump y positions (um)
+     - Point x (um)
+     - Point y (um)
    * - VDD
      - 24.16, 72.16, 126.16, 174.16
      - 25.0, 75.0
@@ -92,25 +369,185 @@ in x to the nearest strap of its rail.
      - 3.16, 51.16, 99.16, 147.16
      - 50.0, 100.0
 
-The requirements allow 3% of the supply on each rail. Inside a chip the drop of
-the chip's own grid adds to the block's, so the block takes the whole 3% only
-where the chip grid's drop at the bumps is taken as zero. A chip whose own drop
-at the bumps is not zero must give the block the remainder, and the block's
-figure must then be read against that share. Each macro is counted at 2.5 mW.
+The figure is the block's own drop from these points to its cells. The chip's
+grid and bumps drop further before the points, and the two drops add, so the
+chip's share is what the block leaves of the 3% on each rail.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-The four clocks are asynchronous. ``core_clk`` enters at the north edge centre
-and its tree is balanced over registers and macro clock pins. Each forwarded
-clock has a small tree inside its receiver fence. Every reset is asynchronous
-in assertion and released through the block's own synchronisers. The minimum
-reset lengths are in the specification's reset table.
+   * - Rail
+     - Block's drop
+     - Left for the chip
+     - Worst place
+   * - VDD
+     - 1.57% (11.0 mV)
+     - 1.43% (about 10 mV)
+     - clock buffer at (38.4, 102.9) um
+   * - VSS
+     - 2.62% (18.3 mV)
+     - 0.38% (about 2.7 mV)
+     - memory of bank 3, copy B, at the east edge, (177.3, 16.1) um
+
+The VSS share left for the chip is small. The drop was computed for these
+points at R0 only. An MX copy sees the chip's bumps at other points of its own
+straps, where y becomes 123.93 um minus y, unless the chip's bump grid is
+mirrored with it, and no drop was computed for that case.
+
+Each of the eight memories is counted at its typical-view Liberty power under
+the workload activity plus 2.5 mW, which the sign-off configuration adds to
+every instance. By their Liberty, copy B of each bank drew 3.70 mW and copy A
+0.77 mW, so the memories came to 37.9 mW of the 81.2 mW, of which 20 mW is the
+added 2.5 mW per macro (third sign-off run, ``power``). At 0.70 V the block
+draws about 116 mA per rail, about 14.5 mA per point on average, and the eight
+copies draw about 650 mW together. These power and drop figures are estimates
+(section Estimates).
+
+Estimates
+---------
+
+The memories have a typical-only Liberty view, so every figure that depends on
+them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - What it rests on
+     - Value
+     - Run
+   * - setup and hold of paths to and from the memories, in both modes at
+       every corner
+     - the typical view, derated by 10% both ways (0.90 early, 1.10 late)
+     - included in the block's worst slack, +27.4 ps setup and +3.7 ps hold
+     - third sign-off run, ``slack``
+   * - memory power
+     - the typical view's power under the workload, plus 2.5 mW each
+     - 37.9 mW of 81.2 mW
+     - third sign-off run, ``power``
+   * - static IR drop
+     - the power above
+     - 1.57% VDD, 2.62% VSS
+     - third sign-off run, ``ir``
+   * - arcs of the timing views through the memories
+     - the typical view, derated as above
+     - 
+     - hand-off views
 
 Scan
 ----
 
-Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``: nine in ``core_clk``,
-one in each forwarded clock and one in ``reg_clk``. Chains invert, because the
-scan flops have only an inverted output. The tester shifts at 200 MHz with all
-four clocks at 5.0 ns, ``scan_en`` and ``scan_mode`` high.
+Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``. Each chain stays in
+one clock domain and inverts, because the scan flops have only an inverted
+output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - 0 to 7
+     - ``core_clk``
+     - 1,100
+   * - 8
+     - ``core_clk``
+     - 1,095
+   * - 9
+     - ``stg1_fclk``
+     - 154
+   * - 10
+     - ``stg2_fclk``
+     - 154
+   * - 11
+     - ``reg_clk``
+     - 51
+
+The tester shifts at 200 MHz with all four clocks at 5.0 ns and ``scan_en`` and
+``scan_mode`` high, and 1.5 ns of each cycle lie outside the block at
+``scan_in`` and ``scan_out``. In functional mode both are held low, and the
+chain ends are timed with half a core period outside the block. The project
+scan check shifted all twelve chains of the routed netlist (4,098 bits
+compared), and no capture was simulated.
+
+DRC coverage
+------------
+
+ASAP7 has no sign-off DRC deck. The third sign-off run ran the flow's KLayout
+deck (258 rules) on the GDS and judged it as follows:
+
+- The deck ran on 50 of the die's 247 windows of 10 um, about a fifth of the
+  area. The windows are drawn by the run's seed, and the report does not name
+  them. The other 197 windows were not checked.
+- In those windows no marker fell outside the rules that stock ASAP7 blocks
+  also break. 126,023 markers lie in 15 such rules and are counted but not
+  judged, 100,108 of them in V7.M8.AUX.2, one for each cut of the M7 to M8
+  via arrays.
+- The memories have no layout and were taken as their LEF pins, so nothing
+  inside them was checked.
+- Over the whole die, the GDS matched the database (no wire, via, pin or cell
+  missing or different), and the router's checker found no violation, short
+  or open.
+
+LVS traced the GDS's metal and vias to the cells' pins without extracting
+devices, because the kit has no LVS deck, and also took the memories as black
+boxes.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final database into one folder,
+``build/ncal/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+     - Modes and corners
+   * - layout
+     - GDS of the block
+     - 
+   * - abstract
+     - LEF with the pins, the M9 supply straps and the obstructions on M1 to
+       M9
+     - 
+   * - netlist
+     - Verilog netlist with the scan chains stitched
+     - 
+   * - parasitics
+     - SPEF of the routed block
+     - SS, FF
+   * - timing views
+     - Liberty
+     - func at SS, TT and FF, shift at SS and FF
+   * - constraints
+     - SDC of each mode, written standalone from the final database
+     - func, shift
+   * - scan chains
+     - each chain's clock, length, and first and last flop
+     - 
+   * - measured figures
+     - the figures of the layout, lane skew and idle-power ratio among them
+     - 
+
+The GDS holds each memory as an empty cell named ``fakeregfile_64x64``,
+because the kit's memory has a LEF and a typical Liberty view but no layout.
+The chip's own merge must supply that layout or keep the memory as a black
+box, as the block's checks did. The two SPEF files come from one extraction,
+since ASAP7 has one set of RC rules for the slow and the fast corner. The
+timing views are written without the input drivers, which the chip times
+itself. The timing-model writer leaves out exceptions given with ``-through``
+or ``-to``, so a view can be tighter than the block.
+
+How the views were checked
+--------------------------
+
+The checks of the hand-off views are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Check
+     - Result
