@@ -1,0 +1,457 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+import time
+
+# one BLAS thread per worker, so that --jobs bounds the thread count
+for name in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ[name] = "1"
+
+import numpy as np  # noqa: E402
+from multiprocessing import Pool  # noqa: E402
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from ncal_model import basis, calibration, combiner, loop_error, system  # noqa: E402
+from ncal_model.regs import Registers, address  # noqa: E402
+
+NTAPS = 8
+SIGNAL_BANDS = (0, 1, 2)
+LEAK_BANDS = (6, 7, 8, 9)
+FORM_WORDS = 32768
+CASES = (("pole", 0.05), ("pole", 0.1), ("gain", 0.1), ("gain", 0.2))
+SEEDS = (11, 12, 13, 14, 15, 16)
+CANDIDATE_SEEDS = (11, 12, 13)
+POINTS = (0.1, 0.25, 0.5, 0.75, 1.0)
+AFTER = (0.25, 0.5)
+
+# weight 1 on bands 6 and 7 only
+BANDS_6_7 = (0x0000, 0x1100, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000)
+
+SEARCHES = {
+    "as built": dict(directions="unit"),
+    "as built, bands 6 and 7": dict(directions="unit", weights=BANDS_6_7),
+    "sum-preserving": dict(directions="sum"),
+    "pole and gain": dict(directions="matched"),
+    "pole and gain, bands 6 and 7": dict(directions="matched", weights=BANDS_6_7),
+    "fix": dict(directions="matched", weights=BANDS_6_7, dwell=16, mu=1),
+}
+
+
+def directions_for(kind):
+    return {"unit": basis.unit, "sum": basis.sum_preserving,
+            "matched": basis.matched}[kind](NTAPS)
+
+
+def registers(search):
+    regs = Registers(NTAPS)
+    for j, value in enumerate(search.get("weights", ())):
+        regs.write(address.WEIGHT + j, value)
+    if "dwell" in search:
+        regs.write(address.DWELL, search["dwell"])
+    if "mu" in search:
+        regs.write(address.MU, search["mu"])
+    return regs
+
+
+def mismatch(case):
+    kind, size = case
+    return (size, 0.0) if kind == "pole" else (0.0, size)
+
+
+def case_name(case):
+    return "%s error %.2f" % case
+
+
+def stream(case, seed, words):
+    pole, gain = mismatch(case)
+    return loop_error.modulate(4 * words, pole_error=pole, gain_error=gain,
+                               kind="band", amplitude=1.5, seed=seed)
+
+
+def shifted(x, count):
+    out = np.zeros(len(x))
+    out[count:] = x[:len(x) - count]
+    return out
+
+
+class Leakage:
+    """Leaked stage-1 noise of a tap set, from quadratic forms over one record.
+
+    The leak is (2048 n1 - 4 h * e1) / 8 in output LSBs, with n1 the stage-1
+    noise in s1 and e1 the stage-1 quantization error. Levels are in dB
+    against the nominal taps.
+    """
+
+    def __init__(self, e1, noise1, ntaps=NTAPS, words=FORM_WORDS):
+        e1 = e1[:4 * words]
+        noise1 = noise1[:4 * words]
+        target = calibration.frame_spectra(2048.0 / 8.0 * noise1)
+        columns = np.array([calibration.frame_spectra(4.0 / 8.0 * shifted(e1, k))
+                            for k in range(ntaps)])
+        self.forms = {}
+        for title, bands in (("signal", SIGNAL_BANDS), ("leak", LEAK_BANDS)):
+            t = target[:, list(bands)]
+            c = columns[:, :, list(bands)]
+            quadratic = np.einsum("kfb,lfb->kl", c, np.conj(c)).real
+            linear = np.einsum("kfb,fb->k", np.conj(c), t).real
+            constant = float((np.abs(t) ** 2).sum())
+            self.forms[title] = (quadratic, linear, constant)
+        self.nominal = {title: self.power(combiner.nominal_taps(ntaps), title)
+                        for title in self.forms}
+
+    def power(self, taps, bands="signal"):
+        quadratic, linear, constant = self.forms[bands]
+        h = np.asarray(taps, dtype=np.float64)
+        return constant - 2.0 * h @ linear + h @ quadratic @ h
+
+    def level(self, taps, bands="signal"):
+        return 10.0 * np.log10(self.power(taps, bands) / self.nominal[bands])
+
+
+def energy_form(s1, s2, weights, ntaps=NTAPS, words=FORM_WORDS, delay=4):
+    """E of a tap set as c - 2 h.b + h'Qh, for the stream and the weights."""
+    s1 = s1[:4 * words].astype(np.float64)
+    s2 = s2[:4 * words].astype(np.float64)
+    target = calibration.frame_spectra(2048.0 / 8.0 * shifted(s1, delay))
+    columns = np.array([calibration.frame_spectra(shifted(s2, delay + k) / 8.0)
+                        for k in range(ntaps)])
+    w = np.asarray(weights, dtype=np.float64)
+    quadratic = np.einsum("kfb,lfb,b->kl", columns, np.conj(columns), w).real
+    linear = np.einsum("kfb,fb,b->k", np.conj(columns), target, w).real
+    constant = float(((np.abs(target) ** 2) @ w).sum())
+    return quadratic, linear, constant
+
+
+def energy(form, taps):
+    quadratic, linear, constant = form
+    h = np.asarray(taps, dtype=np.float64)
+    return constant - 2.0 * h @ linear + h @ quadratic @ h
+
+
+def round_starts(result, start_word=0):
+    trial = len(system.TRIAL_SLIPS)
+    return [result.commits[trial + system.STATES * r][0] + start_word
+            for r in range(len(result.round_taps))]
+
+
+def trajectory(result, meter, words):
+    """In-band level of the base taps against stream position, and of the perturbed states."""
+    starts = round_starts(result) + [words]
+    levels = [meter.level(t) for t in result.round_taps] + [meter.level(result.base_taps)]
+    points = []
+    for fraction in POINTS:
+        passed = [r for r, start in enumerate(starts) if start <= fraction * words]
+        points.append(levels[passed[-1]] if passed else 0.0)
+    worst = [max(level for level, start in zip(levels, starts) if start >= fraction * words)
+             for fraction in AFTER]
+    late = [r for r, start in enumerate(starts) if start >= AFTER[0] * words]
+    peak = max(late, key=lambda r: levels[r])
+    peak_taps = result.round_taps[peak] if peak < len(result.round_taps) else result.base_taps
+    trial = len(system.TRIAL_SLIPS)
+    half = [taps for (commit, taps, slip) in result.commits[trial:] if commit >= words / 2]
+    states = 10.0 * np.log10(np.mean([meter.power(t) for t in half]) / meter.nominal["signal"])
+    return dict(points=points, worst=worst, states=states,
+                peak=(starts[peak] / words, peak_taps),
+                leak=meter.level(result.base_taps, "leak"),
+                rounds=result.rounds_done, taps=list(result.base_taps))
+
+
+def search_job(job):
+    case, seed, words, titles = job
+    s1, s2, u, e1, e2, noise1 = stream(case, seed, words)
+    meter = Leakage(e1, noise1)
+    signal = np.abs(calibration.frame_spectra(2048.0 / 8.0 * u[:4 * FORM_WORDS])) ** 2
+    out = {"nominal": 10.0 * np.log10(meter.nominal["signal"]
+                                      / signal[:, list(SIGNAL_BANDS)].sum())}
+    for title in titles:
+        search = SEARCHES[title]
+        result = basis.run(s1, s2, registers(search), directions_for(search["directions"]))
+        out[title] = trajectory(result, meter, words)
+    return case, seed, out
+
+
+def run_searches(cases, seeds, titles, words, jobs):
+    work = [(case, seed, words, titles) for case in cases for seed in seeds]
+    results = {}
+    with Pool(jobs) as pool:
+        for case, seed, out in pool.imap(search_job, work):
+            results[(case, seed)] = out
+    return results
+
+
+def same_as_built(rounds=20, seed=201):
+    """The search along unit directions commits exactly what the model as built commits."""
+    regs = Registers(NTAPS)
+    s1, s2 = stream(("pole", 0.1), seed, calibration.words_for(rounds, regs.dwell))[:2]
+    built = system.run(s1, s2, regs, rounds=rounds, start_word=1024)
+    along = basis.run(s1, s2, regs, basis.unit(NTAPS), rounds=rounds, start_word=1024)
+    same = (built.commits == along.commits and built.done == along.done
+            and built.base_taps == along.base_taps)
+    print("search along unit directions against the model as built, %d rounds: %d of %d"
+          " commits equal, base taps %s"
+          % (rounds, sum(a == b for a, b in zip(built.commits, along.commits)),
+             len(built.commits), "equal" if built.base_taps == along.base_taps else "DIFFER"))
+    return same
+
+
+# diagnosis
+
+def eigen_table(case, seed=3, words=FORM_WORDS, move=32.0):
+    s1, s2, u, e1, e2, noise1 = stream(case, seed, words)
+    meter = Leakage(e1, noise1, words=words)
+    form = energy_form(s1, s2, Registers(NTAPS).weights, words=words)
+    nominal = np.asarray(combiner.nominal_taps(NTAPS), dtype=np.float64)
+    base = energy(form, nominal)
+    values, vectors = np.linalg.eigh(form[0])
+    print("directions of E at the reset weights, %s, seed %d, 8 taps, move of %.0f LSB"
+          % (case_name(case), seed, move))
+    print("  eigen  E change   in-band after move   tap sum   direction")
+    for j in range(NTAPS):
+        v = vectors[:, j] * np.sign(vectors[:, j].sum() or 1.0)
+        change = 100.0 * values[j] * move ** 2 / base
+        level = max(meter.level(nominal + move * v), meter.level(nominal - move * v))
+        print("  %5d  %8.3g%%  %+8.1f dB          %+6.2f    %s"
+              % (j, change, level, v.sum(), " ".join("%+.2f" % x for x in v)))
+
+
+def sum_table(case, seed, rounds=120):
+    regs = Registers(NTAPS)
+    words = calibration.words_for(rounds, regs.dwell)
+    s1, s2, u, e1, e2, noise1 = stream(case, seed, words)
+    meter = Leakage(e1, noise1)
+    result = basis.run(s1, s2, regs, basis.unit(NTAPS), rounds=rounds)
+    nominal = np.asarray(combiner.nominal_taps(NTAPS), dtype=np.float64)
+    k = np.arange(NTAPS, dtype=np.float64)
+    span = np.stack([np.ones(NTAPS), k], 1)
+
+    # sum and first moment of the whole cancelling filter, which 8 taps can cut short
+    length = 400
+    response = loop_error.TAP_SCALE * loop_error.ntf_response(*mismatch(case), length)
+    response[:NTAPS] -= nominal
+    whole = np.array([response.sum(), np.arange(length) @ response])
+    print("search as built, %s, seed %d (cancelling filter: sum %+.1f, first moment %+.1f"
+          " against the nominal taps)" % (case_name(case), seed, whole[0], whole[1]))
+    print("  round   tap sum   first moment   in-band   with both set to the cancelling filter's")
+    for r in range(0, rounds + 1, 20):
+        taps = result.round_taps[r] if r < rounds else result.base_taps
+        taps = np.asarray(taps, dtype=np.float64)
+        change = taps - nominal
+        repaired = taps + span @ np.linalg.solve(span.T @ span, whole - span.T @ change)
+        print("  %5d   %+7.0f   %+12.0f   %+5.1f dB   %+6.1f dB"
+              % (r, change.sum(), k @ change, meter.level(taps), meter.level(repaired)))
+
+
+def scatter_table(case, seed=5, words=FORM_WORDS):
+    """Standard deviation of E over blocks of DWELL frames, against its mean, at nominal taps."""
+    regs = Registers(NTAPS)
+    s1, s2 = stream(case, seed, words)[:2]
+    y = combiner.combine(s1, s2, regs.taps, regs.delay, regs.slip, 0, words).astype(np.float64)
+    power = np.abs(calibration.frame_spectra(y)) ** 2
+    print("scatter of E between states at the nominal taps, %s" % case_name(case))
+    for title, weights in (("bands 6 to 9", regs.weights),
+                           ("bands 6 and 7", registers(SEARCHES["fix"]).weights)):
+        per_frame = power @ np.asarray(weights, dtype=np.float64)
+        cells = []
+        for dwell in (8, 16):
+            blocks = [per_frame[i:i + dwell].sum()
+                      for i in range(0, len(per_frame) - dwell, dwell + 2)]
+            cells.append("DWELL %2d %5.1f%%" % (dwell, 100.0 * np.std(blocks) / np.mean(blocks)))
+        print("  %-14s %s" % (title, "   ".join(cells)))
+
+
+def least_energy(s1, s2, meter, search, words):
+    nominal = np.asarray(combiner.nominal_taps(NTAPS), dtype=np.float64)
+    form = energy_form(s1, s2, registers(search).weights, words=words)
+    span = np.array(directions_for(search["directions"]), dtype=np.float64).T
+    span = span / np.linalg.norm(span, axis=0)
+    quadratic = span.T @ form[0] @ span
+    linear = span.T @ (form[1] - form[0] @ nominal)
+    taps = nominal + span @ np.linalg.solve(quadratic, linear)
+    eigen = np.linalg.eigvalsh(quadratic)
+    pole = None
+    if search["directions"] == "matched":
+        pole = np.linalg.lstsq(np.array(basis.matched(NTAPS), dtype=np.float64).T,
+                               taps - nominal, rcond=None)[0][0]
+    return meter.level(taps), eigen[0] / eigen[-1], pole
+
+
+def least_energy_table(cases, seeds=(3, 4, 5), words=FORM_WORDS):
+    """Tap set of least E within each search's directions, its in-band level and conditioning."""
+    titles = ("as built", "as built, bands 6 and 7", "sum-preserving",
+              "pole and gain", "pole and gain, bands 6 and 7")
+    print("least E within the directions of each search, 8 taps, in-band level over seeds %s"
+          % ", ".join(str(s) for s in seeds))
+    print("  %-30s %-16s %-20s %12s %16s" % ("search", "case", "in-band", "conditioning",
+                                            "pole coefficient"))
+    found = {}
+    for case in cases:
+        for seed in seeds:
+            s1, s2, u, e1, e2, noise1 = stream(case, seed, words)
+            meter = Leakage(e1, noise1, words=words)
+            for title in titles:
+                found.setdefault((case, title), []).append(
+                    least_energy(s1, s2, meter, SEARCHES[title], words))
+    for title in titles:
+        for case in cases:
+            rows = found[(case, title)]
+            levels = [row[0] for row in rows]
+            poles = [row[2] for row in rows if row[2] is not None]
+            print("  %-30s %-16s %+6.1f to %+6.1f dB %12.1e %16s"
+                  % (title, case_name(case), min(levels), max(levels),
+                     max(row[1] for row in rows),
+                     "%+.1f to %+.1f" % (min(poles), max(poles)) if poles else ""))
+
+
+def tolerance_table(cases=CASES, seed=3, words=FORM_WORDS):
+    """In-band level around the taps that cancel along the pole and gain directions."""
+    nominal = np.asarray(combiner.nominal_taps(NTAPS), dtype=np.float64)
+    span = np.array(basis.matched(NTAPS), dtype=np.float64).T
+    offsets = (-8, -4, -2, 0, 2, 4, 8)
+    print("in-band level against the pole coefficient, gain coefficient at its cancelling value,"
+          " seed %d" % seed)
+    print("  %-16s %s   %s" % ("case", " ".join("%6s" % ("%+d" % o) for o in offsets),
+                              "tap 0 +1 LSB at nominal"))
+    for case in cases:
+        s1, s2, u, e1, e2, noise1 = stream(case, seed, words)
+        meter = Leakage(e1, noise1, words=words)
+        pole, gain = mismatch(case)
+        centre = np.array([loop_error.TAP_SCALE * 2 * pole, loop_error.TAP_SCALE * gain]).round()
+        levels = [meter.level(nominal + span @ (centre + [o, 0])) for o in offsets]
+        bumped = nominal.copy()
+        bumped[0] += 1
+        print("  %-16s %s   %+6.1f" % (case_name(case), " ".join("%+6.1f" % x for x in levels),
+                                      meter.level(bumped)))
+
+
+def bias_table(case=("gain", 0.1), seed=3, words=FORM_WORDS):
+    """Pole coefficient of least E, with and without the stage-2 noise in the output."""
+    s1, s2, u, e1, e2, noise1 = stream(case, seed, words)
+    meter = Leakage(e1, noise1, words=words)
+    print("pole coefficient of least E, pole and gain directions, %s, seed %d"
+          " (0 cancels; in tap LSBs)" % (case_name(case), seed))
+    for title in ("pole and gain", "pole and gain, bands 6 and 7"):
+        search = SEARCHES[title]
+        level, conditioning, pole = least_energy(s1, s2, meter, search, words)
+
+        # stage 2 as an exact copy of 4 e1, so E holds no stage-2 noise
+        form = energy_form(s1, 4.0 * e1, registers(search).weights, words=words)
+        nominal = np.asarray(combiner.nominal_taps(NTAPS), dtype=np.float64)
+        span = np.array(basis.matched(NTAPS), dtype=np.float64).T
+        coefficients = np.linalg.solve(span.T @ form[0] @ span,
+                                       span.T @ (form[1] - form[0] @ nominal))
+        print("  %-30s with stage-2 noise %+5.1f (in-band %+5.1f dB),"
+              " without %+5.1f (in-band %+5.1f dB)"
+              % (title, pole, level, coefficients[0], meter.level(nominal + span @ coefficients)))
+
+
+def mean_db(values):
+    return 10.0 * np.log10(np.mean(10.0 ** (np.asarray(values) / 10.0)))
+
+
+def candidate_table(results, cases, seeds, titles):
+    print("in-band leakage of the base taps against the nominal taps, worst after 25%% of the"
+          " run and mean at its end, over seeds %s" % ", ".join(str(s) for s in seeds))
+    print("  %-30s %s" % ("search", "   ".join("%-17s" % case_name(c) for c in cases)))
+    for title in titles:
+        cells = []
+        for case in cases:
+            worst = [results[(case, seed)][title]["worst"][0] for seed in seeds]
+            final = [results[(case, seed)][title]["points"][-1] for seed in seeds]
+            cells.append("%+5.1f (end %+5.1f)" % (max(worst), mean_db(final)))
+        print("  %-30s %s" % (title, "   ".join(cells)))
+
+
+def compare_table(results, case, seeds, titles, words):
+    nominal = [results[(case, seed)]["nominal"] for seed in seeds]
+    print("%s, %d words a run (%.0f us of stream at 1.2 GHz), nominal taps leak %.1f to %.1f dB"
+          " against the signal in bands 0 to 2"
+          % (case_name(case), words, words / 1200.0, min(nominal), max(nominal)))
+    print("  %-8s %4s %6s  %s  %s  %6s  %6s  %s"
+          % ("search", "seed", "rounds",
+             " ".join("%6.0f%%" % (100 * p) for p in POINTS),
+             " ".join("after %2.0f%%" % (100 * a) for a in AFTER),
+             "states", "6 to 9", "taps"))
+    for title in titles:
+        for seed in seeds:
+            t = results[(case, seed)][title]
+            print("  %-8s %4d %6d  %s  %s  %+6.1f  %+6.1f  %s"
+                  % (title, seed, t["rounds"],
+                     " ".join("%+7.1f" % p for p in t["points"]),
+                     " ".join("%+9.1f" % w for w in t["worst"]),
+                     t["states"], t["leak"], ",".join(str(x) for x in t["taps"])))
+        rows = [results[(case, seed)][title] for seed in seeds]
+        print("  %-8s %4s %6s  %s  %s  %+6.1f  %+6.1f"
+              % (title, "all", "",
+                 " ".join("%+7.1f" % max(r["points"][i] for r in rows)
+                          for i in range(len(POINTS))),
+                 " ".join("%+9.1f" % max(r["worst"][i] for r in rows)
+                          for i in range(len(AFTER))),
+                 max(r["states"] for r in rows), max(r["leak"] for r in rows)))
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Calibration study on the model.")
+    parser.add_argument("parts", nargs="*", metavar="part",
+                        help="diagnose, candidates or compare (default: all three)")
+    parser.add_argument("--jobs", type=int, default=2, choices=[1, 2])
+    parser.add_argument("--rounds", type=int, default=120,
+                        help="run length, in rounds of the search as built (DWELL 8)")
+    parser.add_argument("--seeds", type=int, nargs="+", default=list(SEEDS))
+    args = parser.parse_args(argv)
+    parts = args.parts or ["diagnose", "candidates", "compare"]
+    for part in parts:
+        if part not in ("diagnose", "candidates", "compare"):
+            parser.error("unknown part %s" % part)
+    began = time.time()
+    filter_bank = "exact" if system.exact_filter_bank() else "floating-point stand-in"
+    print("filter bank: %s" % filter_bank)
+    words = calibration.words_for(args.rounds, 8)
+
+    if not same_as_built():
+        return 1
+
+    if "diagnose" in parts:
+        eigen_table(("pole", 0.1))
+        eigen_table(("gain", 0.1))
+        sum_table(("pole", 0.1), 11)
+        sum_table(("gain", 0.1), 11)
+        scatter_table(("pole", 0.1))
+        least_energy_table(CASES)
+        bias_table()
+        tolerance_table()
+
+    # the comparison reuses the runs of the candidates where their seeds overlap
+    results = {}
+    candidate_seeds = [s for s in args.seeds if s in CANDIDATE_SEEDS] or args.seeds[:3]
+    if "candidates" in parts:
+        titles = list(SEARCHES)
+        results = run_searches(CASES, candidate_seeds, titles, words, args.jobs)
+        candidate_table(results, CASES, candidate_seeds, titles)
+
+    if "compare" in parts:
+        titles = ["as built", "fix"]
+        seeds = [s for s in args.seeds if (CASES[0], s) not in results]
+        results.update(run_searches(CASES, seeds, titles, words, args.jobs))
+        for case in CASES:
+            compare_table(results, case, args.seeds, titles, words)
+        key = max(results, key=lambda k: results[k]["fix"]["worst"][0])
+        where, taps = results[key]["fix"]["peak"]
+        change = np.asarray(taps) - np.asarray(combiner.nominal_taps(NTAPS))
+        coefficients = np.linalg.lstsq(np.array(basis.matched(NTAPS)).T, change, rcond=None)[0]
+        print("worst point of the fix after 25%% of the run: %s, seed %d, at %.0f%% of the run,"
+              " pole coefficient %+.0f, gain coefficient %+.0f"
+              % (case_name(key[0]), key[1], 100 * where, coefficients[0], coefficients[1]))
+        for index, fraction in enumerate(AFTER):
+            worst = max(results[(case, seed)]["fix"]["worst"][index]
+                        for case in CASES for seed in args.seeds)
+            print("worst in-band leakage with the fix after %.0f%% of the run: %+.1f dB, %s"
+                  % (100 * fraction, worst,
+                     "below the nominal taps" if worst < 0 else "NOT below the nominal taps"))
+    print("%.0f s" % (time.time() - began))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
