@@ -220,19 +220,16 @@ check-failures: $(CHECKS)/rtl_cells.f
 	    > $(CHECKS)/failures/idle_power.log
 	grep 'idle_power: FAIL idle is' $(CHECKS)/failures/idle_power.log
 
-# hand-off views for the radio top: abstract and one timing view a corner
-.PHONY: views
-views: $(BUILD)/views/ncal.lef
-$(BUILD)/views/ncal.lef: $(BUILD)/eco.odb flow/views.tcl constraints/clocks_ports.sdc
-	for corner in SS TT FF; do \
-	    VIEW_CORNER=$$corner $(LAYOUT) -log $(BUILD)/views.$$corner.log flow/views.tcl || exit 1; \
-	done
-
 # the whole sign-off: every result rebuilt, the sign-off command, then the project's checks
+# (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, --release applies the release bars)
 .PHONY: signoff
 signoff: gds
 	@status=0; \
-	signoff run signoff/ncal.toml || status=1; \
+	signoff run signoff/ncal.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory check-failures || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-failures || status=1; \
 	exit $$status
+
+include handoff.mk

@@ -664,6 +664,22 @@ each way, so 1,500 ps of each 5,000 ps cycle lie outside the block at
 ``scan_in`` and ``scan_out``. In functional mode the chain ends are held to
 half a core period.
 
+Hand-off views
+--------------
+
+The views for the radio top are written from the last layout stage, one
+session for each mode and corner, so that each view keeps its own corner's
+clock-to-output. Each timing abstract, timed as the only cell of a top, must
+give every port's worst setup and hold slack within 2 ps of the routed netlist
+with its extracted parasitics under the same port constraints. The tables of
+an abstract interpolate over slew and load, which moves a figure by under a
+picosecond, while a view of the wrong corner is off by hundreds, and 2 ps is a
+quarter of the hold uncertainty. The reset ports are exempt, because the
+abstract holds their latency-free bound with the clock latency inside its
+setup arcs. The constraints handed over must give the routed netlist exactly
+the worst setup and hold slack of the project's constraints in each mode and
+corner.
+
 Units
 -----
 
