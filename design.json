@@ -86,6 +86,9 @@
       "tb/ncal_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "MACRO_CLOCK_CHECK"
+    ],
     "data": [
       "tests/cases"
     ],

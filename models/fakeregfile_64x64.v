@@ -26,4 +26,20 @@ module fakeregfile_64x64 (
         end
     end
 
+`ifdef MACRO_CLOCK_CHECK
+    // The bench judges the clock gates in front of the macro. A port clock
+    // edge without its enable changes nothing here, but costs power.
+    always @(posedge rclk) begin
+        if (ren_in === 1'b0) begin
+            verdict::stray_clock($sformatf("%m"), "rclk", "ren_in");
+        end
+    end
+
+    always @(posedge wclk) begin
+        if (wen_in === 1'b0) begin
+            verdict::stray_clock($sformatf("%m"), "wclk", "wen_in");
+        end
+    end
+`endif
+
 endmodule

@@ -2,22 +2,94 @@ Mutants and coverage
 ====================
 
 ``signoff run signoff/ncal.toml --only lock,design,bench,mutants,coverage -j 4``
-on the bench of commit ``0500483`` passed every group: 28 of 30 mutants over all
-modules and 15 of 20 in control logic were caught, and the runs cover 99.4% of
-the RTL's lines (977 of 983) and 98.4% of its branches (360 of 366). The 12
-runs take 2.0 s of simulation together.
+on the tree of the commit that adds this record passed every group: 29 of 30
+mutants over all modules and 15 of 20 in control logic were caught, and the
+runs cover 99.4% of the RTL's lines (977 of 983) and 98.6% of its branches (361
+of 366). The 12 runs took 1.45 s of simulation together in that run. The
+figure moved between 1.3 and 2.4 s with the machine's load over earlier runs of
+this bench, and was 1.6 s for the previous bench. The resets run grew from 8 to
+14 us of simulated time.
 
-Before that commit the control draw caught 13 of 20 (65%, below the bar of
-70%). Two survivors then got tests that see them at the ports:
+.. list-table::
+   :header-rows: 1
 
-- A stage-1 reset synchroniser stage stuck (``reset_sync``, first stage into
-  the second): with equal forwarded-clock phases a minimum-length reset of
-  either stage alone must restart the stream on the same ``core_clk`` edge,
-  and the mutant restarts stage 1 one edge early.
-- An evaluation's address-valid bit stuck (``search``): a stimulus of
-  constant samples makes every tap-set change visible on ``dec_data``, and
-  ``rx_en`` is dropped 23 times across the end of an evaluation. The base taps
-  must never move, since each evaluation is lost with its abandoned round.
+   * - Figure
+     - Bench of ``0500483``
+     - Bench and memory model of this commit
+   * - mutants caught, all modules
+     - 28 of 30
+     - 29 of 30
+   * - mutants caught, control logic
+     - 15 of 20
+     - 15 of 20
+   * - lines covered
+     - 977 of 983
+     - 977 of 983
+   * - branches covered
+     - 360 of 366
+     - 361 of 366
+
+Without the memory model's clock check, the same bench caught 28 of 30, with
+the test-enable mutant below among the survivors. ``--only gatesim`` on a copy
+of the tree with the check passed on the synthesized netlist and on the routed
+DEF, from every start.
+
+Memory clock gates
+------------------
+
+The test enable of a memory write-clock gate, inverted, survived: the write
+clock then runs every cycle, and since the macro writes only with its write
+enable, only power changes. The idle-power figure rests on these gates, so the
+bench now checks them. It cannot reach inside the design, and the RTL's
+assertions are left out of mutated designs, so the check is placed in the
+memory model, which the bench runs, the mutants and the netlist simulations of
+sign-off all use. On an edge of ``rclk`` or ``wclk`` with ``ren_in`` or
+``wen_in`` low, the model reports to the bench's verdict, which fails the run
+while ``scan_en`` and ``scan_mode`` are low. The bench compiles the model with
+``MACRO_CLOCK_CHECK`` defined.
+
+The check was seen to fail on a copy of the tree with ``.test_en(!test_en)``
+on ``u_wclk_gate`` in ``sram_64x64``, run as the power check runs the bench:
+
+.. code-block:: text
+
+   $(CHECK_SIMULATE) +define+MACRO_CLOCK_CHECK -f rtl_cells.f $(RTL) models/fakeregfile_64x64.v \
+       $(BENCH_FILES) --top ncal_tb +test=workload +seed=2 +period_ns=0.833333
+   BENCH FAIL ncal_tb.dut.u_energy.g_bank[0].u_copy_a.u_macro: wclk pulsed in a cycle with wen_in low, so its clock gate leaks (at 4523 ps)
+
+The idle run (``+test=idle +seed=3``) fails in the same way at 4870 ps, and the
+read-clock gate inverted instead gives the same line for ``rclk``. The clean
+copy passes the workload, idle and resets runs. In the sign-off run on the
+copy, the drawn mutant (bank 0, copy B) failed the first run it met::
+
+   BENCH FAIL ncal_tb.dut.u_energy.g_bank[0].u_copy_b.u_macro: wclk pulsed in a cycle with wen_in low, so its clock gate leaks (at 4818 ps)
+
+Register reset during a waiting entry read
+------------------------------------------
+
+The resets run now ends with ``ENTRY0`` reads that wait for an evaluation and
+are cut by ``reg_rst_n`` alone at its minimum length. With constant inputs,
+``DWELL`` of 1 and ``MU`` of 0, every round lasts 456 ``core_clk`` edges, and
+the round boundaries seen on ``dec_data`` give the start of each evaluation.
+Each read is aimed 1 to 5 edges into an evaluation, and the reset falls just
+after the core half has passed it to the frozen copy. Ten reads are cut, one
+held and one dropped by the controller at each point. The bench checks at the
+ports what the register port section of the interface manual requires:
+
+- no ``reg_ack`` while either half is in reset, and none for the cut read
+- a held request is a new access, acknowledged once, that returns the selected
+  entry in ``ENTRY0`` to ``ENTRY3``
+- a dropped read is never performed: ``ENTRY1`` to ``ENTRY3``, read in the first
+  access after the reset, still hold the entry read before it
+- the configuration is unchanged
+
+Each held request reaches the core half while the cut read still waits, which
+is the ``regbank`` branch left uncovered before. The bench checks that each
+round boundary comes where it was predicted, so a change of timing fails the
+run instead of missing the branch. The branch is covered, not checked: the new
+access reads the same entry as the cut one, because ``ENTRY_SEL`` cannot be
+rewritten between a minimum-length reset and the end of the evaluation, so a
+mutant in that branch would not be seen at the ports.
 
 Survivors that remain
 ---------------------
@@ -30,27 +102,31 @@ allows changes anything at the ports, so no test can catch them.
 
    * - Mutant
      - Why no port sees it
-   * - test enable of a memory write-clock gate inverted
-     - the clock then runs every cycle, but the macro writes only with its
-       write enable, which is the gate's own enable. Only power changes
    * - stored even-state results of an evaluation changed in an abandon cycle
        or at a round start (three mutants in ``search``)
      - they are read only by the next odd state of the same evaluation, which
        always starts at state 0 and rewrites them first
    * - copies swapped while the last evaluation still runs
-     - a round (at least about 520 cycles at DWELL 1) never ends within the
-       71-cycle evaluation
+     - a round (456 cycles at DWELL 1 in the resets run) never ends within
+       the 71-cycle evaluation
    * - register tap index captured in the wrong cycles
      - address and data stay constant from the request until the
        acknowledge, and both handshake halves leave reset in a fixed order
    * - reset value of the filter bank's frame-phase chain
      - the chain refills within 23 cycles after reset, before any frame can
        be reported
-   * - move size reloaded at every state instead of once an evaluation
-     - it reloads the same value, used only at the next round start
+
+The move size reloaded at every state instead of once an evaluation is set
+aside by the sign-off rule and redrawn, without a proof. It reloads the same
+value, used only at the next round start.
 
 Coverage not reached: the frame-count saturation (the count restarts each
 state and ``DWELL`` is at most 255), three default arms of unreachable state
-codes, the swap wait above, and one branch in ``regbank`` that needs a
-register reset to drop an ``ENTRY0`` read that waits for an evaluation. That
-last branch is reachable and is not tested.
+codes, and the swap wait above.
+
+Earlier, on commit ``0500483``, the control draw had risen from 13 of 20 to 15
+of 20 with two tests that see their mutants at the ports: a minimum-length
+reset of either stage alone must restart the stream on the same ``core_clk``
+edge when the forwarded clocks are in phase, and with constant samples every
+tap-set change shows on ``dec_data``, so the base taps must never move when
+``rx_en`` is dropped across the end of an evaluation.

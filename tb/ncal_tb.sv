@@ -177,6 +177,11 @@ module ncal_tb;
       now_taps[k] = 0;
   end
 
+  // Memory clock gates are judged in functional mode only. The mode is sampled
+  // on the falling edge, away from the gated clocks' edges.
+  always @(negedge core_clk)
+    verdict::functional = scan_en === 1'b0 && scan_mode === 1'b0;
+
   function automatic void fail(string message);
     verdict::fail(message);
   endfunction
@@ -1425,6 +1430,7 @@ module ncal_tb;
     run_checked(100);
     trial_interrupted(1);
     run_checked(100);
+    entry_cut_sweep();
   endtask
 
   // a restart, then TRIAL_EN cleared or a tap written while the trial runs
@@ -1758,6 +1764,7 @@ module ncal_tb;
   int set_value = 0;
   int set_states = 0;
   longint set_boundary = -1;
+  longint round_starts[$];
   bit set_valid_before = 0;
 
   always @(negedge core_clk) begin
@@ -1775,6 +1782,8 @@ module ncal_tb;
         end else if (value == (set_states % 2 == 0 ? set_plus : set_minus)) begin
           if (set_states == 8)
             set_boundary = edge_now();
+          if (set_states % 8 == 0 && set_states > 0)
+            round_starts.push_back(edge_now());
           set_states++;
         end else begin
           fail($sformatf("dec_data sample %0d after %0d states since rx_en rose, expected %0d with %s", value,
@@ -1892,6 +1901,173 @@ module ncal_tb;
       if (!dec_valid || dec_data != word)
         fail($sformatf("dec_data 0x%015h (valid %0d) for a constant input, expected 0x%015h", dec_data, dec_valid, word));
     end
+  endtask
+
+  // edges from the start of an evaluation's reads to the next round's first state on dec_data
+  localparam int EVALUATION_LEAD = 9;
+
+  function automatic longint edge_time(longint n);
+    return origin + (n - 1) * period;
+  endfunction
+
+  function automatic bit round_started(longint n);
+    foreach (round_starts[i])
+      if (round_starts[i] == n)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic read_entry(logic [7:0] select, output logic [15:0] words[4]);
+    write_reg(ENTRY_SEL, 16'(select));
+    for (int i = 0; i < 4; i++)
+      read_reg(ENTRY0 + 8'(i), words[i]);
+  endtask
+
+  // reg_rst_n alone cuts an ENTRY0 read that waits for the evaluation whose reads start at eval_edge
+  task automatic entry_read_cut(longint eval_edge, int offset, bit held, logic [15:0] kept[4],
+                                logic [15:0] selected[4]);
+    logic [15:0] data;
+    longint toggle;
+    longint raise_time;
+    longint cut;
+    bit acked;
+
+    // The core half passes the read to the frozen copy on the sixth core_clk edge after the reg_clk edge that
+    // takes the request, so that edge is chosen to land the read offset edges or a little more into the
+    // evaluation. The reset falls just before the next reg_clk edge, after the read has passed, and a held
+    // request then returns before the evaluation ends.
+    toggle = rise_after(edge_time(eval_edge + offset - 6) - 1, reg_origin, reg_period, 1);
+    raise_time = toggle - (reg_period - reg_high);
+    cut = toggle + reg_period - 100;
+    if (raise_time - 10 <= $time)
+      fail($sformatf("the ENTRY0 read for the evaluation at edge %0d cannot be raised in time", eval_edge));
+    #(raise_time - 10 - $time);
+    fork
+      regs.attempt(0, ENTRY0, '0, acked, data);
+      begin
+        #(cut - $time);
+        assert_resets(REG);
+        if (!held)
+          regs.drop();
+        #(minimum_release(REG, $time, 0) - $time);
+        release_resets(REG);
+      end
+    join
+    if ($test$plusargs("verbose"))
+      $display("ENTRY0 read aimed %0d edges into the evaluation at edge %0d, request %s", offset, eval_edge,
+               held ? "held" : "dropped");
+
+    // a held request is a new access, performed and acknowledged once
+    if (held && data != selected[0])
+      fail($sformatf("ENTRY0 reads 0x%04h after a read held through reg_rst_n, expected 0x%04h", data, selected[0]));
+
+    // a dropped one is never performed, so the holding register keeps the entry read before it
+    if (!held) begin
+      if (acked)
+        fail("an ENTRY0 read that waited for an evaluation was acknowledged after reg_rst_n fell");
+      @(negedge reg_clk);
+      regs.raise(0, ENTRY1, '0);
+      regs.finish(regs.limit_for(ENTRY1), data);
+      for (int i = 1; i < 4; i++) begin
+        if (i > 1)
+          read_reg(ENTRY0 + 8'(i), data);
+        if (data != kept[i])
+          fail($sformatf("ENTRY%0d reads 0x%04h after reg_rst_n dropped an ENTRY0 read, expected 0x%04h as before",
+                         i, data, kept[i]));
+      end
+      read_reg(ENTRY0, data);
+      if (data != selected[0])
+        fail($sformatf("ENTRY0 reads 0x%04h after reg_rst_n dropped a read of it, expected 0x%04h", data, selected[0]));
+    end
+    for (int i = 1; i < 4; i++) begin
+      read_reg(ENTRY0 + 8'(i), data);
+      if (data != selected[i])
+        fail($sformatf("ENTRY%0d reads 0x%04h after an ENTRY0 read cut by reg_rst_n, expected 0x%04h", i, data,
+                       selected[i]));
+    end
+  endtask
+
+  // ENTRY0 reads held or dropped through reg_rst_n while they wait for an evaluation, at a sweep of points in it
+  task automatic entry_cut_sweep();
+    logic [15:0] data;
+    logic [15:0] kept[4];
+    logic [15:0] selected[4];
+    int sum;
+    longint round_edges;
+    longint eval_edge;
+    longint start;
+    reset_all();
+    case_data::make_constant(0, 7);
+    release_core_side();
+
+    // moves of zero keep the base set, so that every round of the constant stream is alike
+    write_reg(CTRL, 16'h0000);
+    write_reg(TAP0 + 3, 16'd160);
+    write_reg(MU, 16'h0000);
+    write_reg(DWELL, 16'h0001);
+    write_reg(CTRL, 16'h0003);
+    trial_on = 1;
+    settings_from_shadow();
+    set_rx_en(1);
+    release_stages(0, 0);
+    first_valid_within(20, "the stage resets' release");
+    expect_errors(16'h0030, 16'hFFFF);
+    clear_errors();
+    wait_trial(4000);
+    out.steady = 1;
+
+    // rounds restart at state 0 in front of the tap-set observer
+    set_rx_en(0);
+    cycles(100);
+    sum = 0;
+    for (int k = 0; k < ntaps_dut; k++)
+      sum += shadow[TAP0 + k];
+    set_base = constant_output(0, 7, sum);
+    set_plus = constant_output(0, 7, sum + shadow[STEP]);
+    set_minus = constant_output(0, 7, sum - shadow[STEP]);
+    round_starts.delete();
+    sets_on = 1;
+    set_rx_en(1);
+    start = edge_now();
+    while (round_starts.size() < 2) begin
+      cycles(1);
+      if (edge_now() - start > 3000)
+        fail("fewer than two round boundaries seen in dec_data within 3000 core_clk cycles");
+    end
+    round_edges = round_starts[1] - round_starts[0];
+
+    // two entries of band 0 whose upper words differ
+    read_entry(8'h00, kept);
+    read_entry(8'h01, selected);
+    if (kept[1] == selected[1] && kept[2] == selected[2] && kept[3] == selected[3])
+      fail("frozen entries 0 and 1 read alike, so a late copy into the holding register would not show");
+
+    for (int offset = 1; offset <= 5; offset++) begin
+      for (int held = 0; held < 2; held++) begin
+        if (!held) begin
+          write_reg(ENTRY_SEL, 16'h0000);
+          read_reg(ENTRY0, data);
+          write_reg(ENTRY_SEL, 16'h0001);
+        end
+        eval_edge = round_starts[$] + round_edges - EVALUATION_LEAD;
+        while (edge_time(eval_edge + offset) - 4 * reg_period < $time)
+          eval_edge += round_edges;
+        entry_read_cut(eval_edge, offset, held != 0, kept, selected);
+
+        // the rounds must stay alike, or the cut missed its evaluation
+        start = edge_now();
+        while (round_starts[$] < eval_edge + EVALUATION_LEAD) begin
+          cycles(1);
+          if (edge_now() - start > round_edges)
+            fail($sformatf("no round boundary seen in dec_data by edge %0d", eval_edge + EVALUATION_LEAD));
+        end
+        if (!round_started(eval_edge + EVALUATION_LEAD))
+          fail($sformatf("a round of %0d edges did not end at edge %0d, so the read was not cut during an evaluation",
+                         round_edges, eval_edge + EVALUATION_LEAD));
+      end
+    end
+    sets_on = 0;
+    check_settings();
   endtask
 
   // weighted energy per frame of one state of the frozen copy
