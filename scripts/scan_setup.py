@@ -23,7 +23,7 @@ def chain_lengths(path):
     return lengths
 
 
-# Follows a chain from its scan_in port through buffers to the flop at the given depth, and returns
+# Follows a chain from its scan_in port through buffers and inverters to the flop at the given depth, and returns
 # the netlist text with that flop's SI tied low.
 def break_chain(text, chain, depth):
     loads = {}
@@ -43,7 +43,7 @@ def break_chain(text, chain, depth):
                 flop = found[0]
                 break
             front = [load[3]["Y"] for current in front for load in loads.get(current, [])
-                     if load[0].startswith(("BUF", "HB")) and load[2] == "A"]
+                     if load[0].startswith(("BUF", "HB", "INV")) and load[2] == "A"]
         if flop is None:
             break
         master, name, pin, pins, match = flop
