@@ -9,7 +9,7 @@ nothing inside. The ports and registers are specified in the interface manual
 specification.
 
 Every measured figure below comes from the routed layout of commit
-``cfde1d8``, which the third whole sign-off run passed, and names the run or
+``116ae09``, which the fourth whole sign-off run passed, and names the run or
 the file of that layout that it was read from.
 
 Outline
@@ -33,7 +33,7 @@ Outline
 
 The netlist holds 8,532.6 um2 of standard cells, 747.5 um2 more once the
 scan flops are swapped in, and 1,872.6 um2 of memories (floorplan stage of the
-layout of ``cfde1d8``). At 52% utilization and 1.5:1 this area gives the core
+layout of ``116ae09``). At 52% utilization and 1.5:1 this area gives the core
 above, rounded to whole rows and sites, and the margin on each side gives the
 die. The outline was fixed at RTL freeze and now stands in the flow's
 settings, so it no longer follows the netlist. The floorplan check fails when
@@ -44,7 +44,7 @@ Pins
 ----
 
 Positions are pin centres in the block's own coordinates at R0 (routed DEF,
-layout of ``cfde1d8``). Every signal pin is 0.024 um wide and reaches
+layout of ``116ae09``). Every signal pin is 0.024 um wide and reaches
 0.084 um in from the outline.
 
 .. list-table::
@@ -175,7 +175,7 @@ Keep-out
 The keep-out is the outline itself. The block needs no halo outside it,
 because no cell of the block lies within its 2.16 um margin. The table gives
 what the margin holds, from the abstract LEF and the routed DEF of
-``cfde1d8``.
+``116ae09``.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +189,7 @@ what the margin holds, from the abstract LEF and the routed DEF of
    * - M2 to M7
      - the pins at the outline (M4 west and east, M5 north and south), and
        the wires of every routed port net from its pin to the core, mostly
-       on M2 to M5. Along the south edge, 109 internal nets also run in the
+       on M2 to M5. Along the south edge, 111 internal nets also run in the
        margin on M2 to M7
      - no wires inside the outline, and the layer's spacing from it
    * - M8, M9
@@ -229,18 +229,18 @@ the receivers are held to the budget below.
      - Run
    * - pin-to-capture skew of a lane against its clock
      - 30 ps
-     - 15.0 ps
-     - 10.5 ps
+     - 14.4 ps
+     - 10.3 ps
      - project checks, ``check-lane-skew``
    * - ``stg1_fclk`` insertion
      - 150 ps
-     - 68.3 ps
-     - 40.4 ps
+     - 68.5 ps
+     - 40.5 ps
      - project checks, ``check-clock-tree``
    * - ``stg2_fclk`` insertion
      - 150 ps
-     - 68.1 ps
-     - 41.1 ps
+     - 67.5 ps
+     - 40.8 ps
      - project checks, ``check-clock-tree``
 
 Core clock
@@ -261,34 +261,34 @@ the block's own tree then gives the figures below.
      - Run
    * - insertion, pin to the latest clock pin
      - 350 ps
-     - 269.0 ps
+     - 271.0 ps
      - 
-     - 157.8 ps
+     - 158.7 ps
      - project checks, ``check-clock-tree``
    * - skew over all clock pins
      - 80 ps
-     - 40.3 ps
+     - 41.2 ps
      - 
-     - 26.4 ps
+     - 26.8 ps
      - project checks, ``check-clock-tree``
    * - mean arrival at the port registers
      - 
-     - 220 ps
-     - 161 ps
-     - 128 ps
-     - third sign-off run, ``clocks``
+     - 221 ps
+     - 162 ps
+     - 129 ps
+     - fourth sign-off run, ``clocks``
    * - port registers' spread about that mean
      - 41.7 ps (5% of the period)
-     - 18.6 ps
-     - 15.9 ps
-     - 15.1 ps
-     - third sign-off run, ``clocks``
+     - 18.2 ps
+     - 15.0 ps
+     - 14.1 ps
+     - fourth sign-off run, ``clocks``
    * - ``reg_clk`` mean arrival at the port registers
      - 
-     - 67.3 ps
+     - 67.2 ps
      - 48.8 ps
      - 38.5 ps
-     - third sign-off run, ``clocks``
+     - fourth sign-off run, ``clocks``
 
 The port budgets (``rx_en`` 375 ps input delay, ``dec_data`` and ``dec_valid``
 330 ps output delay, the register port 2.0 ns each way on ``reg_clk``) count
@@ -348,8 +348,8 @@ power-up the register can read 0x0030. Once both stage resets are released and
 Power and IR drop
 -----------------
 
-The third sign-off run computed the static drop at TT on the functional
-workload, at 81.2 mW for the whole block. The supply was fed at ideal points
+The fourth sign-off run computed the static drop at TT on the functional
+workload, at 81.1 mW for the whole block. The supply was fed at ideal points
 on the M9 straps, which stand for the chip's bumps. Each rail has a 50 um grid
 of points, the two grids are offset by 25 um in x and in y, and each point is
 moved in x onto the nearest strap of its rail. The sign-off configuration
@@ -397,8 +397,8 @@ mirrored with it, and no drop was computed for that case.
 Each of the eight memories is counted at its typical-view Liberty power under
 the workload activity plus 2.5 mW, which the sign-off configuration adds to
 every instance. By their Liberty, copy B of each bank drew 3.70 mW and copy A
-0.77 mW, so the memories came to 37.9 mW of the 81.2 mW, of which 20 mW is the
-added 2.5 mW per macro (third sign-off run, ``power``). At 0.70 V the block
+0.77 mW, so the memories came to 37.9 mW of the 81.1 mW, of which 20 mW is the
+added 2.5 mW per macro (fourth sign-off run, ``power``). At 0.70 V the block
 draws about 116 mA per rail, about 14.5 mA per point on average, and the eight
 copies draw about 650 mW together. These power and drop figures are estimates
 (section Estimates).
@@ -419,16 +419,16 @@ them is an estimate.
    * - setup and hold of paths to and from the memories, in both modes at
        every corner
      - the typical view, derated by 10% both ways (0.90 early, 1.10 late)
-     - included in the block's worst slack, +27.4 ps setup and +3.7 ps hold
-     - third sign-off run, ``slack``
+     - included in the block's worst slack, +23.3 ps setup and +3.6 ps hold
+     - fourth sign-off run, ``slack``
    * - memory power
      - the typical view's power under the workload, plus 2.5 mW each
-     - 37.9 mW of 81.2 mW
-     - third sign-off run, ``power``
+     - 37.9 mW of 81.1 mW
+     - fourth sign-off run, ``power``
    * - static IR drop
      - the power above
      - 1.57% VDD, 2.62% VSS
-     - third sign-off run, ``ir``
+     - fourth sign-off run, ``ir``
    * - arcs of the timing views through the memories
      - the typical view, derated as above
      - 
@@ -473,14 +473,14 @@ compared), and no capture was simulated.
 DRC coverage
 ------------
 
-ASAP7 has no sign-off DRC deck. The third sign-off run ran the flow's KLayout
+ASAP7 has no sign-off DRC deck. The fourth sign-off run ran the flow's KLayout
 deck (258 rules) on the GDS and judged it as follows:
 
 - The deck ran on 50 of the die's 247 windows of 10 um, about a fifth of the
   area. The windows are drawn by the run's seed, and the report does not name
   them. The other 197 windows were not checked.
 - In those windows no marker fell outside the rules that stock ASAP7 blocks
-  also break. 126,023 markers lie in 15 such rules and are counted but not
+  also break. 126,061 markers lie in 15 such rules and are counted but not
   judged, 100,108 of them in V7.M8.AUX.2, one for each cut of the M7 to M8
   via arrays.
 - The memories have no layout and were taken as their LEF pins, so nothing
@@ -522,8 +522,9 @@ Hand-off views
      - Liberty
      - func at SS, TT and FF, shift at SS and FF
    * - constraints
-     - SDC of each mode, written standalone from the final database
-     - func, shift
+     - SDC written standalone from the final database, with each port
+       budget's reference register named
+     - func and shift at SS and FF, func at TT
    * - scan chains
      - each chain's clock, length, and first and last flop
      - 
@@ -538,12 +539,39 @@ box, as the block's checks did. The two SPEF files come from one extraction,
 since ASAP7 has one set of RC rules for the slow and the fast corner. The
 timing views are written without the input drivers, which the chip times
 itself. The timing-model writer leaves out exceptions given with ``-through``
-or ``-to``, so a view can be tighter than the block.
+or ``-to``. The block's only such exceptions are the eight clock-to-clock
+bounds and hold false paths between the forwarded clocks, ``reg_clk`` and
+``core_clk``, and none of them lies on a path from an input or to an output,
+so the views lose nothing at the ports.
+
+The port budgets count from the block's mean clock arrival at its port
+registers, and the register nearest that mean differs between SS and FF, so
+the handed constraints come one file for each mode and corner. Each names its
+reference registers as pins and sources no other file.
+
+Two properties of the views matter at the top:
+
+- The delay and clock-tree arcs of the abstracts carry no on-chip variation.
+  The top must derate the ``ncal`` instances by 5% early and late, as the
+  block's own constraints do. In a trial on the layout of ``cfde1d8``
+  without that derate, the abstract read ``scan_out[7]`` 22 ps optimistic
+  at FF.
+- The reset ports are bounded in the block by one core period without clock
+  latency. The abstract holds that bound as setup arcs with the clock latency
+  inside, so it reads them 27 to 49 ps looser than the block. The top must
+  treat the resets as asynchronous inputs and not time them from the views.
+  ``scan_en`` and ``scan_mode`` have no arcs, since both modes hold them by
+  case analysis.
 
 How the views were checked
 --------------------------
 
-The checks of the hand-off views are listed below.
+The checks of the hand-off views are listed below. They ran in ``make
+signoff`` on the layout of ``116ae09`` (``make handoff``), and ``make
+handoff-failures`` showed each of them failing on a bad input: the FF
+abstract and the FF constraints timed at SS, a LEF with one pin moved and
+one without its M3 obstructions, a chain report with a wrong length, and a
+folder without the checks' logs.
 
 .. list-table::
    :header-rows: 1
@@ -551,3 +579,37 @@ The checks of the hand-off views are listed below.
    * - View
      - Check
      - Result
+   * - constraints, each mode and corner
+     - the routed netlist with its SPEF, timed under the handed SDC and under
+       the project's constraints: worst setup and hold over all paths, from
+       inputs and to outputs
+     - equal to the reported digits in all five sets (func SS, FF, TT and
+       shift SS, FF)
+   * - Liberty abstracts
+     - each abstract as the only cell of a top against the routed netlist
+       with its SPEF, under the same port constraints: worst setup and hold
+       of every port, 326 figures a view, within 2 ps
+     - worst difference 0.71 ps (func and shift SS), 0.45 ps (FF), 0.55 ps
+       (func TT), all at a ``scan_out`` port. The reset ports are printed and
+       not compared (see above)
+   * - abstract LEF
+     - pins (name, layer, shape) against the routed DEF, and every routed
+       wire and via shape on M1 to M7 inside an obstruction or a pin
+     - 173 pins equal, no routed shape outside
+   * - scan chain table
+     - each chain traced in the netlist from ``scan_in`` to ``scan_out``:
+       length, first and last flop against the layout's chain report
+     - 12 chains equal. Chains 8 and 11 invert end to end
+   * - measured figures
+     - read from the logs of the project's checks, which must name the same
+       DEF and SPEF
+     - lane skew, clock skew and insertion, idle ratio of 4.6%
+   * - GDS, netlist, SPEF
+     - copied from the change stage as they are. The GDS is the one that the
+       sign-off run judged (DRC, LVS)
+     - 
+
+Not checked: via cut layers and the M8 and M9 obstructions of the LEF, pin
+orientations other than N, the implant-layer obstructions in any top tool, and
+the views in a flat run of a real top. The measured figures are trusted to
+belong to the layout by the file names that the logs give.

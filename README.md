@@ -19,49 +19,72 @@ notes for chip integration are `doc/integration.rst`.
 
 ## Status
 
-The whole sign-off run on the layout of commit `cfde1d8` gives **SIGNOFF
-PASS** (28 checks pass, `runs/third-signoff.rst`, `runs/signoff.csv`), and the
-project's own checks pass on the same layout (`runs/checks.rst`). The RTL is
-frozen at commit `223cf61`. `signoff/pending` holds only a project note on the
-planned size.
+The whole sign-off run, `make signoff` in a clean clone of commit `116ae09`,
+rebuilt the block to GDS and gave **SIGNOFF PASS** (27 checks pass,
+`runs/fourth-signoff.rst`, `runs/signoff.csv`). The project's checks, the
+hand-off target and its checks pass on the same layout. Release 1.0 has not
+yet been judged with the release bars.
+The RTL is frozen at commit `223cf61`, and the outline is fixed in the flow's
+settings. `signoff/pending` is empty and has been removed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, both modes, SS and FF | met | +27.4 ps worst | sign-off `slack`, layout of `cfde1d8` |
-| Hold, both modes, SS and FF | met | +3.7 ps worst | sign-off `slack`, layout of `cfde1d8` |
-| Static IR drop per rail | 3% | 1.57% VDD, 2.62% VSS | sign-off `ir`, layout of `cfde1d8` |
+| Setup, both modes, SS and FF | met | +23.3 ps worst (func SS) | sign-off `slack`, layout of `116ae09` |
+| Hold, both modes, SS and FF | met | +3.6 ps worst (FF, `scan_in[9]`) | sign-off `slack`, layout of `116ae09` |
+| Static IR drop per rail | 3% | 1.57% VDD, 2.62% VSS | sign-off `ir`, layout of `116ae09` |
+| Die area | 22,761 um2 | 22,760 um2 (183.654 x 123.930 um) | sign-off `goals` |
 | Sustained stream | 4 samples a cycle | 4.000 | bench `+test=workload` under sign-off |
-| core_clk skew, insertion | 80 ps, 350 ps | 40 ps, 269 ps at SS (26, 158 at FF) | `make check-clock-tree` on `cfde1d8` |
-| Forwarded-clock insertion | 150 ps | 68 ps at SS, 41 ps at FF | `make check-clock-tree` on `cfde1d8` |
-| Lane skew | 30 ps | 15.0 ps worst at SS, 10.5 at FF | `make check-lane-skew` on `cfde1d8` |
-| Idle against workload power | at most 15% | 4.7% (2.29 against 48.49 mW) | `make check-idle-power` on `cfde1d8` |
-| SLVT share | at most 35% | 4.5% | `make check-slvt` on `cfde1d8` |
+| core_clk skew, insertion | 80 ps, 350 ps | 41.2 ps, 271.0 ps at SS (26.8, 158.7 at FF) | `make check-clock-tree` on `116ae09` |
+| Forwarded-clock insertion | 150 ps | 68.5 ps at SS, 40.8 ps at FF | `make check-clock-tree` on `116ae09` |
+| Lane skew | 30 ps | 14.4 ps worst at SS, 10.3 at FF | `make check-lane-skew` on `116ae09` |
+| Idle against workload power | at most 15% | 4.6% (2.24 against 48.40 mW) | `make check-idle-power` on `116ae09` |
+| SLVT share | at most 35% | 3.5% | `make check-slvt` on `116ae09` |
 | Latency, FIFO read register to `dec_data` | at most 8 cycles | 6 to 8 | `make check-latency`, RTL |
 | Unknown outputs after reset | none | none in 5,296 samples | `make check-four-state`, RTL |
-| Scan shift through every chain | 12 chains | 12 of 12 | `make check-scan` on `cfde1d8` |
-| Utilization | 52% at the floorplan | 52.0% (core 179.3 x 119.6 um), 54.2% routed | `make place`, `make final` |
-| Mutants | 85% all, 70% control | 93%, 75% | sign-off `mutants`, `runs/mutants.rst` |
-| Coverage | 90% lines and branches | 99.4%, 98.4% | sign-off `coverage` |
-| Planned size | about 50,000 cells | 64,815 routed cells at 8 taps | `runs/first-synthesis.rst` |
+| Scan shift through every chain | 12 chains | 12 of 12 | `make check-scan` on `116ae09` |
+| Utilization | 52% at the floorplan | 52.0% (band 51 to 53%), 53.7% routed | `make check`, sign-off `placement` |
+| Mutants | 85% all, 70% control | 96.7%, 75% | sign-off `mutants`, `runs/mutants.rst` |
+| Coverage | 90% lines and branches | 99.4%, 98.6% | sign-off `coverage` |
+| Planned size | about 50,000 cells (an estimate) | 63,606 placed cells at 8 taps | sign-off `size`, `runs/first-synthesis.rst` |
+
+The requirements' size of about 50,000 cells is an estimate. At the planned 12
+taps the first synthesis gave 63,895 cells, and no tap count in the accepted
+range of 8 to 16 comes near 50,000, since the filter bank alone is about 39,000
+cells. `NTAPS` is 8, the setting nearest the estimate, and the specification
+corrects the planned size to about 62,000 placed cells before the clock tree.
+The limits' `cells` setting is a ceiling on the synthesized count, which the
+design meets (60,782 cells).
 
 Open items and known weaknesses:
 
-- The planned size of about 50,000 cells cannot be reached within the
-  accepted tap range; the filter bank alone is about 39,000 cells, and the
-  specification records the corrected size. The locked setting of 100,000
-  cells differs from both.
-- The calibration lowers the weighted out-of-band energy, but the reference
-  model shows that the in-band leakage is not guaranteed to fall with it
-  (`runs/model.rst`).
+- The calibration lowers the weighted out-of-band energy, but the in-band
+  leakage of the search as built is not guaranteed to fall with it: on the
+  model it wanders between about -10 and +9 dB against the nominal taps
+  (`runs/model.rst`). A search along two zero-sum mismatch directions keeps it
+  below the nominal taps for pole errors and a gain error of 0.2, but one seed
+  of six at a gain error of 0.1 rises to +2.0 dB (`runs/calibration.rst`). The
+  change is written up with an estimated cost in `doc/calibration_change.rst`,
+  needs an architecture review, and is not built.
 - Paths, power and IR drop of the register-file macros rest on their
-  typical-only view and are estimates. VSS drop has 0.38% of margin.
-- The timing views for the radio top (`make views`) are written but not yet
-  compared against a flat run of a top.
+  typical-only view and are estimates. VSS drop has 0.38% of margin, which is
+  all that the chip's own grid may add.
+- DRC ran on 50 of the die's 247 windows; the other windows and the insides
+  of the memories were not checked.
+- The worst hold path, +3.6 ps at FF, runs from the `scan_in[9]` port to the
+  first flop of its chain (`runs/fourth-signoff.rst`).
 - FIFO errors in steady state (DR-1) are checked by the bench, not by an RTL
   assertion.
-- Eight mutants survive, each worked through as invisible at the ports
+- Six mutants survive over the two draws, each worked through as invisible
+  at the ports, and one branch of `regbank` is covered but not checked
   (`runs/mutants.rst`).
+- The timing views are checked against the routed netlist as the only cell of
+  a top, not in a flat run of a real top. The abstracts carry no on-chip
+  variation on their delay arcs, and their reset arcs are looser than the
+  block (integration notes).
 - The block has one level, so flat timing across a hierarchy does not apply.
+
+The hand-off views, how each was checked and what the chip must provide are
+in the integration notes (`doc/integration.rst`).
 
 ## Building and testing
 
@@ -85,17 +108,18 @@ check.
 | `make synth` | synthesis at SS, cell count by unit |
 | `make floorplan` | outline, macros, pins, taps, power grid, fences, scan swap |
 | `make place` | global placement, scan stitching, repair, detailed placement |
-| `make cts` | clock trees, port buffers, lane delay match, repair |
+| `make cts` | clock trees, port buffers, scan chains by clock leaf, lane delay match, repair |
 | `make route`, `make final` | routing, fill, final database, netlist and SPEF |
-| `make gds` | the GDS |
-| `make eco` | scripted changes on the routed database |
-| `make check` | floorplan and scan targets on the placed design |
+| `make eco` | change stage: own extraction and repair on the routed database, own database, DEF, netlist and SPEF |
+| `make gds` | the GDS of the change stage |
+| `make check` | outline, utilization band, floorplan and scan targets on the placed design |
 | `make equivalence` | placed netlist against the RTL |
 | `make early` | early sign-off run on the placed DEF |
 | `make checks` | the project's checks of targets that sign-off does not measure |
 | `make check-failures` | each of those checks shown to fail on a bad input |
-| `make signoff` | everything from a clean checkout, sign-off and the checks |
-| `make views` | abstract LEF and timing views at SS, TT and FF |
+| `make signoff` | everything from a clean checkout, sign-off, the checks and the hand-off (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make handoff` | one folder of views for chip integration, with its checks |
+| `make handoff-failures` | each hand-off check shown to fail on a bad input |
 | `make picture` | `doc/layout.png` from the routed DEF |
 
 The reference model is in `model/`. `python3 model/gen_cases.py` writes the
