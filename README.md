@@ -22,8 +22,12 @@ notes for chip integration are `doc/integration.rst`.
 The whole sign-off run, `make signoff` in a clean clone of commit `116ae09`,
 rebuilt the block to GDS and gave **SIGNOFF PASS** (27 checks pass,
 `runs/fourth-signoff.rst`, `runs/signoff.csv`). The project's checks, the
-hand-off target and its checks pass on the same layout. Release 1.0 has not
-yet been judged with the release bars.
+hand-off target and its checks pass on the same layout. **Release 1.0 is
+signed off at commit `22c8ae0`**: `make signoff SIGNOFF_FLAGS="--release -j 7"`
+in a clean clone of that commit, on the same layout, gave SIGNOFF PASS under
+the release bars (29 checks, lock and record among them), and the project's
+checks, `make handoff` and `make handoff-failures` passed
+(`runs/release.rst`).
 The RTL is frozen at commit `223cf61`, and the outline is fixed in the flow's
 settings. `signoff/pending` is empty and has been removed.
 
@@ -72,6 +76,9 @@ Open items and known weaknesses:
   of the memories were not checked.
 - The worst hold path, +3.6 ps at FF, runs from the `scan_in[9]` port to the
   first flop of its chain (`runs/fourth-signoff.rst`).
+- The interface manual does not say what `ENTRY1` to `ENTRY3` hold after
+  `reg_rst_n` cuts an `ENTRY0` read that had already loaded the holding
+  register. The bench avoids that case.
 - FIFO errors in steady state (DR-1) are checked by the bench, not by an RTL
   assertion.
 - Six mutants survive over the two draws, each worked through as invisible
