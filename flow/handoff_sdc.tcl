@@ -24,5 +24,5 @@ read_sdc constraints/$mode.sdc
 read_spef $spef
 
 # The constraints are written back as the timer holds them. Each port budget then names the
-# register that the sign-off helper chose at this corner, and the file sources nothing.
+# register that the sign-off procedures chose at this corner, and the file sources nothing.
 write_sdc -no_timestamp -digits 6 $folder/ncal_${mode}_$corner.sdc
