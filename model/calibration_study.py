@@ -14,7 +14,7 @@ from multiprocessing import Pool  # noqa: E402
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ncal_model import basis, calibration, combiner, loop_error, system  # noqa: E402
-from ncal_model.regs import Registers, address  # noqa: E402
+from ncal_model.regs import BasisRegisters, Registers, address  # noqa: E402
 
 NTAPS = 8
 SIGNAL_BANDS = (0, 1, 2)
@@ -391,19 +391,239 @@ def compare_table(results, case, seeds, titles, words):
                  max(r["states"] for r in rows), max(r["leak"] for r in rows)))
 
 
+# second study: STEP, DWELL and the directions against the leakage of the perturbed states
+
+STUDY_WORDS = 2 * 129116
+CHOOSE_SEEDS = (11, 12, 13)
+JUDGE_SEEDS = (21, 22, 23, 24, 25, 26)
+POLE = (0, 1, -1, 0, 0, 0, 0, 0)
+GAIN = (0, -2, 5, -4, 1, 0, 0, 0)
+
+# -z^-1 (1 - z^-1)^2 (3 - z^-1), the gain direction less z^-1 (1 - z^-1)^2
+GAIN_WIDE = (0, -3, 7, -5, 1, 0, 0, 0)
+
+# stimulus and mismatch of each case, and whether the reset directions span the mismatch
+STUDY_CASES = {
+    "pole 0.05": (dict(pole_error=0.05), True),
+    "pole 0.10": (dict(pole_error=0.1), True),
+    "gain 0.10": (dict(gain_error=0.1), True),
+    "gain -0.10": (dict(gain_error=-0.1), True),
+    "gain 0.20": (dict(gain_error=0.2), True),
+    "pole 0.05, gain 0.10": (dict(pole_error=0.05, gain_error=0.1), True),
+    "gain 0.10, tone": (dict(gain_error=0.1, kind="tone", amplitude=5.0), True),
+    "gain 0.10, workload": (dict(gain_error=0.1, kind="mixed", amplitude=5.0), True),
+    "loop delay 0.10": (dict(excess_delay=0.1), False),
+}
+CHOOSE_CASES = ("pole 0.05", "pole 0.10", "gain 0.10", "gain -0.10", "gain 0.20",
+                "pole 0.05, gain 0.10")
+
+
+def setting(step, dwell, mu=1, weights=BANDS_6_7, directions=(POLE, GAIN)):
+    return dict(step=step, dwell=dwell, mu=mu, weights=tuple(weights),
+                directions=tuple(tuple(d) for d in directions))
+
+
+def setting_name(chosen):
+    parts = ["STEP %d" % chosen["step"], "DWELL %d" % chosen["dwell"], "MU %d" % chosen["mu"]]
+    if chosen["weights"] != BANDS_6_7:
+        parts.append("weights %s" % ",".join("%04x" % w for w in chosen["weights"][:3]))
+    if chosen["directions"] != (POLE, GAIN):
+        parts.append("directions %s" % " ".join(
+            ",".join(str(c) for c in d[:5]) for d in chosen["directions"]))
+    return ", ".join(parts)
+
+
+ATTEMPTS = {
+    "step and dwell": [setting(step, dwell) for dwell in (16, 32, 48) for step in (4, 6, 8, 11)],
+    "directions and dwell": [setting(step, dwell, directions=directions)
+                             for directions in ((POLE, GAIN), (POLE, GAIN_WIDE))
+                             for dwell in (64, 96) for step in (8, 11)],
+}
+
+
+def reset_setting():
+    """The reset values of release 1.1 as the register model holds them."""
+    regs = BasisRegisters(NTAPS)
+    weights = tuple(sum(regs.weights[4 * j + i] << (4 * i) for i in range(4)) for j in range(8))
+    return setting(regs.step, regs.dwell, regs.mu, weights, basis.in_use(regs))
+
+
+def study_registers(chosen):
+    regs = Registers(NTAPS)
+    for j, value in enumerate(chosen["weights"]):
+        regs.write(address.WEIGHT + j, value)
+    regs.write(address.DWELL, chosen["dwell"])
+    regs.write(address.STEP, chosen["step"])
+    regs.write(address.MU, chosen["mu"])
+    return regs
+
+
+def study_stream(name, seed, words):
+    options = dict(STUDY_CASES[name][0])
+    options.setdefault("kind", "band")
+    options.setdefault("amplitude", 1.5)
+    return loop_error.modulate(4 * words, seed=seed, **options)
+
+
+def state_levels(result, meter, words, directions):
+    """Worst in-band level of the base taps and of each round's mean over its 8 states after 25%."""
+    trial = len(system.TRIAL_SLIPS)
+    rounds = (len(result.commits) - trial) // system.STATES
+    late = []
+    for r in range(rounds):
+        commits = result.commits[trial + system.STATES * r:trial + system.STATES * (r + 1)]
+        if commits[0][0] >= AFTER[0] * words:
+            power = np.mean([meter.power(taps) for (cycle, taps, slip) in commits])
+            late.append((r, meter.level(result.round_taps[r]), power))
+    nominal = meter.nominal["signal"]
+
+    # the directions sum to zero, so the tap sum of a state changes only where a tap saturates
+    total = sum(combiner.nominal_taps(NTAPS))
+    saturated = sum(sum(taps) != total for (cycle, taps, slip) in result.commits)
+    base = [level for (r, level, power) in late] + [meter.level(result.base_taps)]
+    states = [10.0 * np.log10(power / nominal) for (r, level, power) in late]
+    worst = max(late, key=lambda item: item[1])
+    span = np.array(directions, dtype=np.float64).T
+    change = np.asarray(result.round_taps[worst[0]]) - np.asarray(combiner.nominal_taps(NTAPS))
+    pole, gain = np.linalg.lstsq(span, change, rcond=None)[0]
+    return dict(rounds=result.rounds_done, base=max(base), states=max(states),
+                worst_pole=pole, worst_gain=gain, saturated=saturated,
+                mean=10.0 * np.log10(np.mean([power for (r, level, power) in late]) / nominal),
+                end=meter.level(result.base_taps), worst_round=worst[0])
+
+
+def study_job(job):
+    name, seed, words, first, settings = job
+    s1, s2, u, e1, e2, noise1 = study_stream(name, seed, words)
+    meter = Leakage(e1, noise1)
+    signal = np.abs(calibration.frame_spectra(2048.0 / 8.0 * u[:4 * FORM_WORDS])) ** 2
+    nominal = 10.0 * np.log10(meter.nominal["signal"] / signal[:, list(SIGNAL_BANDS)].sum())
+    out = {}
+    for index, chosen in enumerate(settings):
+        began = time.time()
+        result = basis.run(s1, s2, study_registers(chosen), list(chosen["directions"]))
+        levels = state_levels(result, meter, words, chosen["directions"])
+        levels["seconds"] = time.time() - began
+        out[(name, seed, first + index)] = levels
+    return name, seed, nominal, out
+
+
+def run_study(names, seeds, settings, words, jobs, chunk=3):
+    work = [(name, seed, words, i, settings[i:i + chunk])
+            for name in names for seed in seeds for i in range(0, len(settings), chunk)]
+    results = {}
+    nominal = {}
+    with Pool(jobs) as pool:
+        for name, seed, level, out in pool.imap_unordered(study_job, work):
+            results.update(out)
+            nominal[(name, seed)] = level
+    return results, nominal
+
+
+def coupling_table(seed=3, words=FORM_WORDS):
+    """How far the pole coefficient of least E moves while the gain coefficient is still short."""
+    print("least E along the pole and a gain direction, bands 6 and 7, seed %d" % seed)
+    print("  %-11s %-16s %14s %14s %16s" % ("case", "gain direction", "E coupling",
+                                            "pole at least E", "in-band there"))
+    nominal = np.asarray(combiner.nominal_taps(NTAPS), dtype=np.float64)
+    for name in ("gain 0.10", "gain -0.10"):
+        s1, s2, u, e1, e2, noise1 = study_stream(name, seed, words)
+        meter = Leakage(e1, noise1, words=words)
+        form = energy_form(s1, s2, study_registers(setting(8, 32)).weights, words=words)
+        for title, gain in (("0,-2,5,-4,1", GAIN), ("0,-3,7,-5,1", GAIN_WIDE)):
+            span = np.array([POLE, gain], dtype=np.float64).T
+            quadratic = span.T @ form[0] @ span
+            coefficients = np.linalg.solve(quadratic, span.T @ (form[1] - form[0] @ nominal))
+            print("  %-11s %-16s %+14.3f %+14.1f %+13.1f dB"
+                  % (name, title, quadratic[0, 1] / quadratic[0, 0], coefficients[0],
+                     meter.level(nominal + span @ coefficients)))
+
+
+def margin(levels):
+    return max(levels["base"], levels["states"])
+
+
+def choose_table(results, names, seeds, settings):
+    print("worst in-band level after 25%% of the run over seeds %s, base taps / mean of a round's"
+          " states, dB against the nominal taps" % ", ".join(str(s) for s in seeds))
+    print("  %-44s %6s  %s" % ("setting", "rounds", "  ".join("%-13s" % n[:13] for n in names)))
+    worst = []
+    for index, chosen in enumerate(settings):
+        cells = []
+        for name in names:
+            rows = [results[(name, seed, index)] for seed in seeds]
+            cells.append("%+5.1f / %+5.1f" % (max(r["base"] for r in rows),
+                                              max(r["states"] for r in rows)))
+        rounds = min(results[(name, seed, index)]["rounds"] for name in names for seed in seeds)
+        worst.append(max(margin(results[(name, seed, index)]) for name in names for seed in seeds))
+        print("  %-44s %6d  %s   worst %+5.1f" % (setting_name(chosen), rounds, "  ".join(cells),
+                                                   worst[-1]))
+    best = int(np.argmin(worst))
+    print("least worst level: %s, %+.1f dB" % (setting_name(settings[best]), worst[best]))
+    return best, worst[best]
+
+
+def judge_table(results, nominal, names, seeds, chosen, words):
+    print("judged setting: %s, directions %s, %d words a run (%.0f us of stream at 1.2 GHz)"
+          % (setting_name(chosen), "; ".join(",".join(str(c) for c in d)
+                                             for d in chosen["directions"]),
+             words, words / 1200.0))
+    print("  %-22s %4s %6s %9s %8s %8s %8s %8s  %-16s  %s"
+          % ("case", "seed", "rounds", "nominal", "base", "states", "mean", "end",
+             "worst round", "target"))
+    missed = []
+    for name in names:
+        within = STUDY_CASES[name][1]
+        for seed in seeds:
+            levels = results[(name, seed, 0)]
+            met = margin(levels) < 0.0
+            if within and not met:
+                missed.append((name, seed))
+            print("  %-22s %4d %6d %+9.1f %+8.1f %+8.1f %+8.1f %+8.1f  %3d (%+4.0f, %+4.0f)  %s"
+                  % (name, seed, levels["rounds"], nominal[(name, seed)], levels["base"],
+                     levels["states"], levels["mean"], levels["end"], levels["worst_round"],
+                     levels["worst_pole"], levels["worst_gain"],
+                     ("met" if met else "MISSED") if within else
+                     ("below" if met else "above") + " (outside the directions)"))
+    seconds = sum(levels["seconds"] for levels in results.values())
+    print("search time %.0f s over %d runs" % (seconds, len(results)))
+    print("committed states whose tap sum differs from the nominal taps': %d"
+          % sum(levels["saturated"] for levels in results.values()))
+    if missed:
+        print("target MISSED in %d runs: %s" % (len(missed), ", ".join(
+            "%s seed %d" % item for item in missed)))
+    else:
+        print("target met: every run within the reset directions stays below the nominal taps"
+              " after 25% of the run")
+    return not missed
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Calibration study on the model.")
     parser.add_argument("parts", nargs="*", metavar="part",
-                        help="diagnose, candidates or compare (default: all three)")
-    parser.add_argument("--jobs", type=int, default=2, choices=[1, 2])
+                        help="diagnose, candidates or compare (default: all three),"
+                             " or choose and judge for the second study")
+    parser.add_argument("--jobs", type=int, default=2, choices=[1, 2, 3, 4])
+    parser.add_argument("--attempt", choices=list(ATTEMPTS), default="step and dwell",
+                        help="settings that choose runs")
+    parser.add_argument("--words", type=int, default=STUDY_WORDS,
+                        help="stream length of choose and judge")
+    parser.add_argument("--cases", nargs="+", choices=list(STUDY_CASES),
+                        help="cases of choose or judge")
+    parser.add_argument("--step", type=int, help="judge this STEP in place of the reset value")
+    parser.add_argument("--dwell", type=int, help="judge this DWELL in place of the reset value")
     parser.add_argument("--rounds", type=int, default=120,
                         help="run length, in rounds of the search as built (DWELL 8)")
-    parser.add_argument("--seeds", type=int, nargs="+", default=list(SEEDS))
+    parser.add_argument("--seeds", type=int, nargs="+",
+                        help="seeds in place of each part's own")
     args = parser.parse_args(argv)
     parts = args.parts or ["diagnose", "candidates", "compare"]
     for part in parts:
-        if part not in ("diagnose", "candidates", "compare"):
+        if part not in ("diagnose", "candidates", "compare", "choose", "judge"):
             parser.error("unknown part %s" % part)
+    second = [part for part in parts if part in ("choose", "judge")]
+    if second and len(second) != len(parts):
+        parser.error("choose and judge run apart from the first study's parts")
     began = time.time()
     filter_bank = "exact" if system.exact_filter_bank() else "floating-point stand-in"
     print("filter bank: %s" % filter_bank)
@@ -411,6 +631,33 @@ def main(argv=None):
 
     if not same_as_built():
         return 1
+
+    if second:
+        seeds = args.seeds
+        status = 0
+        if "choose" in parts:
+            coupling_table()
+            names = args.cases or list(CHOOSE_CASES)
+            settings = ATTEMPTS[args.attempt]
+            results, nominal = run_study(names, seeds or CHOOSE_SEEDS, settings, args.words,
+                                         args.jobs)
+            best, worst = choose_table(results, names, seeds or CHOOSE_SEEDS, settings)
+            status = int(worst >= 0.0)
+        if "judge" in parts:
+            names = args.cases or list(STUDY_CASES)
+            chosen = reset_setting()
+            if args.step is not None:
+                chosen["step"] = args.step
+            if args.dwell is not None:
+                chosen["dwell"] = args.dwell
+            results, nominal = run_study(names, seeds or JUDGE_SEEDS, [chosen], args.words,
+                                         args.jobs)
+            if not judge_table(results, nominal, names, seeds or JUDGE_SEEDS, chosen, args.words):
+                status = 1
+        print("%.0f s" % (time.time() - began))
+        return status
+
+    args.seeds = args.seeds or list(SEEDS)
 
     if "diagnose" in parts:
         eigen_table(("pole", 0.1))

@@ -42,8 +42,13 @@ def check(directions, ntaps):
             raise ValueError("direction %s has %d taps, not %d" % (d, len(d), ntaps))
         if any(c < COEFFICIENT_MIN or c > COEFFICIENT_MAX for c in d):
             raise ValueError("direction %s exceeds 4-bit coefficients" % (d,))
-        if not any(d):
-            raise ValueError("zero direction")
+
+
+def in_use(regs):
+    """Directions that the search takes with these registers: the NDIR directions or every tap."""
+    if getattr(regs, "basis_en", False):
+        return regs.directions
+    return unit(regs.ntaps)
 
 
 def shifted(base, direction, amount):
@@ -65,7 +70,8 @@ def run(s1, s2, regs, directions, rounds=None, start_word=0, timing=None):
     2i applies base + STEP d_j and state 2i + 1 base - STEP d_j, and the move
     is +MU d_j or -MU d_j by the sign of the energy difference. Timing and
     everything else are those of system.run, which this equals for
-    unit(NTAPS).
+    unit(NTAPS). A zero direction is allowed. Its states commit the base
+    taps and its pairs move nothing.
     """
     check(directions, regs.ntaps)
     timing = timing or Timing()

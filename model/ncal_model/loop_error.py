@@ -6,7 +6,7 @@ TAP_SCALE = 512
 
 
 def modulate(count, pole_error=0.0, gain_error=0.0, kind="band", amplitude=1.5,
-             thermal=0.02, seed=0):
+             thermal=0.02, seed=0, excess_delay=0.0):
     """Two-stage MASH whose stage-1 loop filter differs from its digital replica.
 
     With A = (1 - p z^-1)^2 and p = 1 - pole_error, the loop filter is
@@ -15,6 +15,11 @@ def modulate(count, pole_error=0.0, gain_error=0.0, kind="band", amplitude=1.5,
     integrator leakage does. A gain error, as of an RC time constant, keeps
     the zeros at DC and moves the poles. At a gain error of zero this is
     mash.modulate, sample for sample, with the same seed.
+
+    An excess loop delay of t samples (0 <= t < 1) splits the feedback into
+    (1 - t) + t z^-1, which gives A / (A + (1 + g)(1 - A)(1 - t + t z^-1)).
+    It keeps both zeros at DC and is not a combination of the pole and gain
+    errors.
 
     Returns s1, s2, the input, the stage-1 error, the stage-2 error and the
     stage-1 noise as it appears in s1.
@@ -25,6 +30,7 @@ def modulate(count, pole_error=0.0, gain_error=0.0, kind="band", amplitude=1.5,
     c1 = 2.0 * pole
     c2 = -pole * pole
     g = gain_error
+    t = excess_delay * (1.0 + g)
 
     s1 = np.zeros(count, dtype=np.int64)
     s2 = np.zeros(count, dtype=np.int64)
@@ -32,10 +38,13 @@ def modulate(count, pole_error=0.0, gain_error=0.0, kind="band", amplitude=1.5,
     errors2 = np.zeros(count)
     noise1 = np.zeros(count)
     e1 = [0.0, 0.0]
-    w1 = [0.0, 0.0]
+    w1 = [0.0, 0.0, 0.0]
     e2 = 0.0
     for n in range(count):
         x1 = u[n] - c1 * e1[0] - c2 * e1[1] - g * (c1 * w1[0] + c2 * w1[1])
+
+        # adds exactly zero without a delay, so the samples stay those of mash.modulate
+        x1 += t * (c1 * w1[0] + (c2 - c1) * w1[1] - c2 * w1[2])
         v1 = quantize(x1)
         error1 = v1 - x1
         x2 = INTERSTAGE_GAIN * error1 - e2
@@ -47,19 +56,21 @@ def modulate(count, pole_error=0.0, gain_error=0.0, kind="band", amplitude=1.5,
         errors2[n] = e2
         noise1[n] = v1 - u[n]
         e1 = [error1, e1[0]]
-        w1 = [noise1[n], w1[0]]
+        w1 = [noise1[n], w1[0], w1[1]]
     return s1, s2, u, errors1, errors2, noise1
 
 
-def ntf_response(pole_error, gain_error, count):
+def ntf_response(pole_error, gain_error, count, excess_delay=0.0):
     """First count samples of the stage-1 noise transfer function's impulse response."""
     pole = 1.0 - pole_error
     a = np.array([1.0, -2.0 * pole, pole * pole])
-    denominator = np.r_[1.0, gain_error * -a[1:]]
+    loop = np.r_[0.0, -a[1:]]
+    feedback = [1.0 - excess_delay, excess_delay]
+    denominator = np.r_[a, 0.0] + (1.0 + gain_error) * np.convolve(loop, feedback)
     h = np.zeros(count)
     for n in range(count):
         value = a[n] if n < 3 else 0.0
-        for k in (1, 2):
+        for k in (1, 2, 3):
             if n >= k:
                 value -= denominator[k] * h[n - k]
         h[n] = value
