@@ -138,6 +138,8 @@ module four_state_tb;
     // register traffic, then the stream through a trial and into the first round
     access(0, 8'h00, 16'h0000);
     access(1, 8'h04, 16'h0003);
+    // a dwell of 8 brings the first swap, and written energy entries, inside the run at any reset value
+    access(1, 8'h06, 16'h0008);
     access(0, 8'h02, 16'h0000);
     receive(1);
     repeat (1500) @(posedge core_clk);
