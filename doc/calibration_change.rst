@@ -11,10 +11,15 @@ between the two states of a pair, and a move by the sign of the difference.
 With the mode bit clear, the directions are the unit vectors of the taps
 visited today, and the search is the present one, commit for commit.
 
-This is a proposal. No RTL, constraint, test or specification file was
-changed. The change alters the search controller and the register map, so it
-needs a design review before it is built. The reasons and the figures are in
-the run record *Calibration along mismatch directions on the model*.
+This is the record of the change as proposed. It was reviewed (design
+review, section *Review of the calibration change*) and is built as release
+1.1 with the review's corrections, which the specification and the interface
+manual describe. The mode bit moved from ``CTRL`` to ``BASIS[2]``, ``STEP``
+and ``DWELL`` reset to 8 and 64, the products are formed one tap a cycle, and
+the cost was measured by synthesis. Where this record and the specification
+differ, the specification holds. The reasons and the figures are in the run
+records *Calibration along mismatch directions on the model* and its second
+study.
 
 Function
 --------
@@ -79,7 +84,7 @@ values, so that a block that is only enabled calibrates as studied.
      - the stage-2 noise in bands 8 and 9 offsets the pole coefficient
    * - ``DWELL``
      - 8
-     - 16
+     - 16 (built: 64, from the second study)
      - lowers the scatter of ``E`` between states from 29.7% to 20.2%
    * - ``MU``
      - 2
@@ -88,8 +93,9 @@ values, so that a block that is only enabled calibrates as studied.
        sensitive to each LSB of it
    * - ``STEP``
      - 16
-     - 16
-     - unchanged
+     - 16 (built: 8, from the second study)
+     - unchanged in the proposal. A pole perturbation of 16 alone leaks
+       about +3.8 dB at a gain error of 0.1 (DR-18)
 
 Units
 -----
@@ -226,7 +232,10 @@ The reset values of ``DWELL`` (0x0010), ``MU`` (0x0001) and ``WEIGHT2``
 Cost estimate
 -------------
 
-The figures below are estimates, not synthesis results. They start from the
+The figures below are the proposal's estimates. Synthesis of the built
+change, with products formed one tap a cycle and the apply adders removed,
+measured 1,511 cells and 231.7 um2 in ``search`` (+960) and ``regbank``
+(+551), with 345 more flip-flops in the two units. They start from the
 first synthesis at 8 taps (run record *First synthesis and the tap count*):
 60,991 cells and 10,367 um2 in all, ``u_search`` 7,229 cells (1,037.6 um2),
 ``u_regbank`` 1,279 cells (175.8 um2), and about 230 search cells for each tap.
@@ -281,9 +290,10 @@ At the present core the starting utilization would be about 53.1%.
 Scan. About 340 more flip-flops join the nine ``core_clk`` chains, some 38
 each over about 1,100, so a load takes about 3.5% longer.
 
-Timing. The routed layout passed setup with +27.4 ps, the worst over both
-modes and corners (run record *Third whole sign-off run: SIGNOFF PASS*), and the flow's timing summary of the
-latest routed layout gives ``u_search`` a worst slack of +29.7 ps against
+Timing. The proposal cited +27.4 ps from an older layout. Release 1.0 as
+signed off passed setup with +23.3 ps, the worst over both modes and corners
+(run record *Fourth whole sign-off run*), and the flow's timing summary of an
+earlier routed layout gave ``u_search`` a worst slack of +29.7 ps against
 +20.2 ps for the whole of ``core_clk``. The worst ``u_search`` path itself
 was not read. The new paths are estimated as follows.
 

@@ -163,3 +163,100 @@ Second review
      - A ``reg_req`` still high when both halves leave reset starts a new
        access, performed and acknowledged once.
      - ``resets``: ``reg_req`` held through a core reset
+
+Review of the calibration change
+--------------------------------
+
+The proposal to search along mismatch directions was reviewed against the
+requirements by working concrete cases through it. Release 1.1 builds it with
+the fixes below. ``basis_search`` and ``basis_regbank`` are the unit benches
+of the change, and ``basis`` its top bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-17
+     - serious
+     - As a new floorplan the change does not fit. About 11,400 um2 over
+       21,450 um2 is 53.2%, above the 53% band, and a larger core breaks the
+       outline goal.
+     - The change is made on the routed database of release 1.0, with die,
+       core, pins and pin order unchanged. Products are formed one tap a
+       cycle, pair 0's product of the next round from state 7's commit, and
+       the apply adders are removed. Synthesis measured the cost before the
+       layout: 1,511 cells and 231.7 um2 in ``search`` and ``regbank``.
+     - sign-off of ``ncal_basis`` (frozen outline, pins, pin order,
+       placement and clock tree outside the changed units)
+   * - DR-18
+     - serious
+     - At ``STEP`` 16 a pole perturbation alone leaks about +3.8 dB at a gain
+       error of 0.1, so the perturbed states average above the nominal taps
+       even with exact base taps.
+     - ``STEP`` resets to 8 and ``DWELL`` to 64, chosen on seeds 11 to 13 and
+       judged on 21 to 26. A round of perturbed states with exact base taps
+       now reads -5.0 dB. Gain errors still miss the target in the base taps
+       (listed as open).
+     - second calibration study on the model, whose judge exits 1 on a miss
+   * - DR-19
+     - serious
+     - A new reset of the mode bit breaks the present search cases, and cases
+       regenerated at a longer dwell need more words than they hold.
+     - The present search cases write per-tap mode explicitly. New cases in
+       direction mode are generated with the words that their rounds need.
+     - ``calibrate``, ``dwell`` and ``workload`` in per-tap mode, ``basis``
+       cases in direction mode
+   * - DR-20
+     - serious
+     - With the mode bit in ``CTRL``, the documented tap-write sequence (CTRL
+       0, TAP writes, CTRL 0x0003) silently turns the directions off.
+     - The mode bit is ``BASIS[2]``, written under the same ``SEARCH_EN``
+       lock as the directions. ``CTRL`` is unchanged.
+     - ``basis_regbank`` (the present-form ``CTRL`` sequence keeps the mode)
+   * - DR-21
+     - serious
+     - With the reset directions taps 0, 5, 6 and 7 never move, so a
+       mismatch outside the two directions is not corrected.
+     - The specification states how directions generalize the per-tap search
+       (unit directions give it exactly and stay selectable), what the reset
+       directions cannot correct, and how software adds directions.
+     - second calibration study (excess loop delay of 0.1, 14 to 20 dB worse
+       than the nominal taps, recorded)
+   * - DR-22
+     - minor
+     - The product of the next pair does not change 54 cycles ahead of its
+       commit. After a swap, state 0 commits three edges later.
+     - The products are formed from state 7's commit. The specification gives
+       the true margin: complete at ``C + NTAPS + 3``, 43 edges to spare at 8
+       taps and 35 at 16.
+     - ``basis_search`` (commit spacing by state)
+   * - DR-23
+     - minor
+     - A ``STEP`` write two edges before a commit takes effect one commit
+       later than in release 1.0.
+     - A commit waits for a pass that started after a ``STEP`` change. The
+       interface manual says from which commit a ``STEP`` write applies.
+     - ``basis_search`` (``STEP`` written at each distance before a commit)
+   * - DR-24
+     - minor
+     - ``NDIR`` 3 or 4 with the reset directions uses all-zero directions,
+       and a pointer that runs on across an abandon breaks ``(4r + i) mod
+       NDIR`` after ``NDIR`` changes.
+     - The pointer restarts on every accepted write of ``BASIS`` or a
+       direction register. The interface manual says that directions 2 and 3
+       must be written before ``NDIR`` 3 or 4, and cases use nonzero
+       directions.
+     - ``basis_regbank`` (restart pulse), ``basis_search`` (``NDIR`` 1 to 4)
+   * - DR-25
+     - minor
+     - The proposal cites +27.4 ps from an older layout, and the DC gain
+       moves when a perturbation or a move saturates a tap.
+     - The change's records use the signed-off figures of release 1.0
+       (+23.3 ps). The specification states the saturation case.
+     - ``basis_search`` (every saturation of the perturbed set and of the
+       move)

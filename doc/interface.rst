@@ -220,7 +220,9 @@ alone changes no register.
      - sticky, a 1 written clears the bit. [0] ``FIFO1_UNDER``. [1]
        ``FIFO1_OVER``. [2] ``FIFO2_UNDER``. [3] ``FIFO2_OVER``. [4]
        ``STG1_RESET``. [5] ``STG2_RESET``. [6] ``TAP_IGNORED``: a tap write
-       was ignored because ``SEARCH_EN`` was set. A stage reset that outlasts
+       was ignored because ``SEARCH_EN`` was set. [7] ``BASIS_IGNORED``: a
+       write to ``BASIS`` or a direction register was ignored because
+       ``SEARCH_EN`` was set. A stage reset that outlasts
        ``core_rst_n`` sets its bit, so after power-up the register can read
        0x0030
    * - 0x04
@@ -237,18 +239,20 @@ alone changes no register.
    * - 0x06
      - ``DWELL``
      - RW
-     - 0x0008
+     - 0x0040
      - [7:0] counted frames per state. A write of 0 stores 1
    * - 0x07
      - ``STEP``
      - RW
-     - 0x0010
-     - [7:0] perturbation, in tap LSBs
+     - 0x0008
+     - [7:0] perturbation, in tap LSBs, multiplied by each coefficient of
+       the pair's direction
    * - 0x08
      - ``MU``
      - RW
-     - 0x0002
-     - [7:0] tap move per round, in tap LSBs
+     - 0x0001
+     - [7:0] tap move per pair, in tap LSBs, multiplied by each coefficient
+       of the pair's direction
    * - 0x09
      - ``ROUNDS``
      - RO
@@ -288,16 +292,73 @@ alone changes no register.
    * - 0x10 to 0x17
      - ``WEIGHT0`` to ``WEIGHT7``
      - RW
-     - 0x1100 for ``WEIGHT1``, 0x0011 for ``WEIGHT2``, 0x0000 for the
-       others (weight 1 on bands 6 to 9)
+     - 0x1100 for ``WEIGHT1``, 0x0000 for the others (weight 1 on bands 6
+       and 7)
      - band weights: register ``j`` holds band ``4j + i`` in bits
        ``[4i+3:4i]``
+   * - 0x18
+     - ``BASIS``
+     - RW
+     - 0x0005
+     - [1:0] ``NDIR`` - 1, the number of directions in use. [2]
+       ``BASIS_EN``: pairs perturb and move along the directions. With it
+       clear, each pair takes one tap as in release 1.0
    * - 0x20 to 0x2F
      - ``TAP0`` to ``TAP15``
      - RW
      - 512, -1024, 512, then 0
      - [11:0] base tap ``k``, read sign-extended to 16 bits. Taps at and
        above ``NTAPS`` read 0, ignore writes and set no error
+   * - 0x30 to 0x3F
+     - ``DIR0_0`` to ``DIR3_3``
+     - RW
+     - 0x0F10 at 0x30, 0xC5E0 at 0x34, 0x0001 at 0x35, 0x0000 for the
+       others
+     - direction coefficients, signed 4 bits: register ``0x30 + 4j + m``
+       holds tap ``4m + i`` of direction ``j`` in bits ``[4i+3:4i]``. Fields
+       of taps at and above ``NTAPS`` read 0 and ignore writes. Direction 0
+       resets to the pole direction (0, 1, -1) and direction 1 to the gain
+       direction (0, -2, 5, -4, 1). Directions 2 and 3 reset to zero
+
+``BASIS`` and the direction registers can be written only while
+``SEARCH_EN`` is 0, so the directions never change within a search. Every
+accepted write restarts the search at the first direction (in per-tap mode,
+at tap 0). Coefficients of each direction should sum to zero, so that the DC
+gain of the cancelling filter stays fixed. A direction of all zeros perturbs
+nothing and moves nothing, so directions 2 and 3 must be written before
+``NDIR`` is set to 3 or 4.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds ``BASIS``, the direction registers and
+``ERRORS.BASIS_IGNORED``, and changes four reset values. Nothing at the ports
+or in the timing of the register port changes. Software written for release
+1.0 runs the search along the reset directions unless it first writes
+``BASIS`` with ``BASIS_EN`` clear, after which the block behaves as release
+1.0 with the settings written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.0 reset
+     - Release 1.1 reset
+   * - ``DWELL``
+     - 0x0008
+     - 0x0040
+   * - ``STEP``
+     - 0x0010
+     - 0x0008
+   * - ``MU``
+     - 0x0002
+     - 0x0001
+   * - ``WEIGHT2``
+     - 0x0011
+     - 0x0000
+   * - ``BASIS``
+     - (none)
+     - 0x0005
 
 Requests that meet
 ------------------
@@ -323,8 +384,18 @@ Requests that meet
      - the four words come from the holding register, loaded at the ``ENTRY0``
        read, so they always belong to one entry of one copy
    * - ``DWELL``, ``STEP``, ``MU``, ``WEIGHT`` written during a round
-     - ``DWELL`` applies from the next state, ``STEP`` from the next commit,
-       ``MU`` and ``WEIGHT`` from the next evaluation
+     - ``DWELL`` applies from the next state, ``MU`` and ``WEIGHT`` from the
+       next evaluation. ``STEP`` applies to every perturbed state committed
+       after the write's ``reg_ack``. A state committed between ``reg_req``
+       and ``reg_ack`` may use either value, never a mix
+   * - ``BASIS`` or a direction register written while ``SEARCH_EN`` is 1
+     - ignored, acknowledged, ``ERRORS.BASIS_IGNORED`` set
+   * - ``BASIS`` or a direction register written while ``SEARCH_EN`` is 0
+     - the next round starts at the first direction. A round pending from
+       before (``SEARCH_EN`` was cleared) is not resumed
+   * - ``CTRL`` written as 0, then ``TAP`` writes, then ``CTRL`` 0x0003
+     - the taps are loaded and the search restarts from them in the mode
+       that ``BASIS`` holds, which ``CTRL`` never changes
    * - ``DELAY`` written while the stream runs
      - applies from the next word. The output is not re-timed, so up to one
        word may hold repeated or skipped stage-1 samples

@@ -421,11 +421,20 @@ reads of entries.
 Search
 ------
 
-A round has eight states. In round ``r``, state ``2i`` applies the base taps
-with ``+STEP`` added to tap ``p_i = (4r + i) mod NTAPS`` and state ``2i + 1``
-with ``-STEP`` added (saturated to 12 bits). Every commit increments the tag
-(mod 8). A state ends on ``state_done``, and the next state is committed on the
-following edge.
+A round has eight states, taken as four pairs. Pair ``i`` of a round takes
+a direction ``c``, a vector of ``NTAPS`` signed coefficients. State ``2i``
+applies ``sat12(base[k] + STEP c[k])`` to every tap ``k`` and state ``2i + 1``
+``sat12(base[k] - STEP c[k])``, where ``sat12`` saturates to 12 bits. Every
+commit increments the tag (mod 8). A state ends on ``state_done``, and the next
+state is committed on the following edge.
+
+The directions depend on ``BASIS_EN``. With it set, pair ``i`` takes
+direction ``(P + i) mod NDIR`` of the direction registers. With it clear,
+pair ``i`` takes the unit vector of tap ``(P + i) mod NTAPS``, which is the
+search of release 1.0 commit for commit, though a commit after an abandon
+can come later (see *Products and next base taps*). The round pointer ``P`` starts at 0,
+advances by 4 (mod ``NDIR`` or ``NTAPS``) when a round completes, and restarts
+at 0 on every accepted write of ``BASIS`` or a direction register.
 
 After state 7 the round ends: the copies swap, and during the next round the
 controller reads the frozen copy (four banks in parallel, 64 cycles) and forms
@@ -435,12 +444,14 @@ for each state
 
    E(s) = \sum_{b=0}^{31} \mathrm{WEIGHT}[b] \cdot \mathrm{sum}(b, s)
 
-For each ``i`` it compares ``E(2i)`` with ``E(2i+1)`` and records a move of
-``-MU`` on tap ``p_i`` if ``E(2i) > E(2i+1)``, ``+MU`` if ``E(2i) < E(2i+1)``,
-and none if they are equal or if the frame counts of the two states differ.
-The moves are applied, saturated to 12 bits, at the start of the round after
-the one in which they were computed, so every state of a round sees the same
-base taps. ``ROUNDS`` counts completed rounds.
+For each ``i`` it compares ``E(2i)`` with ``E(2i+1)`` and takes a sign
+``s_i`` of -1 if ``E(2i) > E(2i+1)``, +1 if ``E(2i) < E(2i+1)``, and 0 if they
+are equal or if the frame counts of the two states differ. The net move of
+tap ``k`` is ``n[k] = sum_i s_i c_i[k]``, and the new base taps
+``sat12(base[k] + MU n[k])`` are applied at the start of the round after the
+one in which they were computed, so every state of a round sees the same base
+taps. In per-tap mode ``n[k]`` is -1, 0 or +1, as in release 1.0. ``ROUNDS``
+counts completed rounds.
 
 A round in progress is abandoned when ``rx_en`` falls, a read side restarts,
 ``SEARCH_EN`` is cleared or ``core_rst_n`` is asserted. An abandoned round or
@@ -462,14 +473,107 @@ edges after that. The base set with the chosen slip commits two edges after
 the trial completes, and the first state of round 0 commits 42 edges after the
 trial's last ``state_done``.
 
-The reset weights put weight 1 on bands 6 to 9, where leaked stage-1 noise is
+Search along directions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Minimising ``E`` does not identify the cancelling filter when every tap is
+searched on its own. The weighted energy leaves the tap sum and the first
+moment of the taps nearly free, so in per-tap mode ``E`` falls while the
+in-band leakage wanders by up to +34 dB against the nominal taps (run record
+*Calibration along mismatch directions on the model*). Release 1.1 therefore
+searches along directions that follow the loop filter's mismatch. The reset
+directions are those of a stage-1 pole error, ``z^-1 (1 - z^-1)``, and of a
+gain error of the loop filter, ``-z^-1 (1 - z^-1)^2 (2 - z^-1)``, scaled to
+small integers:
+
+.. list-table:: Reset directions
+   :header-rows: 1
+
+   * - Direction
+     - Taps 0 to 7
+     - Coefficient for an error of 0.1
+   * - 0, pole
+     - 0, 1, -1, 0, 0, 0, 0, 0
+     - about +100
+   * - 1, gain
+     - 0, -2, 5, -4, 1, 0, 0, 0
+     - about +51
+
+Both sum to zero, so the DC gain of the cancelling filter moves only when a
+perturbation or a move saturates a tap. The search of the requirements is
+kept: a fixed step, the weighted energy compared between the two states of a
+pair, and a move by the sign of the difference. Unit directions give the
+per-tap search exactly, and stay selectable by clearing ``BASIS_EN``.
+
+The reset directions correct only a mismatch that lies in their span. Taps 0,
+5, 6 and 7 never move, so the FIR adapts in two degrees of freedom. An excess
+loop delay or an error of one integrator alone is not corrected, and on the
+model an excess loop delay of 0.1 made the in-band leakage 14 to 20 dB worse
+than the nominal taps. Software can write up to four directions of its own
+to match another loop filter, with coefficients of -8 to 7 that should sum to
+zero.
+
+The reset weights put weight 1 on bands 6 and 7, where leaked stage-1 noise is
 at least as strong as the signal's window sidelobes and the shaped stage-2
-noise. The reset ``STEP`` of 16 and ``DWELL`` of 8 make one step change ``E``
-by more than the scatter of ``E`` between states. Minimising ``E`` does not
-identify the cancelling filter when all taps are searched. Over a wide band
-weighting the stage-2 noise biases the taps low, and over a narrow one the
-taps are left unconstrained outside the weighted bands. The weighted energy
-falls, but the in-band leakage is not guaranteed to fall with it.
+noise. Bands 8 and 9, weighted in release 1.0, carry stage-2 noise that
+offsets the pole coefficient. The reset ``STEP`` of 8 keeps the perturbed
+states close to the base taps (a pole perturbation of 16 alone leaked about
++3.8 dB at a gain error of 0.1), and ``DWELL`` of 64 makes one step change
+``E`` by more than its scatter between states. ``MU`` of 1 moves each
+coefficient one LSB a pair. These values were chosen on the model (run record
+*Calibration along mismatch directions: second study on the model*).
+
+The calibration target is that, for every mismatch within the reset
+directions, both the base taps after a quarter of a run and the mean over the
+perturbed states of a round leak less in-band than the nominal taps. The
+reset values meet it for pole errors and for a combined pole and gain error.
+Gain errors of 0.1 and 0.2 of either sign miss it in 8 of 18 judged runs, by
+up to 1.6 dB, and a gain error of 0.1 with a tone or the workload in 11 of 12,
+by up to 5.5 dB. ``E`` couples the pole and gain coefficients, so while the
+gain coefficient is short of its value the pole coefficient follows it away
+from zero. This miss is open.
+
+Products and next base taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One 8 x 4-bit signed multiplier forms the products ``STEP c[k]`` of the pair
+that commits next, one tap a cycle, into a product register for each tap. A
+pass over the ``NTAPS`` taps starts when that pair changes (at the commit of
+a pair's second state, and after state 7 for pair 0 of the next round), when
+a write changes ``STEP``, and on every accepted write of ``BASIS`` or a
+direction register. A perturbed state is committed only once a pass that
+started after the last change has ended, so no set mixes two products. The
+prepared set is ``sat12(base[k] +/- product[k])`` in one 13-bit adder for each
+tap.
+
+After a pair change at commit edge ``C`` the products are complete for a
+commit at ``C + NTAPS + 3`` (11 edges at 8 taps, 19 at 16). The next commit
+comes at least 54 edges after ``C`` (a state at ``DWELL`` 1), which leaves 43
+edges at 8 taps and 35 at 16, so in a running search no commit ever waits.
+A commit waits in three cases only. A write that changes ``STEP`` at edge
+``W`` moves any commit that would fall from ``W + 1`` to ``W + NTAPS + 1`` to
+``W + NTAPS + 2``, and that commit uses the new ``STEP``. After an abandon the
+first perturbed commit comes ``NTAPS + 4`` edges after it, in place of 8, when
+the abandoned round's next pair differed from the round's pair 0. After
+``core_rst_n`` one pass of ``NTAPS`` cycles precedes the first perturbed
+commit. A write that leaves ``STEP`` unchanged starts no pass and delays
+nothing.
+
+The net moves are formed one tap a cycle once a round's evaluation ends,
+over two register stages, and are complete ``NTAPS + 2`` edges later. The
+pass forms ``n[k]`` from the four stored signs and the evaluated round's
+directions, then ``sat12(base[k] + MU n[k])``, with ``MU`` as stored at the
+start of the evaluation. ``APPLY`` loads the result into the base taps, and
+``FINISH`` waits for both the evaluation and the pass. A round lasts at least
+432 cycles against 71 for the evaluation, so the wait never binds. An abandon,
+a trial or a tap write discards the pending taps where release 1.0 discarded
+its moves.
+
+The DC gain of the cancelling filter is the tap sum. With directions that sum
+to zero, it changes only when a perturbed tap or a moved tap saturates, which
+needs a base tap within ``8 STEP`` of a limit or a move ``MU n[k]`` that
+crosses one. On the model no committed state of the judged runs changed the
+tap sum.
 
 Alignment trial
 ~~~~~~~~~~~~~~~
@@ -565,6 +669,12 @@ gives the figures.
      - 48, 16
    * - band weight
      - 4 (unsigned)
+   * - direction coefficient
+     - 4
+   * - perturbation ``STEP c[k]``
+     - 12
+   * - net move coefficient ``n[k]``, net move ``MU n[k]``
+     - 7, 14
 
 Size
 ----
@@ -733,13 +843,18 @@ always-on branch and ``dp_clk`` on the gated one. Multi-word buses pack word
        eight ``sram_64x64``
    * - ``search``
      - ``dp_clk``
-     - states, rounds, trial, evaluation, base taps, commit register
+     - states, rounds, trial, evaluation, products, net moves, base taps,
+       commit register
    * - ``reg_port``
      - ``reg_clk``
      - register port half of the handshake
    * - ``regbank``
      - ``core_clk``
-     - core half of the handshake, configuration and status registers
+     - core half of the handshake, configuration, direction and status
+       registers. Drives the directions (4 x ``NTAPS`` x 4 bits),
+       ``basis_enable``, ``direction_count`` (``NDIR`` - 1) and a one-cycle
+       ``basis_write`` on every accepted write of ``BASIS`` or a direction
+       register, which also holds the root gate open for a cycle
 
 Combiner to filter bank
 ~~~~~~~~~~~~~~~~~~~~~~~
