@@ -1,6 +1,7 @@
 #!/bin/sh
 set -e
 build=$(realpath "$1")
+netlist=$(realpath "${2:-$build/place.v}")
 work=$build/equivalence
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
@@ -10,7 +11,7 @@ cp "$build/reference.v" "$build/reference.v.boxes" "$work/in/"
 cp -r "$build/stages" "$work/in/stages"
 
 # the scan outputs leave the netlist's ports, as they left the reference
-python3 - "$build/place.v" "$work/in/place.v" <<'PY'
+python3 - "$netlist" "$work/in/place.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 head, body = text.split(");", 1)
