@@ -187,6 +187,7 @@ $(CHECKS)/power/%.power: $(CHECKS)/rtl_cells.f check-always
 # file, the layout before its clock tree, a tighter latency limit, a floating input, a broken chain and swapped
 # power windows. Run it after the checks.
 OUTLINE_FAULT = $(abspath $(CHECKS))/failures/outline
+PRE_TREE_DEF ?= $(BUILD)/place.def
 check-failures: $(CHECKS)/rtl_cells.f
 	@mkdir -p $(CHECKS)/failures
 	rm -rf $(OUTLINE_FAULT) && mkdir -p $(OUTLINE_FAULT)/build
@@ -203,9 +204,9 @@ check-failures: $(CHECKS)/rtl_cells.f
 	grep 'slvt_share: FAIL SLVT' $(CHECKS)/failures/slvt.log
 	! python3 scripts/slvt_share.py $(CHECKS)/failures/missing.def > $(CHECKS)/failures/slvt_missing.log
 	grep 'slvt_share: FAIL cannot read' $(CHECKS)/failures/slvt_missing.log
-	! CHECK_DESIGN=$(BUILD)/place.def CHECK_CORNER=SS $(CHECK_TIMING) scripts/clock_tree.tcl > $(CHECKS)/failures/clock_tree.log 2>&1
+	! CHECK_DESIGN=$(PRE_TREE_DEF) CHECK_CORNER=SS $(CHECK_TIMING) scripts/clock_tree.tcl > $(CHECKS)/failures/clock_tree.log 2>&1
 	grep 'clock_tree: FAIL core_clk' $(CHECKS)/failures/clock_tree.log
-	! CHECK_DESIGN=$(BUILD)/place.def CHECK_CORNER=SS $(CHECK_TIMING) scripts/lane_skew.tcl > $(CHECKS)/failures/lane_skew.log 2>&1
+	! CHECK_DESIGN=$(PRE_TREE_DEF) CHECK_CORNER=SS $(CHECK_TIMING) scripts/lane_skew.tcl > $(CHECKS)/failures/lane_skew.log 2>&1
 	grep 'lane_skew: FAIL worst' $(CHECKS)/failures/lane_skew.log
 	! $(CHECK_SIMULATE) -f $< $(RTL) models/fakeregfile_64x64.v tests/latency/latency_tb.sv \
 	    --top latency_tb +limit=7 > $(CHECKS)/failures/latency.log 2>&1
@@ -220,10 +221,16 @@ check-failures: $(CHECKS)/rtl_cells.f
 	    > $(CHECKS)/failures/idle_power.log
 	grep 'idle_power: FAIL idle is' $(CHECKS)/failures/idle_power.log
 
-# the whole sign-off: every result rebuilt, the sign-off command, then the project's checks
+# the whole sign-off of both releases: every result rebuilt, the sign-off command, then the project's checks
 # (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, --release applies the release bars)
-.PHONY: signoff
-signoff: gds
+.PHONY: signoff signoff-1.0 signoff-1.1
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	exit $$status
+
+signoff-1.0: gds
 	@status=0; \
 	signoff run signoff/ncal.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
@@ -232,4 +239,14 @@ signoff: gds
 	$(MAKE) --no-print-directory handoff-failures || status=1; \
 	exit $$status
 
+signoff-1.1: basis
+	@status=0; \
+	signoff run signoff/ncal_basis.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory basis-checks || status=1; \
+	$(MAKE) --no-print-directory basis-check-failures || status=1; \
+	$(MAKE) --no-print-directory basis-handoff || status=1; \
+	$(MAKE) --no-print-directory basis-handoff-failures || status=1; \
+	exit $$status
+
 include handoff.mk
+include basis.mk

@@ -1,0 +1,63 @@
+# Release 1.1: the search along mismatch directions, a functional change on the routed database of release 1.0.
+# The RTL and bench changes are patches, applied to a copy in the build folder; rtl/ and tb/ stay release 1.0.
+BASIS_BUILD ?= build/basis
+BASIS_SRC = $(BASIS_BUILD)/src
+BASIS_PATCHES = eco/basis/rtl.patch eco/basis/tb.patch
+BASIS_DESIGN = eco/basis/design.json
+design_list = $(shell python3 -c 'import json; d = json.load(open("$(BASIS_DESIGN)")); print(" ".join($1))')
+BASIS_RTL = $(call design_list,d["files"])
+BASIS_BENCH = $(filter-out %/ncal_tb.sv,$(call design_list,d["bench"]["files"])) $(BASIS_SRC)/tb/ncal_tb.sv
+BASIS_LAST = $(BASIS_BUILD)/basis
+# release 1.0's build, whatever BUILD a recursive call gives
+RELEASE_BUILD ?= build/ncal
+BASIS_START = $(RELEASE_BUILD)/eco.odb
+BASIS_START_NETLIST = $(RELEASE_BUILD)/eco.v
+
+$(shell $(CONTENT) settle $(BASIS_BUILD) $(BASIS_SRC)/applied)
+
+.PHONY: basis basis-src basis-checks basis-check-failures basis-handoff basis-handoff-failures basis-equivalence
+
+basis-src: $(BASIS_SRC)/applied
+$(BASIS_SRC)/applied: $(BASIS_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(BASIS_SRC) && mkdir -p $(BASIS_SRC)
+	cp -r rtl tb $(BASIS_SRC)/
+	for patch in $(BASIS_PATCHES); do patch -d $(BASIS_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+	$(CONTENT) record $(BASIS_BUILD) $@ $^
+
+$(BASIS_RTL) $(BASIS_BENCH): $(BASIS_SRC)/applied
+
+include basis_layout.mk
+
+# the change to GDS, and its frozen table
+basis: $(BASIS_LAST).gds basis-frozen
+
+# the project's checks on the change's layout, with the patched RTL and bench
+BASIS_CHECK_VARS = BUILD=$(BASIS_BUILD) RTL="$(BASIS_RTL)" BENCH_FILES="$(BASIS_BENCH)" \
+	FINAL_DEF=$(BASIS_LAST).def FINAL_NETLIST=$(BASIS_LAST).v \
+	SPEF_SS=$(BASIS_LAST).spef SPEF_FF=$(BASIS_LAST).spef SPEF_TT=$(BASIS_LAST).spef LAST=$(BASIS_LAST)
+
+basis-checks: $(BASIS_LAST).gds
+	$(MAKE) --no-print-directory -k $(BASIS_CHECK_VARS) checks
+
+basis-check-failures: $(BASIS_LAST).gds
+	$(MAKE) --no-print-directory $(BASIS_CHECK_VARS) PRE_TREE_DEF=$(RELEASE_BUILD)/place.def check-failures
+
+basis-handoff: $(BASIS_LAST).gds
+	$(MAKE) --no-print-directory $(BASIS_CHECK_VARS) handoff
+
+basis-handoff-failures: $(BASIS_LAST).gds
+	$(MAKE) --no-print-directory $(BASIS_CHECK_VARS) handoff-failures
+
+# The sign-off's [frozen] table names the cells outside the changed units that the layout change touched.
+# It is committed, and must equal the one written from this layout's record.
+.PHONY: basis-frozen basis-frozen-update
+basis-frozen: $(BASIS_LAST).odb scripts/frozen_except.py
+	python3 scripts/frozen_except.py $(BASIS_BUILD)/basis.changes.txt --start $(RELEASE_BUILD)/eco.def \
+	    --out $(BASIS_BUILD)/ncal_basis.frozen.toml
+	cmp $(BASIS_BUILD)/ncal_basis.frozen.toml signoff/ncal_basis.frozen.toml \
+	    || (echo "basis-frozen: FAIL signoff/ncal_basis.frozen.toml differs from the layout's record"; false)
+
+basis-frozen-update: $(BASIS_LAST).odb scripts/frozen_except.py
+	python3 scripts/frozen_except.py $(BASIS_BUILD)/basis.changes.txt --start $(RELEASE_BUILD)/eco.def \
+	    --out signoff/ncal_basis.frozen.toml
