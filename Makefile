@@ -94,8 +94,10 @@ clean:
 	rm -rf $(BUILD)
 
 # continuous integration: function checks, the flow through placement with its
-# gates, equivalence, the early sign-off run and the floorplan and scan targets
-CI_STEPS = function place check equivalence early
+# gates, equivalence, the early sign-off run and the floorplan and scan targets;
+# for release 1.1 the function checks of the patched copy and the equivalence of
+# its placed netlist, which starts from release 1.0's routed database
+CI_STEPS = function place check equivalence early basis-function basis-equivalence
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
 	@passed=0; failed=0; \
@@ -112,6 +114,9 @@ ci-place: place
 ci-check: check
 ci-equivalence: equivalence
 ci-early: early
+ci-basis-function: basis-src
+	signoff run signoff/ncal_basis.toml --only lock,design,bench,mutants,coverage --out build/ci/basis-function
+ci-basis-equivalence: basis-equivalence
 
 include tools/checks.mk
 

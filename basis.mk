@@ -38,7 +38,10 @@ BASIS_CHECK_VARS = BUILD=$(BASIS_BUILD) RTL="$(BASIS_RTL)" BENCH_FILES="$(BASIS_
 	SPEF_SS=$(BASIS_LAST).spef SPEF_FF=$(BASIS_LAST).spef SPEF_TT=$(BASIS_LAST).spef LAST=$(BASIS_LAST)
 
 basis-checks: $(BASIS_LAST).gds
-	$(MAKE) --no-print-directory -k $(BASIS_CHECK_VARS) checks
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(BASIS_CHECK_VARS) checks || status=1; \
+	$(MAKE) --no-print-directory basis-unit || status=1; \
+	exit $$status
 
 basis-check-failures: $(BASIS_LAST).gds
 	$(MAKE) --no-print-directory $(BASIS_CHECK_VARS) PRE_TREE_DEF=$(RELEASE_BUILD)/place.def check-failures
@@ -61,3 +64,18 @@ basis-frozen: $(BASIS_LAST).odb scripts/frozen_except.py
 basis-frozen-update: $(BASIS_LAST).odb scripts/frozen_except.py
 	python3 scripts/frozen_except.py $(BASIS_BUILD)/basis.changes.txt --start $(RELEASE_BUILD)/eco.def \
 	    --out signoff/ncal_basis.frozen.toml
+
+# equivalence of the change's placed netlist with the patched RTL
+basis-equivalence: $(BASIS_BUILD)/basis_import.odb
+	$(EQUIVALENCE) $(BASIS_BUILD) $(BASIS_BUILD)/basis_import.v
+
+# unit benches of the change's search controller and register bank
+BASIS_UNITS_BENCHES = basis_search basis_regbank
+.PHONY: basis-unit
+basis-unit: $(BASIS_SRC)/applied
+	@mkdir -p $(BASIS_BUILD)/checks
+	@status=0; for bench in $(BASIS_UNITS_BENCHES); do \
+	    $(CHECK_SIMULATE) -f tests/unit/$$bench.f --top $${bench}_tb > $(BASIS_BUILD)/checks/$$bench.log 2>&1 || status=1; \
+	    grep -E "^$${bench}_tb: (PASS|FAIL)" $(BASIS_BUILD)/checks/$$bench.log || echo "$$bench: FAIL no verdict"; \
+	    grep -q "^$${bench}_tb: PASS" $(BASIS_BUILD)/checks/$$bench.log || status=1; \
+	done; exit $$status

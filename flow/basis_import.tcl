@@ -316,7 +316,19 @@ foreach inst $new_flops {
         if {$chosen ne ""} break
     }
     if {$chosen eq ""} { error "basis import: no flop near [$inst getName] can take it into its chain" }
-    set leaf [[$chosen findITerm CLK] getNet]
+
+    # The leaf comes from the nearest flop of the branch, whichever chain takes the flop. A leaf
+    # taken with the chain place reached 90 um from its buffer and broke the clock slew limit.
+    set leaf ""
+    foreach leaf_limit [list $new_loads_per_leaf 1000000] {
+        foreach entry $ranked {
+            set candidate [[[lindex $entry 1] findITerm CLK] getNet]
+            if {[dict exists $leaf_loads $candidate] && [dict get $leaf_loads $candidate] >= $leaf_limit} continue
+            set leaf $candidate
+            break
+        }
+        if {$leaf ne ""} break
+    }
     dict incr leaf_loads $leaf
     [$inst findITerm CLK] connect $leaf
     [$inst findITerm SE] connect [[$chosen findITerm SE] getNet]
@@ -330,6 +342,48 @@ foreach inst $new_flops {
     dict incr chain_length $chain
 }
 puts "basis import: new flops on [dict size $leaf_loads] clock leaves"
+
+# Where a branch has no leaf near a new flop, the far flops of that leaf get a buffer of their own,
+# a copy of the leaf's buffer driven from the same net and placed among them.
+set leaf_reach 30000
+set far_loads {}
+foreach inst $new_flops {
+    set leaf [[$inst findITerm CLK] getNet]
+    set driver [[$leaf getFirstOutput] getInst]
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} { dict lappend far_loads $leaf $inst }
+}
+set copies 0
+dict for {leaf flops} $far_loads {
+    set driver [[$leaf getFirstOutput] getInst]
+    set copy [odb::dbInst_create $block [$driver getMaster] basis_clkbuf_[incr copies]]
+    set copy_net [odb::dbNet_create $block basis_clknet_$copies]
+    $copy_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach flop $flops {
+        lassign [$flop getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        [$flop findITerm CLK] connect $copy_net
+    }
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    $copy setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+    $copy setPlacementStatus PLACED
+    puts "basis import: [llength $flops] new flops of [$leaf getName] on basis_clkbuf_$copies"
+}
+if {$copies > 0} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[string match basis_clkbuf_* [$inst getName]]} continue
+        dict set held $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    dict for {inst status} $held { $inst setPlacementStatus $status }
+}
 
 # chains as they now run, each traced from its scan_in to its scan_out
 set chains [open $build/scan_chains.txt w]
@@ -385,3 +439,4 @@ report_timing_summary $build/basis_import
 
 write_db $build/basis_import.odb
 write_def $build/basis_import.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $build/basis_import.v
