@@ -247,6 +247,7 @@ signoff-1.0: gds
 signoff-1.1: basis
 	@status=0; \
 	signoff run signoff/ncal_basis.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory basis-equivalence-final || status=1; \
 	$(MAKE) --no-print-directory basis-checks || status=1; \
 	$(MAKE) --no-print-directory basis-check-failures || status=1; \
 	$(MAKE) --no-print-directory basis-handoff || status=1; \

@@ -79,3 +79,8 @@ basis-unit: $(BASIS_SRC)/applied
 	    grep -E "^$${bench}_tb: (PASS|FAIL)" $(BASIS_BUILD)/checks/$$bench.log || echo "$$bench: FAIL no verdict"; \
 	    grep -q "^$${bench}_tb: PASS" $(BASIS_BUILD)/checks/$$bench.log || status=1; \
 	done; exit $$status
+
+# equivalence of the change's routed netlist with the patched RTL
+.PHONY: basis-equivalence-final
+basis-equivalence-final: $(BASIS_LAST).odb
+	$(EQUIVALENCE) $(BASIS_BUILD) $(BASIS_LAST).v

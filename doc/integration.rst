@@ -12,6 +12,30 @@ Every measured figure below comes from the routed layout of commit
 ``116ae09``, which the fourth whole sign-off run passed, and names the run or
 the file of that layout that it was read from.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the calibration search (searches along mismatch
+directions) and the register map, and nothing at the pins or the outline. It
+adds ``BASIS`` (0x18), the direction registers (0x30 to 0x3F) and
+``ERRORS.BASIS_IGNORED``, and changes the reset values of ``DWELL`` (0x0040),
+``STEP`` (0x0008), ``MU`` (0x0001) and ``WEIGHT2`` (0x0000), as the interface
+manual lists under *Changes from release 1.0*. Software that must behave as
+release 1.0 writes ``BASIS`` with ``BASIS_EN`` clear and the release 1.0
+settings before it sets ``SEARCH_EN``.
+
+The layout of release 1.1 is made from the routed database of release 1.0 by a
+change stage, so die, core, ports, pins, pin order, supply straps and every
+cell outside the search controller and the register bank keep their places.
+``make basis-handoff`` builds its views into ``build/basis/handoff``, with the
+same files, names and checks as release 1.0's. A chip that integrates release
+1.1 takes that folder whole. The abstract of release 1.1 equals that of
+release 1.0 in outline and pins, but its obstructions and timing views differ,
+so views of the two releases are never mixed. The figures of release 1.1 are
+in the README and in the run record *Layout of release 1.1 on the routed
+database of release 1.0*. The figures in the sections below are those of
+release 1.0.
+
 Outline
 -------
 
