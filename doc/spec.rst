@@ -768,7 +768,9 @@ in ``reg_clk``.
 
 The core chains are somewhat above the first estimate of 1,000 flops. One load
 takes 1,100 shift cycles, 5.5 us at 200 MHz, and a pattern adds one capture
-cycle. The tester shifts at 200 MHz. It places its drive
+cycle. In release 1.1 the new flops of the search controller and the register
+bank join the nine ``core_clk`` chains, which hold 1,141 flops each, so a load
+takes 1,141 cycles (5.7 us). The tester shifts at 200 MHz. It places its drive
 edges and strobes within 500 ps, and the board and probe take up to 1,000 ps
 each way, so 1,500 ps of each 5,000 ps cycle lie outside the block at
 ``scan_in`` and ``scan_out``. In functional mode the chain ends are held to

@@ -52,7 +52,7 @@ their gates, and new logic takes their nets where the values match.
    basis_change: u_dp_gate.u_icg/ENA differs in value, outside the changed units
    basis_change: u_energy.dwell_q\[3\]$_SDFFE_PP0P_/D differs in value, outside the changed units
    basis_change: u_energy.dwell_q\[6\]$_SDFFE_PP0P_/D differs in value, outside the changed units
-   basis_change: 374 registers added, 2558 changed, 19 removed, 17 output ports changed, 8069 gates to place
+   basis_change: 393 registers added, 2558 changed, 19 removed, 17 output ports changed, 8001 gates to place
 
 The two ``dwell_q`` bits follow the new reset value of DWELL, and the clock-gate enable follows the
 search controller. Registers keep their cells, places, clock leaves and chain positions, and only
@@ -67,7 +67,7 @@ mean of its neighbours and legalized it with every other cell held. Detailed rou
 after 12 rounds with 12,723 violations. The cells had been packed around the places of the gates
 that they replaced, and a 16 um square at (120, 64) held 88% of its area in cells, against 60% in
 release 1.0. The import now puts a new cell at the place of the old gate with the same values where
-there is one (3,877 of 8,443 cells), and spreads the new cells from there by an incremental global
+there is one (3,939 of 8,394 cells), and spreads the new cells from there by an incremental global
 placement at the flow's density of 0.60 while every other cell is held, before the legalizer. The
 same square then held 68%, global routing left no overflow, and detailed routing ended with no
 violation.
@@ -75,14 +75,29 @@ violation.
 New flops take the clock leaf, scan enable and chain position of the nearest flop on the same clock
 branch, ahead of it in its chain, with at most four new loads on a leaf where the branch allows.
 Removed flops leave their chain, which then runs from their scan input to their successor. The
-core_clk chains stay balanced at 1,138 and 1,139 flops, and ``scan_chains.txt`` is written again.
+core_clk chains stay balanced at 1,141 flops each, and ``scan_chains.txt`` is written again.
+
+Clock leaves
+------------
+
+The first whole sign-off run of this layout failed ``clocks``: 18 clock pins of
+new direction registers saw 66.6 ps of slew at TT (limit 60 ps). Those flops
+had taken the clock leaf together with the chain place of a nearby flop, and
+the chain limit sent them to a leaf whose buffer stood 80 to 90 um away. The
+leaf now comes from the nearest flop of the branch, whatever chain takes the
+flop. That left 8 pins at 70.6 ps, because the always-on ``core_clk`` branch
+has no leaf near the search controller. Flops more than 30 um from their leaf
+buffer now get a copy of that buffer, driven from the same net and placed
+among them (``basis_clkbuf_1`` to ``basis_clkbuf_11``, 38 flops), and
+``clocks`` passes.
 
 Results
 -------
 
-Figures of the stage record ``build/basis/basis.changes.txt`` and of the flow's own extraction
-(``basis.scenes.txt``); the sign-off figures are from ``signoff run --only slack,electrical`` on
-``basis.def``.
+Figures of the stage record ``build/basis/basis.changes.txt``, the flow's log
+and the whole sign-off run of commit ``1402b1b``'s layout (``signoff run
+signoff/ncal_basis.toml --record -j 7``), and of ``make basis-checks`` on the
+same layout. The layout of commit ``335ba44`` is the same.
 
 .. list-table::
    :header-rows: 1
@@ -90,71 +105,72 @@ Figures of the stage record ``build/basis/basis.changes.txt`` and of the flow's 
    * - Figure
      - Release 1.0 (``eco.odb``)
      - Release 1.1 (``basis.odb``)
-   * - synthesized cells
-     - 60,991
-     - 63,328
+   * - synthesized cells (sign-off ``size``)
+     - 60,985
+     - 62,527
    * - placed cells without taps and fill
      - 63,606
-     - 65,396
+     - 65,279
    * - area of cells, taps and memories without fill, utilization of the core
      - 11,529.3 um2, 53.7%
-     - 11,812.8 um2, 55.1%
+     - 11,801.7 um2, 55.0%
    * - cells added, removed, moved, resized
      -
-     - 8,793, 7,003, 36, 54
+     - 8,676, 7,003, 15, 55
    * - nets routed again
      -
-     - 11,845
-   * - repair cells (named ``basis_*``, as the new gates are)
+     - 11,672
+   * - free area taken
      -
-     - 412
+     - 272.4 of 9,920.8 um2
    * - detailed-route violations
      - 0
      - 0
    * - wire length (sign-off ``routing``)
      - 291,778 um
-     - 322,870 um
-   * - setup, func at SS, flow
-     - +15.9 ps
-     - +20.0 ps
-   * - hold, func at FF, flow
-     - +3.9 ps
-     - +3.9 ps
-   * - setup, shift at SS, flow
-     - +2,636 ps
-     - +2,633 ps
-   * - hold, shift at SS and FF, flow
-     - +8.8 ps, +3.9 ps
-     - +8.7 ps, +3.9 ps
+     - 314,830 um
+   * - setup and hold, all modes and corners (sign-off ``slack``)
+     - +23.3 ps, +3.6 ps
+     - +28.2 ps, +1.1 ps
    * - core_clk skew and insertion at SS (project check)
      - 41.2 ps, 271.0 ps
-     - 39.7 ps, 272.8 ps
-   * - setup and hold, all modes and corners, sign-off
-     - +23.3 ps, +3.6 ps
-     - +28.7 ps, +3.3 ps
-   * - setup and hold, shift at SS, sign-off
-     -
-     - +2,641 ps, +8.2 ps
+     - 40.3 ps, 272.4 ps
+   * - lane skew at SS and FF
+     - 14.4 ps, 10.3 ps
+     - 14.4 ps, 10.3 ps
+   * - idle against workload power
+     - 4.6%
+     - 5.3% (2.62 against 49.45 mW)
+   * - SLVT share
+     - 3.5%
+     - 4.4%
+   * - power (sign-off ``power``)
+     - 81.09 mW
+     - 81.30 mW
 
-The change took 283.5 um2 of the 9,920.8 um2 of free area that release 1.0 left in its core. The
-moved and resized cells all belong to the changed units. The removed cells are the replaced logic
-of the changed units, 292 repair buffers of release 1.0 that served only that logic (172 ``hold*``,
-110 ``rebuffer*`` and 10 ``remap*``), and 8 gates of other units whose only loads were in it.
-``basis.changes.txt`` lists every cell that the change moved, resized or removed outside the names
-of the changed units.
+The moved and resized cells all belong to the changed units. The removed cells
+are the replaced logic of the changed units, release 1.0's repair buffers that
+served only that logic, and 8 gates of other units whose only loads were in it.
+``basis.changes.txt`` lists the 300 cells outside the changed units' names that
+the change moved, resized or removed, and ``scripts/frozen_except.py`` writes
+them into the sign-off's [frozen] table (``make basis-frozen`` fails if the
+committed table differs, seen once on a table with one name deleted).
 
-The synthesized netlist of release 1.1 is 2,337 cells larger than that of release 1.0.
+Hold fell from +3.6 to +1.1 ps. The worst hold path was not traced in this
+record. Wire length grew 7.9%, and its cause was not looked into either.
 
 What was checked and what was not
 ---------------------------------
 
-The equivalence check of the routed netlist (``basis.v``) against the patched RTL passed
-(``Verdict: EQUIVALENT``, 56 s). Sign-off ``slack``, ``electrical``, ``routing`` and ``drc`` passed on
-``basis.def``, with paths through the memories as estimates from their typical view, and the design
-rules judged on 50 of the die's 247 windows, as the sign-off command samples them. ``frozen`` passed
-with ports, pins, pin order, outline, placement and clock tree kept, when its exceptions named
-``u_search.*``, ``u_regbank.*`` and ``_*`` (the top's own gates) and each of the 300 cells that
-``basis.changes.txt`` lists. The project's scan shift check passed on ``basis.v`` (12 chains, no
-wrong bit), and its clock-tree check passed at SS and FF. The rest of the sign-off run (the testbench on the netlist, crossings,
-the power grid and IR drop, LVS) and the project's other checks (lane skew, idle power, latency,
-four-state) were not run on this layout.
+The whole sign-off run passed 28 checks and failed ``equiv`` alone: 385
+registers of the unchanged filter bank (band-power, twiddle, real-split and
+rotator multipliers) were undecided between release 1.0's synthesis, which the
+layout keeps, and the resynthesis in ``files.synth``. The project's proof of
+the routed netlist against the patched RTL (``make basis-equivalence-final``)
+gave EQUIVALENT in 57 s, and the configuration now lists ``u_filter_bank.*``
+under [[retimed]] with that reason. The ``rtl`` check rests 1,655 of 33,245
+points on random cycles, the same multipliers among them. ``make
+basis-checks`` passed: SLVT share, clock trees at SS and FF, lane skew,
+latency, four-state, scan shift through all 12 chains and idle power, and the
+change's unit benches. Design rules were judged on 50 of the die's 247
+windows, as the sign-off command samples them.
