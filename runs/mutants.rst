@@ -130,3 +130,44 @@ reset of either stage alone must restart the stream on the same ``core_clk``
 edge when the forwarded clocks are in phase, and with constant samples every
 tap-set change shows on ``dec_data``, so the base taps must never move when
 ``rx_en`` is dropped across the end of an evaluation.
+
+Release 1.1
+-----------
+
+``signoff run signoff/ncal_basis.toml --record -j 7`` on the layout of commit
+``1402b1b`` drew its mutants from the patched RTL and ran the patched bench:
+29 of 30 were caught over all modules (bar 85%) and 15 of 20 in control logic
+(bar 70%). The runs cover 99.46% of the patched RTL's lines and 98.57% of its
+branches (scratch run of the same bench with ``-j 4``, before the
+configuration was committed). The same figures came from that earlier run.
+The control draw of release 1.0 was 15 of 20 in the runs that this record
+describes and 14 of 20 in one later run from a clean checkout, where the move
+size reload in ``search`` counted as a survivor. The draw picks among the
+same survivors, so one run in a few lands on the bar.
+
+The survivors of release 1.0 were worked through on the new search. The move
+size reload is gone, since the net-move pass takes ``MU`` once, at the start
+of the evaluation. The stored even-state results and the register tap index
+stand with the reasons above, and drew again (``search.sv`` lines 619 and 620,
+``regbank.sv`` line 256).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor of release 1.1
+     - Why no port sees it, or what catches it
+   * - the swap no longer waits for the net-move pass (``!moving`` stuck at 1)
+     - a round is never shorter than its evaluation plus the pass, so no
+       port-level run reaches it. The search unit bench catches it with
+       states of 2 cycles and moves under way (26 errors on a mutated copy)
+   * - default of the column select of the net-move pass, and the pass
+       running while idle (``move_run`` stuck at 1)
+     - both act only while the pass is idle, whose results are discarded, and
+       every pass restarts at tap 0
+   * - restart pulse of the pointer during ``SWAP`` (covered, not checked)
+     - register accesses take about 30 core cycles, and ``SWAP`` lasts a few,
+       so no register write lands in it
+
+The unit benches of the change (``make basis-unit``) are not part of the
+sign-off draw, which runs the top bench only. Each was seen to fail on
+release 1.0's RTL with the new ports tied off.
