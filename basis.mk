@@ -84,3 +84,11 @@ basis-unit: $(BASIS_SRC)/applied
 .PHONY: basis-equivalence-final
 basis-equivalence-final: $(BASIS_LAST).odb
 	$(EQUIVALENCE) $(BASIS_BUILD) $(BASIS_LAST).v
+
+# picture of the change's layout
+.PHONY: basis-picture
+basis-picture: doc/layout_basis.png
+doc/layout_basis.png: $(BASIS_LAST).odb flow/picture_routed.tcl
+	BUILD_DIR=$(BASIS_BUILD) PICTURE_LAST=basis QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture_routed.tcl \
+	    > $(BASIS_BUILD)/picture.log 2>&1
+	python3 flow/png_palette.py $(BASIS_BUILD)/layout_routed.png $@

@@ -5,7 +5,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
-read_def $build/eco.def
+set last eco
+if {[info exists ::env(PICTURE_LAST)]} { set last $::env(PICTURE_LAST) }
+read_def $build/$last.def
 
 # cells, memories and the signal layers M4 to M7, without fill or the supply grid, at 4 pixels a micron
 set options {}
