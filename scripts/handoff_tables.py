@@ -9,7 +9,7 @@ import textwrap
 from idle_power import LIMIT_PCT, cell_power
 from scan_setup import INSTANCE, PIN, chain_lengths
 
-CHAIN = re.compile(r"^chain\s+(\d+)\s+(\S+)\s+(\d+) flops,(?:\s+\d+ leaf clusters,)? first (\S+), last (\S+)$")
+CHAIN = re.compile(r"^chain\s+(\d+)\s+(\S+)\s+(\d+) flops,(?:\s+\d+ (?:leaf clusters|clock leaves),)? first (\S+), last (\S+)$")
 DESIGN = re.compile(r"^corner (\w+), parasitics (.*), design (\S+)$", re.M)
 CLOCK_TREE = re.compile(r"^clock_tree: (PASS|FAIL) (\w+) (skew|insertion) (\S+) ps \(limit (\d+)\)", re.M)
 LANE_SKEW = re.compile(r"^lane_skew: (PASS|FAIL) worst lane difference (\S+) ps \(limit (\d+)\)", re.M)
