@@ -1,0 +1,78 @@
+Release 1.1
+===========
+
+``make signoff-1.1 SIGNOFF_FLAGS="--release -j 7"``, the release 1.1 half of
+``make signoff``, ran in a clean clone of commit ``335ba44`` with an empty
+``build/`` and the specification's lock beside it. It built release 1.0 to
+its change stage's database, applied the patches, synthesized the patched
+RTL, ran the layout change to GDS (the frozen table equalled the committed
+one) and then the sign-off command. The figures equal those of the run on
+the working build of ``1402b1b`` to the last digit, so the layout repeats
+exactly. The sign-off command did not sign release 1.1 off:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 238 s
+   PASS  slack        42 of 42 items passed, 318 s
+   ERROR equiv        5 of 6 items passed, 1071 s
+           error registers: 385 of 10661 registers' next states are undecided: u_filter_bank.g_power[0].u_band_power.cross_term[10], ...
+   PASS  mutants      2 of 2 items passed, 1613 s
+   PASS  rtl          7 of 7 items passed, 2315 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL ncal_basis (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+
+Every undecided register lies in the filter bank, whose RTL release 1.1 does
+not change. The change stage keeps release 1.0's synthesis of it in the
+layout, while ``files.synth`` is the resynthesis of the whole patched RTL, in
+which the band-power, twiddle, real-split and rotator multipliers came out in
+another structure. The check's SAT stops at its conflict limit on them. The
+project's proof of the routed netlist against the patched RTL
+(``make basis-equivalence-final``) ran in the same target and gave
+EQUIVALENT, and the ``rtl`` check passed with those points resting on random
+cycles. The item now stands in ``signoff/pending`` as a ``tool:`` row
+(``ncal_basis:equiv:registers``) with that proof standing in, so a run of the
+committed configuration ends in SIGNOFF OPEN, not SIGNOFF PASS. A
+[[retimed]] entry for the filter bank was tried first and does not reach
+``equiv``. ``equiv`` alone on the same layout with ``patience = 6``, in a
+scratch copy of the configuration, left 49 registers undecided (from 385) in
+61 minutes. A higher patience was not tried.
+
+The same target then ran the project's proof of the routed netlist
+(EQUIVALENT), the project's checks on the change's layout and its unit
+benches, ``check-failures``, ``make basis-handoff`` and ``make
+basis-handoff-failures``, in 70 minutes for the whole target. The checks and
+unit benches passed, and every check of ``check-failures`` failed on its bad
+input as it must:
+
+.. code-block:: text
+
+   clock_tree: PASS core_clk skew 40.3 ps (limit 80) at SS
+   lane_skew: PASS worst lane difference -14.4 ps (limit 30) at SS, parasitics extracted (build/basis/basis.spef)
+   latency: PASS worst 8 core_clk cycles (limit 8) over 48 measurements
+   four_state: PASS no unknown bit on any output in 5330 samples after reset
+   scan_shift: PASS 12 chains shifted, 4216 bits compared at scan_out
+   idle_power: PASS idle is 5.3% of workload power (limit 15%)
+   basis_search_tb: PASS, 5901 checks
+   basis_regbank_tb: PASS, 20002 checks
+
+``make basis-handoff`` failed in that clone: the hand-off table reader did not
+parse the chain lines of the change stage, which count clock leaves where
+release 1.0's count leaf clusters. The reader was fixed in ``b3df7bd``, and
+``make basis-handoff`` then passed in the same clone at that commit, with the
+layout not rebuilt (its inputs were unchanged):
+
+.. code-block:: text
+
+   func_SS sdc_compare: PASS worst difference +0.000 ps at setup to_ports (tolerance 0 ps, 6 figures)
+   func_SS boundary_compare: PASS worst difference -0.690 ps at scan_out[8] to setup (tolerance 2 ps, 326 figures)
+   lef_check: PASS 0 faults, pins and obstructions of build/basis/handoff/ncal.lef against build/basis/basis.def
+
+``make basis-handoff-failures`` failed in the clean run on the same reader
+(its broken-chain case expected the reader's own message), and passed in the
+same clone at ``b3df7bd``.
+
+CI (``make ci``) passed in a fresh clone of ``335ba44`` with an empty HOME in
+16 minutes, while the release run shared the machine (``ci: 7 passed, 0
+failed``). Release 1.0 was not run again: its last release run is the one of
+``22c8ae0`` (run record *Release 1.0*), and its layout and RTL have not changed
+since.

@@ -19,6 +19,82 @@ notes for chip integration are `doc/integration.rst`.
 
 ## Status
 
+### Release 1.1
+
+Release 1.1 changes the calibration search, which now perturbs and moves the
+taps along mismatch directions held in registers (specification, section
+*Search along directions*; interface manual, *Changes from release 1.0*). It
+is built as patches on release 1.0 (`eco/basis/rtl.patch` and
+`eco/basis/tb.patch`, applied to a copy in `build/basis/src`) and laid out by a
+change stage on release 1.0's routed database (`make basis`), so die, core,
+pins and pin order and every cell outside the search controller and the
+register bank stay as they are. `signoff/ncal_basis.toml` signs it off.
+
+**Release 1.1 is not signed off.** `make signoff-1.1 SIGNOFF_FLAGS="--release
+-j 7"` in a clean clone of commit `335ba44` rebuilt release 1.0 and the change
+to GDS, and the sign-off command passed 29 checks and failed `equiv` alone
+(SIGNOFF FAIL; `runs/release-1.1.rst`). Its undecided registers all lie in the
+unchanged filter bank, which the layout keeps as release 1.0 synthesized it
+while `files.synth` is the resynthesis. The project's proof of the routed
+netlist against the patched RTL passed in the same run, and the item now
+stands in `signoff/pending` as a `tool:` row with that proof standing in, so
+the committed configuration gives SIGNOFF OPEN. In the same run the project's checks, the change's unit benches and
+`check-failures` passed. `make basis-handoff` and `make basis-handoff-failures` failed there
+on a table reader and passed in the same clone once the reader was fixed
+(`b3df7bd`). The figures
+below come from the layout of `1402b1b`, which the clean clone of `335ba44`
+rebuilt with equal figures.
+
+![routed block, release 1.1](doc/layout_basis.png)
+
+| Target | Limit | Release 1.0 | Release 1.1 | Run of release 1.1 |
+|---|---|---|---|---|
+| Setup, both modes, SS and FF | met | +23.3 ps | +28.2 ps | sign-off `slack`, layout of `1402b1b` |
+| Hold, both modes, SS and FF | met | +3.6 ps | +1.1 ps | sign-off `slack`, layout of `1402b1b` |
+| Static IR drop per rail | 3% | 1.57% VDD, 2.62% VSS | 1.57% VDD, 2.61% VSS | sign-off `ir`, layout of `1402b1b` |
+| Die area | 22,761 um2 | 22,760 um2 | 22,760 um2 (unchanged) | sign-off `goals`, `frozen` |
+| Synthesized cells | 100,000 | 60,985 | 62,527 (+1,542) | sign-off `size` |
+| Cells of the change (search and register bank) | as synthesized | | +1,511 cells, +231.7 um2 | synthesis, `runs/basis-layout.rst` |
+| Placed cells, routed utilization | | 63,606, 53.7% | 65,279, 55.0% | flow log of `make basis` |
+| core_clk skew, insertion at SS | 80 ps, 350 ps | 41.2, 271.0 ps | 40.3, 272.4 ps | `make basis-checks` |
+| Lane skew | 30 ps | 14.4 ps | 14.4 ps | `make basis-checks` |
+| Idle against workload power | at most 15% | 4.6% | 5.3% | `make basis-checks` |
+| SLVT share | at most 35% | 3.5% | 4.4% | `make basis-checks` |
+| Scan shift, all chains | 12 chains | 12 of 12 | 12 of 12 (1,141 flops a core chain) | `make basis-checks` |
+| Mutants | 85% all, 70% control | 96.7%, 75% | 96.7%, 75% | sign-off `mutants` |
+| Coverage | 90% lines and branches | 99.4%, 98.6% | 99.5%, 98.6% | sign-off `coverage` |
+| Calibration target on the model | below the nominal taps | missed (one seed +2.0 dB) | missed (gain errors, up to +1.6 dB, +5.5 dB with a tone) | `runs/calibration-second.rst` |
+
+The control mutants of release 1.0 moved between 14 and 15 of 20 in earlier
+runs: the draw picks among the same survivors, and in one clean-checkout run
+the move-size reload in `search` was drawn and survived (`runs/mutants.rst`).
+
+Open in release 1.1, besides the items of release 1.0 below:
+
+- The calibration target is missed (`signoff/pending`, row
+  `calibration_target`). With `STEP` 8 and `DWELL` 64 every pole error and a
+  combined error meet it, but gain errors leak up to 1.6 dB above the nominal
+  taps in 8 of 18 judged runs, and up to 5.5 dB with a tone or the workload,
+  because the weighted energy couples the pole and gain coefficients. A
+  mismatch outside the reset directions (excess loop delay) is made worse, by
+  14 to 20 dB on the model.
+- Sign-off's `equiv` leaves 385 registers of the unchanged filter bank
+  undecided between release 1.0's synthesis, which the layout keeps, and the
+  resynthesis (`signoff/pending`, row `ncal_basis:equiv:registers`, a `tool:`
+  row). The project's proof of the routed netlist against the patched RTL
+  (`make basis-equivalence-final`, EQUIVALENT) stands in. A [[retimed]]
+  entry does not reach `equiv`. A run of `equiv` alone with `patience = 6`
+  left 49 registers undecided in 61 minutes; a higher patience was not
+  tried.
+- Hold fell to +1.1 ps, and the path was not traced. Wire length grew 7.9%.
+- The change's cell count, 1,511 cells in the two units, is above the
+  proposal's estimate, since storage alone (about 345 flops) costs about 1,000
+  cells.
+- Three new mutant survivors are reasoned unobservable at the ports; one is
+  caught by the search unit bench, which the sign-off draw does not run.
+
+### Release 1.0
+
 The whole sign-off run, `make signoff` in a clean clone of commit `116ae09`,
 rebuilt the block to GDS and gave **SIGNOFF PASS** (27 checks pass,
 `runs/fourth-signoff.rst`, `runs/signoff.csv`). The project's checks, the
@@ -28,8 +104,11 @@ in a clean clone of that commit, on the same layout, gave SIGNOFF PASS under
 the release bars (29 checks, lock and record among them), and the project's
 checks, `make handoff` and `make handoff-failures` passed
 (`runs/release.rst`).
-The RTL is frozen at commit `223cf61`, and the outline is fixed in the flow's
-settings. `signoff/pending` is empty and has been removed.
+The RTL of release 1.0 is frozen at commit `223cf61`, and the outline is fixed
+in the flow's settings. Release 1.0's sign-off configuration was later split
+into `signoff/ncal.toml` and the shared `signoff/ncal.block.toml`, with the same
+settings, and its four-state check writes `DWELL` 8; release 1.0 was not
+signed off again after those commits.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -61,14 +140,10 @@ design meets (60,782 cells).
 
 Open items and known weaknesses:
 
-- The calibration lowers the weighted out-of-band energy, but the in-band
-  leakage of the search as built is not guaranteed to fall with it: on the
+- In release 1.0 the calibration lowers the weighted out-of-band energy, but
+  the in-band leakage of the search is not guaranteed to fall with it: on the
   model it wanders between about -10 and +9 dB against the nominal taps
-  (`runs/model.rst`). A search along two zero-sum mismatch directions keeps it
-  below the nominal taps for pole errors and a gain error of 0.2, but one seed
-  of six at a gain error of 0.1 rises to +2.0 dB (`runs/calibration.rst`). The
-  change is written up with an estimated cost in `doc/calibration_change.rst`,
-  needs an architecture review, and is not built.
+  (`runs/model.rst`). Release 1.1 is the change that addresses it.
 - Paths, power and IR drop of the register-file macros rest on their
   typical-only view and are estimates. VSS drop has 0.38% of margin, which is
   all that the chip's own grid may add.
@@ -97,7 +172,7 @@ in the integration notes (`doc/integration.rst`).
 
 The project needs the sign-off command `signoff`, the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst`, OpenROAD,
-Verilator, KLayout, Python 3 with NumPy, and the ASAP7 platform under
+Verilator, KLayout, Python 3 with NumPy, `patch`, and the ASAP7 platform under
 `$FLOW_HOME`. `build/` may be a link to a folder elsewhere.
 
 The test command, which CI runs:
@@ -108,7 +183,9 @@ It runs `signoff run signoff/ncal.toml --only lock,design,bench,mutants,coverage
 the flow through placement (which stops on an unconstrained endpoint or an
 unconnected supply), the equivalence proof of the placed netlist against the
 RTL, the early sign-off run on the placed design and the floorplan and scan
-check.
+check. For release 1.1 it runs the same function checks with
+`signoff/ncal_basis.toml` on the patched copy, and the equivalence proof of the
+change's placed netlist, which starts from release 1.0's routed database.
 
 | Target | What it does |
 |---|---|
@@ -128,6 +205,11 @@ check.
 | `make handoff` | one folder of views for chip integration, with its checks |
 | `make handoff-failures` | each hand-off check shown to fail on a bad input |
 | `make picture` | `doc/layout.png` from the routed DEF |
+| `make basis` | release 1.1: patches applied, synthesis, change stage on release 1.0's routed database, GDS, frozen table compared |
+| `make basis-checks`, `make basis-unit` | release 1.1: the project's checks on its layout, and its unit benches |
+| `make basis-equivalence`, `make basis-equivalence-final` | release 1.1: placed and routed netlists against the patched RTL |
+| `make basis-handoff` | release 1.1: the views for chip integration, in `build/basis/handoff` |
+| `make signoff-1.0`, `make signoff-1.1` | the two halves of `make signoff` |
 
 The reference model is in `model/`. `python3 model/gen_cases.py` writes the
 test cases in `tests/cases/`. Run records are in `runs/`, with the table of
