@@ -100,6 +100,15 @@ proc scan_step {net} {
     return ""
 }
 
+# the place of the driver of a flop's scan input: a cell, or a scan_in port
+proc scan_source_point {inst} {
+    set net [[$inst findITerm SI] getNet]
+    set driver [$net getFirstOutput]
+    if {![is_null $driver]} { return [[$driver getInst] getLocation] }
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc chain_successor {inst} {
     scan_step [[$inst findITerm QN] getNet]
 }
@@ -302,10 +311,21 @@ foreach inst $new_flops {
         lassign [$anchor getLocation] anchor_x anchor_y
         list [expr {abs($anchor_x - $x) + abs($anchor_y - $y)}] $anchor
     }]]
+
+    # Chain places go by the scan wire that the insertion adds, from the flop's scan source to
+    # the new flop and on to the flop, less the wire it replaces.
+    set by_insertion [lsort -integer -index 0 [lmap entry $ranked {
+        set anchor [lindex $entry 1]
+        lassign [$anchor getLocation] anchor_x anchor_y
+        lassign [scan_source_point $anchor] source_x source_y
+        set added [expr {abs($source_x - $x) + abs($source_y - $y) + [lindex $entry 0]
+                         - abs($source_x - $anchor_x) - abs($source_y - $anchor_y)}]
+        list $added $anchor
+    }]]
     set chosen ""
     set slack_limit [expr {$limit + $chain_slack}]
     foreach {leaf_limit chain_limit} [list $new_loads_per_leaf $limit 1000000 $limit $new_loads_per_leaf $slack_limit 1000000 $slack_limit] {
-        foreach entry $ranked {
+        foreach entry $by_insertion {
             set anchor [lindex $entry 1]
             set leaf [[$anchor findITerm CLK] getNet]
             if {[dict exists $leaf_loads $leaf] && [dict get $leaf_loads $leaf] >= $leaf_limit} continue

@@ -74,15 +74,54 @@ detailed_placement
 dict for {inst status} $held { $inst setPlacementStatus $status }
 
 # Nets changed by the import or whose pins were added, removed or moved lose their wires.
-set touched 0
+set rerouted {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {![dict exists $changed_nets $name] && [dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
     if {![is_null [$net getWire]]} { odb::dbWire_destroy [$net getWire] }
-    incr touched
+    dict set rerouted $name 1
 }
-puts "basis route: $touched nets routed again"
+puts "basis route: [dict size $rerouted] nets routed again"
+global_route -end_incremental -congestion_report_file $build/basis.congestion.rpt
+
+# Repair again on the global routes, with the margins of the flow's routing stage. Hold repaired
+# on placement estimates alone came out at +1 ps after routing.
+estimate_parasitics -global_routing
+report_timing_summary $build/basis_global_route_before
+global_route -start_incremental
+foreach inst [dict keys $held] { $inst setDoNotTouch 1 }
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+set pins_before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
+}
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+foreach inst [dict keys $held] { $inst setDoNotTouch 0 }
+set renamed 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    $inst rename basis_[$inst getName]
+    incr renamed
+}
+puts "basis route: $renamed repair cells on global routes"
+puts "repair cells joined to the receiver fences: [adopt_fence_cells $block $fences]"
+dict for {inst status} $held { $inst setPlacementStatus LOCKED }
+detailed_placement
+dict for {inst status} $held { $inst setPlacementStatus $status }
+set retouched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+    if {![is_null [$net getWire]]} { odb::dbWire_destroy [$net getWire] }
+    dict set rerouted $name 1
+    incr retouched
+}
+puts "basis route: $retouched nets changed by the repair on global routes"
 global_route -end_incremental -congestion_report_file $build/basis.congestion.rpt
 estimate_parasitics -global_routing
 report_timing_summary $build/basis_global_route
@@ -140,7 +179,7 @@ set core_area [expr {[$core dx] * double([$core dy]) / ($units * $units)}]
 set record [open $build/basis.changes.txt w]
 foreach line [list \
     "cells added [dict get $counts added], removed [dict get $counts removed], moved [dict get $counts moved], resized [dict get $counts resized]" \
-    "nets routed again $touched" \
+    "nets routed again [dict size $rerouted]" \
     [format "cell area %.1f um2 against %.1f at the start, %.1f of the start's %.1f um2 of free area taken" $area $start_area \
         [expr {$area - $start_area}] [expr {$core_area - $start_area}]] \
     [format "utilization %.1f%% against %.1f%%, without fill" [expr {100 * $area / $core_area}] [expr {100 * $start_area / $core_area}]] \
