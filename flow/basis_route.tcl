@@ -35,7 +35,7 @@ foreach name [split [string trim [read $names]] \n] {
 }
 close $names
 
-# Only cells of the changed units and new cells may be resized or moved.
+# Only cells of the changed units and new cells may be resized or moved, in repair as in legalizing.
 set changed_unit {^(u_search|u_regbank)\.|^basis_|^_\d+_$|^[^.]+\$_}
 set held {}
 foreach inst [$block getInsts] {
@@ -43,6 +43,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} continue
     dict set held $inst [$inst getPlacementStatus]
     $inst setDoNotTouch 1
+    $inst setPlacementStatus LOCKED
 }
 
 set before {}
@@ -69,7 +70,6 @@ foreach inst [$block getInsts] {
 puts "basis route: $renamed repair cells"
 puts "repair cells joined to the receiver fences: [adopt_fence_cells $block $fences]"
 
-dict for {inst status} $held { $inst setPlacementStatus LOCKED }
 detailed_placement
 dict for {inst status} $held { $inst setPlacementStatus $status }
 
@@ -90,7 +90,10 @@ global_route -end_incremental -congestion_report_file $build/basis.congestion.rp
 estimate_parasitics -global_routing
 report_timing_summary $build/basis_global_route_before
 global_route -start_incremental
-foreach inst [dict keys $held] { $inst setDoNotTouch 1 }
+foreach inst [dict keys $held] {
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus LOCKED
+}
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 set pins_before {}
@@ -109,7 +112,6 @@ foreach inst [$block getInsts] {
 }
 puts "basis route: $renamed repair cells on global routes"
 puts "repair cells joined to the receiver fences: [adopt_fence_cells $block $fences]"
-dict for {inst status} $held { $inst setPlacementStatus LOCKED }
 detailed_placement
 dict for {inst status} $held { $inst setPlacementStatus $status }
 set retouched 0
