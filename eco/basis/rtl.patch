@@ -1,6 +1,6 @@
 diff -ruN a/rtl/ncal.sv b/rtl/ncal.sv
---- a/rtl/ncal.sv	2026-12-23 18:01:53.616392284 +0000
-+++ b/rtl/ncal.sv	2026-12-23 18:01:53.620050091 +0000
+--- a/rtl/ncal.sv	2026-12-23 22:55:35.011265487 +0000
++++ b/rtl/ncal.sv	2026-12-23 22:55:35.022436103 +0000
 @@ -253,6 +253,10 @@
      logic [7:0]          mu;
      logic [127:0]        weights;
@@ -35,8 +35,8 @@ diff -ruN a/rtl/ncal.sv b/rtl/ncal.sv
          .tap_index(tap_index),
          .tap_value(tap_value),
 diff -ruN a/rtl/ncal_pkg.sv b/rtl/ncal_pkg.sv
---- a/rtl/ncal_pkg.sv	2026-12-23 18:01:53.616454220 +0000
-+++ b/rtl/ncal_pkg.sv	2026-12-23 18:01:53.620576697 +0000
+--- a/rtl/ncal_pkg.sv	2026-12-23 22:55:35.011327303 +0000
++++ b/rtl/ncal_pkg.sv	2026-12-23 22:55:35.022797251 +0000
 @@ -18,22 +18,36 @@
      localparam logic [7:0] ADDR_ENTRY2 = 8'h0E;
      localparam logic [7:0] ADDR_ENTRY3 = 8'h0F;
@@ -89,8 +89,8 @@ diff -ruN a/rtl/ncal_pkg.sv b/rtl/ncal_pkg.sv
      localparam int DRAIN = 64;
  
 diff -ruN a/rtl/regbank.sv b/rtl/regbank.sv
---- a/rtl/regbank.sv	2026-12-23 18:01:53.616554648 +0000
-+++ b/rtl/regbank.sv	2026-12-23 18:01:53.620219278 +0000
+--- a/rtl/regbank.sv	2026-12-23 22:55:35.011596207 +0000
++++ b/rtl/regbank.sv	2026-12-23 22:55:37.829527481 +0000
 @@ -21,6 +21,10 @@
      output logic [7:0]          mu,
      output logic [127:0]        weights,
@@ -168,7 +168,23 @@ diff -ruN a/rtl/regbank.sv b/rtl/regbank.sv
                  end else if (tap_exists) begin
                      read_value = {{4{tap_read[11]}}, tap_read};
                  end
-@@ -224,7 +249,8 @@
+@@ -148,13 +173,14 @@
+     end
+ 
+     // handshake and gated accesses
++    // The reply data is left out of the reset: the port half resets up to two reg_clk cycles
++    // later and can still take an acknowledge that was on its way, with this data.
+     always_ff @(posedge clk) begin
+         if (!link_rst_n) begin
+             phase <= IDLE;
+             kind <= TAP_ACCESS;
+             wait_count <= '0;
+             ack_toggle <= 1'b0;
+-            ack_rdata <= '0;
+             tap_write <= 1'b0;
+             slip_commit <= 1'b0;
+             entry_read <= 1'b0;
+@@ -224,7 +250,8 @@
          end
      end
  
@@ -178,7 +194,7 @@ diff -ruN a/rtl/regbank.sv b/rtl/regbank.sv
  
      always_ff @(posedge clk) begin
          if (phase == IDLE && access) begin
-@@ -269,6 +295,44 @@
+@@ -269,6 +296,44 @@
          assign weights[16*j+:16] = weight[j];
      end
  
@@ -223,7 +239,7 @@ diff -ruN a/rtl/regbank.sv b/rtl/regbank.sv
      // a trial result written in the same cycle as a register write wins
      logic [1:0] slip_written;
  
-@@ -286,8 +350,8 @@
+@@ -286,8 +351,8 @@
      end
  
      // status counters and sticky errors
@@ -234,7 +250,7 @@ diff -ruN a/rtl/regbank.sv b/rtl/regbank.sv
  
      always_comb begin
          error_set = '0;
-@@ -298,7 +362,8 @@
+@@ -298,7 +363,8 @@
          error_set[ERR_STG1_RESET] = stage_rst1;
          error_set[ERR_STG2_RESET] = stage_rst2;
          error_set[ERR_TAP_IGNORED] = write_now && search_enable && tap_exists;
@@ -245,8 +261,8 @@ diff -ruN a/rtl/regbank.sv b/rtl/regbank.sv
  
      always_ff @(posedge clk) begin
 diff -ruN a/rtl/search.sv b/rtl/search.sv
---- a/rtl/search.sv	2026-12-23 18:01:53.616710339 +0000
-+++ b/rtl/search.sv	2026-12-23 18:01:53.620364229 +0000
+--- a/rtl/search.sv	2026-12-23 22:55:35.011937056 +0000
++++ b/rtl/search.sv	2026-12-23 22:55:35.023644650 +0000
 @@ -14,6 +14,10 @@
      input  logic [7:0]          mu,
      input  logic [1:0]          slip,
