@@ -69,8 +69,9 @@ basis-frozen-update: $(BASIS_LAST).odb scripts/frozen_except.py
 basis-equivalence: $(BASIS_BUILD)/basis_import.odb
 	$(EQUIVALENCE) $(BASIS_BUILD) $(BASIS_BUILD)/basis_import.v
 
-# unit benches of the change's search controller and register bank
-BASIS_UNITS_BENCHES = basis_search basis_regbank
+# unit benches of the change's search controller and register bank, and entry_reset, which runs
+# release 1.0's register bank through the same reset cuts for comparison
+BASIS_UNITS_BENCHES = basis_search basis_regbank basis_entry_reset entry_reset
 .PHONY: basis-unit
 basis-unit: $(BASIS_SRC)/applied
 	@mkdir -p $(BASIS_BUILD)/checks

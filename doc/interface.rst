@@ -277,17 +277,17 @@ alone changes no register.
    * - 0x0D
      - ``ENTRY1``
      - RO
-     - 
+     - 0x0000
      - holding register, sum [31:16]
    * - 0x0E
      - ``ENTRY2``
      - RO
-     - 
+     - 0x0000
      - holding register, sum [47:32]
    * - 0x0F
      - ``ENTRY3``
      - RO
-     - 
+     - 0x0000
      - holding register, frame count [15:0]
    * - 0x10 to 0x17
      - ``WEIGHT0`` to ``WEIGHT7``
@@ -320,6 +320,12 @@ alone changes no register.
        resets to the pole direction (0, 1, -1) and direction 1 to the gain
        direction (0, -2, 5, -4, 1). Directions 2 and 3 reset to zero
 
+The holding register keeps its entry until the next ``ENTRY0`` read loads
+it, and only ``core_rst_n`` resets it. An ``ENTRY0`` read cut by
+``reg_rst_n`` may or may not have loaded it (see Requests that meet). After
+such a reset ``ENTRY1`` to ``ENTRY3`` can therefore hold stale data from the
+entry read before, and software must read ``ENTRY0`` again before them.
+
 ``BASIS`` and the direction registers can be written only while
 ``SEARCH_EN`` is 0, so the directions never change within a search. Every
 accepted write restarts the search at the first direction (in per-tap mode,
@@ -332,9 +338,11 @@ Changes from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 adds ``BASIS``, the direction registers and
-``ERRORS.BASIS_IGNORED``, and changes four reset values. Nothing at the ports
-or in the timing of the register port changes. Software written for release
-1.0 runs the search along the reset directions unless it first writes
+``ERRORS.BASIS_IGNORED``, and changes four reset values. Release 1.0 can
+return 0 in ``reg_rdata`` for a read acknowledged after ``reg_rst_n`` or
+``core_rst_n`` fell, and release 1.1 returns the data. Nothing else at the
+ports or in the timing of the register port changes. Software written for
+release 1.0 runs the search along the reset directions unless it first writes
 ``BASIS`` with ``BASIS_EN`` clear, after which the block behaves as release
 1.0 with the settings written.
 
@@ -416,3 +424,13 @@ Requests that meet
    * - ``core_rst_n`` or ``reg_rst_n`` during an access
      - the access is dropped without ``reg_ack``. A held ``reg_req`` then
        starts a new access
+   * - ``reg_rst_n`` during an ``ENTRY0`` read
+     - ``ENTRY1`` to ``ENTRY3`` hold the cut read's entry if the frozen copy
+       returned it by the third ``core_clk`` edge after the pin fell, where
+       the reset clears the core half, even when ``reg_ack`` never rises for
+       the read. Otherwise they keep the entry of the read before. A read
+       acknowledged before the reset takes effect at the register-port half
+       returns its entry in ``reg_rdata``, even when ``reg_ack`` rises after
+       the pin fell. ``ENTRY_SEL`` is kept. Software must read ``ENTRY0``
+       again and use ``ENTRY1`` to ``ENTRY3`` only after that read's
+       ``reg_ack``

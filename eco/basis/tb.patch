@@ -399,8 +399,7 @@
 +          net[k] += sign * coefficient(pair % direction_count(), k);
 +        else if (k == pair % ntaps_dut)
 +          net[k] += sign;
-     end
--    wait_rounds(rounds_now + 1, 20000, reached);
++    end
 +    moved = base;
 +    for (int k = 0; k < ntaps_dut; k++) begin
 +      moved[k] = base[k] + shadow[MU] * net[k];
@@ -408,7 +407,8 @@
 +        moved[k] = 2047;
 +      if (moved[k] < -2048)
 +        moved[k] = -2048;
-+    end
+     end
+-    wait_rounds(rounds_now + 1, 20000, reached);
 +    wait_rounds(rounds_now + 1, 20000 + 2 * round_cycles(dwell), reached);
      for (int k = 0; k < ntaps_dut; k++)
        expect_reg(TAP0 + 8'(k), 16'(moved[k]), $sformatf(" (TAP%0d after the moves of round %0d)", k, rounds_now - 1));
@@ -432,7 +432,15 @@
    endtask
  
    // after a core reset: settings back to reset values, stream restarted with a trial
-@@ -1593,6 +1664,7 @@ module ncal_tb;
+@@ -1431,6 +1502,7 @@ module ncal_tb;
+     trial_interrupted(1);
+     run_checked(100);
+     entry_cut_sweep();
++    entry_load_cut_sweep();
+   endtask
+ 
+   // a restart, then TRIAL_EN cleared or a tap written while the trial runs
+@@ -1593,6 +1665,7 @@ module ncal_tb;
      for (int offset = 0; offset <= span; offset++)
        cut_transfer(CORE, offset, offset % 2 == 1);
      $display("swept reset assertion over %0d core_clk cycles of a transfer", span + 1);
@@ -440,7 +448,7 @@
    endtask
  
    task automatic test_phases();
-@@ -1812,6 +1884,7 @@ module ncal_tb;
+@@ -1812,6 +1885,7 @@ module ncal_tb;
  
      // band 0 alone is weighted, so that +STEP and -STEP states differ in energy
      write_reg(CTRL, 16'h0000);
@@ -448,7 +456,7 @@
      write_reg(TAP0 + 3, 16'd160);
      write_reg(WEIGHT0, 16'h0001);
      write_reg(WEIGHT0 + 1, 16'h0000);
-@@ -2002,6 +2075,7 @@ module ncal_tb;
+@@ -2002,6 +2076,7 @@ module ncal_tb;
  
      // moves of zero keep the base set, so that every round of the constant stream is alike
      write_reg(CTRL, 16'h0000);
@@ -456,7 +464,136 @@
      write_reg(TAP0 + 3, 16'd160);
      write_reg(MU, 16'h0000);
      write_reg(DWELL, 16'h0001);
-@@ -2162,6 +2236,346 @@ module ncal_tb;
+@@ -2070,6 +2145,128 @@ module ncal_tb;
+     check_settings();
+   endtask
+ 
++  longint ack_rise = 0;
++
++  always @(posedge reg_ack)
++    ack_rise = $time;
++
++  function automatic bit same_upper(logic [15:0] first[4], logic [15:0] second[4]);
++    return first[1] === second[1] && first[2] === second[2] && first[3] === second[3];
++  endfunction
++
++  // reg_rst_n swept over an ENTRY0 read that meets no evaluation, one core_clk cycle apart, with the request dropped
++  task automatic entry_load_cut_sweep();
++    logic [15:0] data;
++    logic [15:0] kept[4];
++    logic [15:0] selected[4];
++    logic [15:0] words[4];
++    bit acked;
++    longint asserted;
++    longint acknowledged;
++    int span;
++    int completed;
++    int late;
++    int loaded;
++    int unloaded;
++    out.stop();
++    set_rx_en(0);
++    cycles(100);
++
++    // entry 1 is read by the cut reads, entry 0 stands in the holding register before each
++    read_entry(8'h01, selected);
++    read_entry(8'h00, kept);
++    if (same_upper(kept, selected))
++      fail("frozen entries 0 and 1 read alike, so the holding register's source would not show");
++    if (selected[0] === 16'h0000)
++      fail("entry 1 reads 0 in ENTRY0, so a cleared reply would not show");
++    write_reg(ENTRY_SEL, 16'h0001);
++    read_reg(ENTRY0, data);
++    span = int'((regs.last_cycles + 2) * reg_period / period);
++    write_reg(ENTRY_SEL, 16'h0000);
++    read_reg(ENTRY0, data);
++    write_reg(ENTRY_SEL, 16'h0001);
++
++    completed = 0;
++    late = 0;
++    loaded = 0;
++    unloaded = 0;
++    for (int offset = 0; offset <= span; offset++) begin
++      fork
++        regs.attempt(0, ENTRY0, '0, acked, data);
++        begin
++          wait (reg_req);
++          #(offset * period + 137);
++          assert_resets(REG);
++          asserted = $time;
++          if (reg_req)
++            regs.drop();
++          #(minimum_release(REG, $time, 0) - $time);
++          release_resets(REG);
++        end
++      join
++      acknowledged = ack_rise;
++
++      // the holding register holds one whole entry, that of the cut read or the one before it
++      @(negedge reg_clk);
++      regs.raise(0, ENTRY1, '0);
++      regs.finish(regs.limit_for(ENTRY1), words[1]);
++      read_reg(ENTRY2, words[2]);
++      read_reg(ENTRY3, words[3]);
++      if (acked) begin
++        completed++;
++        if (!same_upper(words, selected))
++          fail($sformatf("ENTRY1 to ENTRY3 read 0x%04h 0x%04h 0x%04h after an acknowledged ENTRY0 read, expected %s",
++                         words[1], words[2], words[3], $sformatf("0x%04h 0x%04h 0x%04h", selected[1], selected[2],
++                         selected[3])));
++
++        if (acknowledged > asserted)
++          late++;
++        if (data !== selected[0])
++          fail($sformatf("ENTRY0 reads 0x%04h in an access acknowledged %s reg_rst_n fell, expected 0x%04h", data,
++                         acknowledged > asserted ? "after" : "before", selected[0]));
++      end else if (same_upper(words, selected)) begin
++        loaded++;
++      end else if (same_upper(words, kept)) begin
++        unloaded++;
++      end else begin
++        fail($sformatf("ENTRY1 to ENTRY3 read 0x%04h 0x%04h 0x%04h after reg_rst_n cut an ENTRY0 read, expected %s",
++                       words[1], words[2], words[3], $sformatf("0x%04h 0x%04h 0x%04h or 0x%04h 0x%04h 0x%04h",
++                       selected[1], selected[2], selected[3], kept[1], kept[2], kept[3])));
++      end
++      if ($test$plusargs("verbose"))
++        $display("reg_rst_n %0d core_clk cycles into an ENTRY0 read: %s, reply 0x%04h", offset,
++                 acked ? "acknowledged" : same_upper(words, selected) ? "loaded without reg_ack" : "not loaded", data);
++
++      // a new ENTRY0 read makes the four words agree again
++      read_reg(ENTRY0, data);
++      if (data !== selected[0])
++        fail($sformatf("ENTRY0 reads 0x%04h after a read of it was cut by reg_rst_n, expected 0x%04h", data,
++                       selected[0]));
++      for (int i = 1; i < 4; i++)
++        expect_reg(ENTRY0 + 8'(i), selected[i], " (after ENTRY0 was read again)");
++
++      // entry 0 back in the holding register
++      write_reg(ENTRY_SEL, 16'h0000);
++      read_reg(ENTRY0, data);
++      write_reg(ENTRY_SEL, 16'h0001);
++    end
++    $display("reg_rst_n swept over %0d core_clk cycles of an ENTRY0 read: %s, %s", span + 1,
++             $sformatf("%0d acknowledged (%0d after the pin fell)", completed, late),
++             $sformatf("%0d loaded without reg_ack, %0d not loaded", loaded, unloaded));
++    if (completed == 0 || loaded == 0 || unloaded == 0)
++      fail("the sweep missed one of the three outcomes of an ENTRY0 read cut by reg_rst_n");
++    if (late == 0)
++      fail("the sweep acknowledged no ENTRY0 read after reg_rst_n fell");
++
++    // core_rst_n clears the holding register
++    if (kept[1] == '0 && kept[2] == '0 && kept[3] == '0)
++      fail("entry 0 reads 0 in ENTRY1 to ENTRY3, so a clear by core_rst_n would not show");
++    pulse_resets(CORE, 0);
++    shadow_reset();
++    for (int i = 1; i < 4; i++)
++      expect_reg(ENTRY0 + 8'(i), 16'h0000, " (holding register after core_rst_n)");
++  endtask
++
+   // weighted energy per frame of one state of the frozen copy
+   task automatic frozen_energy(int state, output real energy, output int frames);
+     longint sum;
+@@ -2162,6 +2359,346 @@ module ncal_tb;
      end
    endtask
  
@@ -803,7 +940,7 @@
    task automatic test_calibrate();
      real reference;
      real last;
-@@ -2261,6 +2675,7 @@ module ncal_tb;
+@@ -2261,6 +2798,7 @@ module ncal_tb;
        "workload": run_limit = 20_000_000;
        "registers": run_limit = 40_000_000;
        "calibrate": run_limit = 100_000_000;
@@ -811,7 +948,7 @@
        default: run_limit = 40_000_000;
      endcase
      fork
-@@ -2282,6 +2697,7 @@ module ncal_tb;
+@@ -2282,6 +2820,7 @@ module ncal_tb;
        "calibrate": test_calibrate();
        "dwell": test_dwell();
        "spectrum": test_spectrum();
