@@ -422,8 +422,9 @@ Requests that meet
      - the access opens the clock gate until it completes, and is performed
        as during traffic
    * - ``core_rst_n`` or ``reg_rst_n`` during an access
-     - the access is dropped without ``reg_ack``. A held ``reg_req`` then
-       starts a new access
+     - an access acknowledged within two ``reg_clk`` edges of the pin's fall
+       is complete. Any other access is dropped without ``reg_ack``. A held
+       ``reg_req`` then starts a new access
    * - ``reg_rst_n`` during an ``ENTRY0`` read
      - ``ENTRY1`` to ``ENTRY3`` hold the cut read's entry if the frozen copy
        returned it by the third ``core_clk`` edge after the pin fell, where
