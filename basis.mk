@@ -93,3 +93,8 @@ doc/layout_basis.png: $(BASIS_LAST).odb flow/picture_routed.tcl
 	BUILD_DIR=$(BASIS_BUILD) PICTURE_LAST=basis QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture_routed.tcl \
 	    > $(BASIS_BUILD)/picture.log 2>&1
 	python3 flow/png_palette.py $(BASIS_BUILD)/layout_routed.png $@
+
+# wire length of the change against release 1.0's routed layout, by net
+.PHONY: basis-wires
+basis-wires: $(BASIS_LAST).odb
+	python3 scripts/wire_change.py build/ncal/eco.def $(BASIS_BUILD)/basis.def | tee $(BASIS_BUILD)/wire_change.txt
