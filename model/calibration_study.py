@@ -402,20 +402,46 @@ GAIN = (0, -2, 5, -4, 1, 0, 0, 0)
 # -z^-1 (1 - z^-1)^2 (3 - z^-1), the gain direction less z^-1 (1 - z^-1)^2
 GAIN_WIDE = (0, -3, 7, -5, 1, 0, 0, 0)
 
-# stimulus and mismatch of each case, and whether the reset directions span the mismatch
+# stimulus and mismatch of each case
 STUDY_CASES = {
-    "pole 0.05": (dict(pole_error=0.05), True),
-    "pole 0.10": (dict(pole_error=0.1), True),
-    "gain 0.10": (dict(gain_error=0.1), True),
-    "gain -0.10": (dict(gain_error=-0.1), True),
-    "gain 0.20": (dict(gain_error=0.2), True),
-    "pole 0.05, gain 0.10": (dict(pole_error=0.05, gain_error=0.1), True),
-    "gain 0.10, tone": (dict(gain_error=0.1, kind="tone", amplitude=5.0), True),
-    "gain 0.10, workload": (dict(gain_error=0.1, kind="mixed", amplitude=5.0), True),
-    "loop delay 0.10": (dict(excess_delay=0.1), False),
+    "pole 0.05": dict(pole_error=0.05),
+    "pole 0.10": dict(pole_error=0.1),
+    "gain 0.10": dict(gain_error=0.1),
+    "gain -0.10": dict(gain_error=-0.1),
+    "gain 0.20": dict(gain_error=0.2),
+    "pole 0.05, gain 0.10": dict(pole_error=0.05, gain_error=0.1),
+    "gain 0.10, tone": dict(gain_error=0.1, kind="tone", amplitude=5.0),
+    "gain 0.10, workload": dict(gain_error=0.1, kind="mixed", amplitude=5.0),
+    "loop delay 0.10": dict(excess_delay=0.1),
+    "first integrator 0.10": dict(first_gain_error=0.1),
 }
 CHOOSE_CASES = ("pole 0.05", "pole 0.10", "gain 0.10", "gain -0.10", "gain 0.20",
                 "pole 0.05, gain 0.10")
+
+# first-order change of the cancelling taps for each kind of mismatch
+CHANGES = {
+    "pole_error": loop_error.pole_direction,
+    "gain_error": loop_error.gain_direction,
+    "excess_delay": loop_error.delay_direction,
+    "first_gain_error": loop_error.first_gain_direction,
+}
+
+
+def within(name, directions):
+    """Whether the directions span the first-order change of every mismatch of the case."""
+    span = np.array(directions, dtype=np.float64).T
+    for key, direction in CHANGES.items():
+        if STUDY_CASES[name].get(key):
+            change = direction(NTAPS)
+            residual = change - span @ np.linalg.lstsq(span, change, rcond=None)[0]
+            if np.linalg.norm(residual) > 1e-6 * np.linalg.norm(change):
+                return False
+    return True
+
+
+def taps_text(direction):
+    last = max([k for k, c in enumerate(direction) if c] + [4])
+    return ",".join(str(c) for c in direction[:last + 1])
 
 
 def setting(step, dwell, mu=1, weights=BANDS_6_7, directions=(POLE, GAIN)):
@@ -428,8 +454,7 @@ def setting_name(chosen):
     if chosen["weights"] != BANDS_6_7:
         parts.append("weights %s" % ",".join("%04x" % w for w in chosen["weights"][:3]))
     if chosen["directions"] != (POLE, GAIN):
-        parts.append("directions %s" % " ".join(
-            ",".join(str(c) for c in d[:5]) for d in chosen["directions"]))
+        parts.append("directions %s" % " ".join(taps_text(d) for d in chosen["directions"]))
     return ", ".join(parts)
 
 
@@ -439,6 +464,131 @@ ATTEMPTS = {
                              for directions in ((POLE, GAIN), (POLE, GAIN_WIDE))
                              for dwell in (64, 96) for step in (8, 11)],
 }
+
+
+# third study: three reset directions with the excess loop delay among them
+
+THIRD_SEEDS = (31, 32, 33, 34, 35, 36)
+ANALYSIS_SEEDS = (3, 4, 5)
+
+# The gain direction one sample later. With GAIN it spans the loop-delay change
+# z^-1 (1 - z^-1)^3 (2 - z^-1) exactly, which needs a coefficient of 9.
+GAIN_LATE = (0, 0, -2, 5, -4, 1, 0, 0)
+
+# the loop-delay change scaled by -8/9 and rounded to a zero sum
+DELAY_ROUNDED = (0, -2, 6, -8, 5, -1, 0, 0)
+
+# twice the pole direction, which moves the pole coefficient 2 LSB a pair in place of a
+# separate step for that direction
+POLE_DOUBLE = (0, 2, -2, 0, 0, 0, 0, 0)
+
+# weight 1 on bands 5 and 7 and 3 on band 6
+BANDS_5_7 = (0x0000, 0x1310, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000)
+BANDS_5_7_EVEN = (0x0000, 0x1210, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000, 0x0000)
+
+THREE = (POLE, GAIN, GAIN_LATE)
+ATTEMPTS["third"] = [
+    setting(8, 64, directions=THREE),
+    setting(8, 64, weights=BANDS_5_7, directions=THREE),
+    setting(6, 64, weights=BANDS_5_7, directions=THREE),
+    setting(4, 64, weights=BANDS_5_7, directions=THREE),
+    setting(4, 96, weights=BANDS_5_7, directions=THREE),
+    setting(4, 128, weights=BANDS_5_7, directions=THREE),
+    setting(4, 64, weights=BANDS_5_7_EVEN, directions=THREE),
+    setting(4, 64, weights=BANDS_5_7, directions=(POLE, GAIN, DELAY_ROUNDED)),
+]
+ATTEMPTS["third, faster moves"] = [
+    setting(8, 32, weights=BANDS_5_7, directions=THREE),
+    setting(8, 64, mu=2, weights=BANDS_5_7, directions=THREE),
+    setting(8, 32, mu=2, weights=BANDS_5_7, directions=THREE),
+    setting(6, 32, mu=2, weights=BANDS_5_7, directions=THREE),
+]
+
+# least worst level of both third attempts on seeds 11 to 13
+THIRD_CHOSEN = ATTEMPTS["third"][5]
+THIRD_CHOOSE_CASES = CHOOSE_CASES + ("loop delay 0.10",)
+
+
+def unpack_weights(words):
+    return np.array([(words[j] >> (4 * i)) & 0xF for j in range(8) for i in range(4)],
+                    dtype=np.float64)
+
+
+def band_forms(s1, s2, words=FORM_WORDS, delay=4):
+    """E of each band alone as quadratic and linear terms in the taps."""
+    s1 = s1[:4 * words].astype(np.float64)
+    s2 = s2[:4 * words].astype(np.float64)
+    target = calibration.frame_spectra(2048.0 / 8.0 * shifted(s1, delay))
+    columns = np.array([calibration.frame_spectra(shifted(s2, delay + k) / 8.0)
+                        for k in range(NTAPS)])
+    quadratic = np.einsum("kfb,lfb->bkl", columns, np.conj(columns)).real
+    linear = np.einsum("kfb,fb->bk", np.conj(columns), target).real
+    return quadratic, linear
+
+
+def direction_table(seeds=ANALYSIS_SEEDS):
+    """Cross terms of E between the directions, and the in-band level of least E within them."""
+    names = ("gain 0.10", "gain -0.10", "gain 0.10, workload", "loop delay 0.10")
+    nominal = np.asarray(combiner.nominal_taps(NTAPS), dtype=np.float64)
+    forms = {}
+    meters = {}
+    for name in names:
+        for seed in seeds:
+            s1, s2, u, e1, e2, noise1 = study_stream(name, seed, FORM_WORDS)
+            forms[(name, seed)] = band_forms(s1, s2)
+            meters[(name, seed)] = Leakage(e1, noise1)
+    weightings = (("6, 7", BANDS_6_7), ("5, 6 x3, 7", BANDS_5_7), ("5, 6 x2, 7", BANDS_5_7_EVEN))
+    sets = (("P, G", (POLE, GAIN)), ("P, G wide", (POLE, GAIN_WIDE)),
+            ("P, G, G late", THREE), ("P, G wide, G late", (POLE, GAIN_WIDE, GAIN_LATE)),
+            ("P, G, D rounded", (POLE, GAIN, DELAY_ROUNDED)))
+    print("cross terms of E over the diagonal term of the first direction named, gain 0.10, and"
+          " in-band level at least E, E summed over seeds %s" % ", ".join(str(s) for s in seeds))
+    print("  %-11s %-18s %7s %7s %7s %7s %12s   %s"
+          % ("bands", "directions", "P-G", "P-3", "G-3", "3-G", "P-G, 3 free",
+             "  ".join("%-10s" % name[:10] for name in names)))
+    for title, weights in weightings:
+        w = unpack_weights(weights)
+        for label, directions in sets:
+            span = np.array(directions, dtype=np.float64).T
+            cells = []
+            for name in names:
+                quadratic = sum(np.einsum("b,bkl->kl", w, forms[(name, s)][0]) for s in seeds)
+                linear = sum(np.einsum("b,bk->k", w, forms[(name, s)][1]) for s in seeds)
+                reduced = span.T @ quadratic @ span
+                if name == "gain 0.10":
+                    cross = reduced / np.diag(reduced)[:, None]
+                    free = cross[0, 1]
+                    if len(directions) == 3:
+                        free = ((reduced[0, 1] - reduced[0, 2] * reduced[2, 1] / reduced[2, 2])
+                                / (reduced[0, 0] - reduced[0, 2] ** 2 / reduced[2, 2]))
+                coefficients = np.linalg.solve(reduced, span.T @ (linear - quadratic @ nominal))
+                cells.append(max(meters[(name, s)].level(nominal + span @ coefficients)
+                                 for s in seeds))
+            three = ["%+7.3f" % x for x in (cross[0, 2], cross[1, 2], cross[2, 1])] \
+                if len(directions) == 3 else ["%7s" % ""] * 3
+            print("  %-11s %-18s %+7.3f %s %+12.3f   %s"
+                  % (title, label, cross[0, 1], " ".join(three), free,
+                     "  ".join("%+7.1f dB" % x for x in cells)))
+
+    # perturbed states at the best base taps within the directions
+    print("mean in-band level of a round's states with the base taps at the least in-band level"
+          " within the directions, seed %d" % seeds[0])
+    print("  %-18s %-16s %9s %9s %9s %9s" % ("directions", "case", "base", "STEP 4", "STEP 6",
+                                            "STEP 8"))
+    for label, directions in sets[::2] + (("2P, G, G late", (POLE_DOUBLE, GAIN, GAIN_LATE)),):
+        span = np.array(directions, dtype=np.float64).T
+        for name in ("gain 0.10", "loop delay 0.10"):
+            meter = meters[(name, seeds[0])]
+            quadratic, linear, constant = meter.forms["signal"]
+            best = np.linalg.solve(span.T @ quadratic @ span, span.T @ (linear - quadratic @ nominal))
+            base = nominal + span @ best
+            cells = []
+            for step in (4, 6, 8):
+                power = np.mean([meter.power(base + sign * step * np.asarray(d))
+                                 for d in directions for sign in (1, -1)])
+                cells.append(10.0 * np.log10(power / meter.nominal["signal"]))
+            print("  %-18s %-16s %+6.1f dB %s" % (label, name, meter.level(base),
+                                                  " ".join("%+6.1f dB" % x for x in cells)))
 
 
 def reset_setting():
@@ -459,7 +609,7 @@ def study_registers(chosen):
 
 
 def study_stream(name, seed, words):
-    options = dict(STUDY_CASES[name][0])
+    options = dict(STUDY_CASES[name])
     options.setdefault("kind", "band")
     options.setdefault("amplitude", 1.5)
     return loop_error.modulate(4 * words, seed=seed, **options)
@@ -485,9 +635,9 @@ def state_levels(result, meter, words, directions):
     worst = max(late, key=lambda item: item[1])
     span = np.array(directions, dtype=np.float64).T
     change = np.asarray(result.round_taps[worst[0]]) - np.asarray(combiner.nominal_taps(NTAPS))
-    pole, gain = np.linalg.lstsq(span, change, rcond=None)[0]
+    coefficients = np.linalg.lstsq(span, change, rcond=None)[0]
     return dict(rounds=result.rounds_done, base=max(base), states=max(states),
-                worst_pole=pole, worst_gain=gain, saturated=saturated,
+                worst_coefficients=list(coefficients), saturated=saturated,
                 mean=10.0 * np.log10(np.mean([power for (r, level, power) in late]) / nominal),
                 end=meter.level(result.base_taps), worst_round=worst[0])
 
@@ -568,22 +718,22 @@ def judge_table(results, nominal, names, seeds, chosen, words):
           % (setting_name(chosen), "; ".join(",".join(str(c) for c in d)
                                              for d in chosen["directions"]),
              words, words / 1200.0))
-    print("  %-22s %4s %6s %9s %8s %8s %8s %8s  %-16s  %s"
+    print("  %-22s %4s %6s %9s %8s %8s %8s %8s  %-22s  %s"
           % ("case", "seed", "rounds", "nominal", "base", "states", "mean", "end",
              "worst round", "target"))
     missed = []
     for name in names:
-        within = STUDY_CASES[name][1]
+        inside = within(name, chosen["directions"])
         for seed in seeds:
             levels = results[(name, seed, 0)]
             met = margin(levels) < 0.0
-            if within and not met:
+            if inside and not met:
                 missed.append((name, seed))
-            print("  %-22s %4d %6d %+9.1f %+8.1f %+8.1f %+8.1f %+8.1f  %3d (%+4.0f, %+4.0f)  %s"
+            print("  %-22s %4d %6d %+9.1f %+8.1f %+8.1f %+8.1f %+8.1f  %3d (%s)  %s"
                   % (name, seed, levels["rounds"], nominal[(name, seed)], levels["base"],
                      levels["states"], levels["mean"], levels["end"], levels["worst_round"],
-                     levels["worst_pole"], levels["worst_gain"],
-                     ("met" if met else "MISSED") if within else
+                     ", ".join("%+4.0f" % c for c in levels["worst_coefficients"]),
+                     ("met" if met else "MISSED") if inside else
                      ("below" if met else "above") + " (outside the directions)"))
     seconds = sum(levels["seconds"] for levels in results.values())
     print("search time %.0f s over %d runs" % (seconds, len(results)))
@@ -593,19 +743,25 @@ def judge_table(results, nominal, names, seeds, chosen, words):
         print("target MISSED in %d runs: %s" % (len(missed), ", ".join(
             "%s seed %d" % item for item in missed)))
     else:
-        print("target met: every run within the reset directions stays below the nominal taps"
+        print("target met: every run within the directions stays below the nominal taps"
               " after 25% of the run")
     return not missed
+
+
+def seed_list(text):
+    first, _, last = text.partition("-")
+    return list(range(int(first), int(last or first) + 1))
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Calibration study on the model.")
     parser.add_argument("parts", nargs="*", metavar="part",
                         help="diagnose, candidates or compare (default: all three),"
-                             " or choose and judge for the second study")
+                             " or choose and judge for the second and third studies")
     parser.add_argument("--jobs", type=int, default=2, choices=[1, 2, 3, 4])
-    parser.add_argument("--attempt", choices=list(ATTEMPTS), default="step and dwell",
-                        help="settings that choose runs")
+    parser.add_argument("--attempt", choices=list(ATTEMPTS),
+                        help="settings that choose runs (default: step and dwell), and with"
+                             " third, the setting that judge runs")
     parser.add_argument("--words", type=int, default=STUDY_WORDS,
                         help="stream length of choose and judge")
     parser.add_argument("--cases", nargs="+", choices=list(STUDY_CASES),
@@ -614,9 +770,12 @@ def main(argv=None):
     parser.add_argument("--dwell", type=int, help="judge this DWELL in place of the reset value")
     parser.add_argument("--rounds", type=int, default=120,
                         help="run length, in rounds of the search as built (DWELL 8)")
-    parser.add_argument("--seeds", type=int, nargs="+",
-                        help="seeds in place of each part's own")
+    parser.add_argument("--seeds", type=seed_list, nargs="+",
+                        help="seeds in place of each part's own, each a number or a range"
+                             " such as 31-36")
     args = parser.parse_args(argv)
+    if args.seeds:
+        args.seeds = [seed for group in args.seeds for seed in group]
     parts = args.parts or ["diagnose", "candidates", "compare"]
     for part in parts:
         if part not in ("diagnose", "candidates", "compare", "choose", "judge"):
@@ -634,25 +793,30 @@ def main(argv=None):
 
     if second:
         seeds = args.seeds
+        third = (args.attempt or "").startswith("third")
         status = 0
         if "choose" in parts:
-            coupling_table()
-            names = args.cases or list(CHOOSE_CASES)
-            settings = ATTEMPTS[args.attempt]
+            if third:
+                direction_table()
+            else:
+                coupling_table()
+            names = args.cases or list(THIRD_CHOOSE_CASES if third else CHOOSE_CASES)
+            settings = ATTEMPTS[args.attempt or "step and dwell"]
             results, nominal = run_study(names, seeds or CHOOSE_SEEDS, settings, args.words,
                                          args.jobs)
             best, worst = choose_table(results, names, seeds or CHOOSE_SEEDS, settings)
             status = int(worst >= 0.0)
         if "judge" in parts:
             names = args.cases or list(STUDY_CASES)
-            chosen = reset_setting()
+            chosen = dict(THIRD_CHOSEN if third else reset_setting())
             if args.step is not None:
                 chosen["step"] = args.step
             if args.dwell is not None:
                 chosen["dwell"] = args.dwell
-            results, nominal = run_study(names, seeds or JUDGE_SEEDS, [chosen], args.words,
-                                         args.jobs)
-            if not judge_table(results, nominal, names, seeds or JUDGE_SEEDS, chosen, args.words):
+            seeds = seeds or (THIRD_SEEDS if third else JUDGE_SEEDS)
+            results, nominal = run_study(names, seeds, [chosen], args.words, args.jobs)
+            print("judged on seeds %s" % ", ".join(str(seed) for seed in seeds))
+            if not judge_table(results, nominal, names, seeds, chosen, args.words):
                 status = 1
         print("%.0f s" % (time.time() - began))
         return status

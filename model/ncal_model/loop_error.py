@@ -6,7 +6,7 @@ TAP_SCALE = 512
 
 
 def modulate(count, pole_error=0.0, gain_error=0.0, kind="band", amplitude=1.5,
-             thermal=0.02, seed=0, excess_delay=0.0):
+             thermal=0.02, seed=0, excess_delay=0.0, first_gain_error=0.0):
     """Two-stage MASH whose stage-1 loop filter differs from its digital replica.
 
     With A = (1 - p z^-1)^2 and p = 1 - pole_error, the loop filter is
@@ -20,6 +20,10 @@ def modulate(count, pole_error=0.0, gain_error=0.0, kind="band", amplitude=1.5,
     (1 - t) + t z^-1, which gives A / (A + (1 + g)(1 - A)(1 - t + t z^-1)).
     It keeps both zeros at DC and is not a combination of the pole and gain
     errors.
+
+    A gain error e of the first integrator alone scales only the path through
+    both integrators, the z^-2 term of the loop filter's numerator, which
+    divides the noise transfer function by 1 + e z^-2 at zero gain error.
 
     Returns s1, s2, the input, the stage-1 error, the stage-2 error and the
     stage-1 noise as it appears in s1.
@@ -45,6 +49,7 @@ def modulate(count, pole_error=0.0, gain_error=0.0, kind="band", amplitude=1.5,
 
         # adds exactly zero without a delay, so the samples stay those of mash.modulate
         x1 += t * (c1 * w1[0] + (c2 - c1) * w1[1] - c2 * w1[2])
+        x1 -= first_gain_error * w1[1]
         v1 = quantize(x1)
         error1 = v1 - x1
         x2 = INTERSTAGE_GAIN * error1 - e2
@@ -93,4 +98,18 @@ def gain_direction(ntaps):
     """Change of the cancelling taps per unit gain error at zero error: -A (1 - A) at p = 1."""
     d = np.zeros(ntaps)
     d[1:5] = [-2.0 * TAP_SCALE, 5.0 * TAP_SCALE, -4.0 * TAP_SCALE, 1.0 * TAP_SCALE]
+    return d
+
+
+def delay_direction(ntaps):
+    """Change of the cancelling taps per sample of excess loop delay: z^-1 (1 - z^-1)^3 (2 - z^-1)."""
+    d = np.zeros(ntaps)
+    d[1:6] = [2.0 * TAP_SCALE, -7.0 * TAP_SCALE, 9.0 * TAP_SCALE, -5.0 * TAP_SCALE, TAP_SCALE]
+    return d
+
+
+def first_gain_direction(ntaps):
+    """Change of the cancelling taps per unit gain error of the first integrator: -z^-2 A."""
+    d = np.zeros(ntaps)
+    d[2:5] = [-TAP_SCALE, 2.0 * TAP_SCALE, -TAP_SCALE]
     return d
