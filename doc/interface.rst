@@ -334,6 +334,29 @@ gain of the cancelling filter stays fixed. A direction of all zeros perturbs
 nothing and moves nothing, so directions 2 and 3 must be written before
 ``NDIR`` is set to 3 or 4.
 
+Where an excess loop delay of the modulator matters more than its gain error,
+software can add the gain direction one sample later as direction 2. With
+``SEARCH_EN`` at 0 it writes the values below, and then starts the search.
+On the model this setting lowers the leakage of an excess loop delay of 0.1
+from 16 to 21 dB to 2 to 11 dB above the nominal taps, and leaks more than
+the reset values with gain errors (specification, *Search along directions*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Value
+   * - 0x38, 0x39 (direction 2)
+     - 0x5E00, 0x001C, the direction (0, 0, -2, 5, -4, 1)
+   * - ``WEIGHT1``
+     - 0x1310
+   * - ``STEP``
+     - 0x0004
+   * - ``DWELL``
+     - 0x0080
+   * - ``BASIS``
+     - 0x0006 (``NDIR`` 3, ``BASIS_EN`` 1)
+
 Changes from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -533,6 +533,20 @@ by up to 5.5 dB. ``E`` couples the pole and gain coefficients, so while the
 gain coefficient is short of its value the pole coefficient follows it away
 from zero. This miss is open.
 
+A third attempt on the model added the gain direction one sample later
+(0, 0, -2, 5, -4, 1) as a third direction, which with the gain direction
+spans the first-order change of an excess loop delay, with weights 1, 3 and 1
+on bands 5 to 7, ``STEP`` 4 and ``DWELL`` 128 (run record *Calibration along
+three directions: third study on the model*). It lowered the in-band leakage
+of an excess loop delay of 0.1 from 16 to 21 dB to 2 to 11 dB above the
+nominal taps, but missed the target in 30 of 54 judged runs, against 18 of 48
+for the reset values. Three directions share the four pairs of a round, so
+each coefficient moves too slowly within a run, and no direction or weighting
+that the registers can hold brings the coupling between the pole and gain
+coefficients near zero. The reset values are therefore kept, and the
+interface manual gives the three-direction setting for a modulator whose
+excess loop delay matters more than its gain error.
+
 Products and next base taps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
