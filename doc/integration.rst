@@ -24,6 +24,12 @@ manual lists under *Changes from release 1.0*. Software that must behave as
 release 1.0 writes ``BASIS`` with ``BASIS_EN`` clear and the release 1.0
 settings before it sets ``SEARCH_EN``.
 
+Release 1.0 can return 0 in ``reg_rdata`` for a read that is acknowledged
+after ``reg_rst_n`` or ``core_rst_n`` fell, because its register bank clears
+the reply before the register-port half is reset. Release 1.1 returns the
+data. Software for release 1.0 should not use the data of a read that
+overlaps a reset of the register port.
+
 The layout of release 1.1 is made from the routed database of release 1.0 by a
 change stage, so die, core, ports, pins, pin order, supply straps and every
 cell outside the search controller and the register bank keep their places.
