@@ -37,10 +37,10 @@ runs in three steps (``basis_layout.mk``):
 Netlist difference
 ------------------
 
-Synthesis maps the whole design afresh after the change. The units whose RTL is the same came out
-with other gate counts (``u_filter_bank`` 39,218 cells in release 1.0 and 39,625 now,
-``u_combiner`` 7,525 and 7,823), so matching cones by structure would have marked most registers of
-every unit as changed. The difference is therefore taken by value. Both netlists are simulated on
+Synthesis maps the whole design afresh after the change. The units whose RTL is the same come out
+with other gate counts (``u_filter_bank`` 39,218 cells in release 1.0 and 38,969 now,
+``u_combiner`` 7,525 and 7,881), so matching cones by structure would mark most registers of every
+unit as changed. The difference is therefore taken by value. Both netlists are simulated on
 the same 8,192 random values at every register, macro output and input port. The registers of the
 changed units (``u_search``, ``u_regbank`` and the top's own) take their whole fan-in from the new
 netlist, because random values cannot show a difference that only a rare register access exposes.
@@ -52,12 +52,29 @@ their gates, and new logic takes their nets where the values match.
    basis_change: u_dp_gate.u_icg/ENA differs in value, outside the changed units
    basis_change: u_energy.dwell_q\[3\]$_SDFFE_PP0P_/D differs in value, outside the changed units
    basis_change: u_energy.dwell_q\[6\]$_SDFFE_PP0P_/D differs in value, outside the changed units
-   basis_change: 393 registers added, 2558 changed, 19 removed, 17 output ports changed, 8001 gates to place
+   basis_change: u_reg_port.rdata_q\[0\]$_SDFFE_PP0P_/D differs in value, outside the changed units
+   ...
+   basis_change: 19 data pins outside the changed units differ in value
+   basis_change: 409 registers added, 2542 changed, 35 removed, 17 output ports changed, 8006 gates to place
 
-The two ``dwell_q`` bits follow the new reset value of DWELL, and the clock-gate enable follows the
-search controller. Registers keep their cells, places, clock leaves and chain positions, and only
-their inputs are joined to the new logic. The 19 removed registers are registers whose reset value
-changed (and so their name) and the move pointer and step of the removed apply adders.
+The two ``dwell_q`` bits follow the new reset value of DWELL, the clock-gate enable follows the
+search controller, and the 16 ``rdata_q`` inputs of ``u_reg_port`` follow the register bank's reply,
+which no longer has a reset. Registers keep their cells, places, clock leaves and chain positions,
+and only their inputs are joined to the new logic. The 35 removed registers are registers whose reset
+value changed, and so their name (the 16 bits of the reply among them), and the move pointer and
+step of the removed apply adders.
+
+The unchanged units come out restructured because the synthesis script keeps the units apart
+(``set_keep_hierarchy -all``) without fixing their ports. The design is then built as a whole, with
+its units in place, and the cells of every unit are drawn afresh whenever the logic of any unit
+changes. Two scratch syntheses of release 1.0's RTL with the script of ``tools/`` showed this. With a
+local signal of ``search`` renamed, every unit kept its cell count. With only the reset value of
+``DWELL`` changed from 8 to 16, ``u_filter_bank`` went from 39,218 to 39,279 cells and
+``u_combiner`` from 7,525 to 7,571, and the latest path of the estimate moved within the filter
+bank. The resynthesis of the patched RTL repeats exactly (two runs gave the same netlist), but a
+record of an earlier run gave 39,625 cells for ``u_filter_bank``, which was not reproduced here.
+Keeping each unit's ports (``set_keep_hierarchy -ports``) would build unchanged units alike, but
+release 1.0's netlist, which the layout keeps, was not built that way.
 
 Placement
 ---------
@@ -72,10 +89,13 @@ placement at the flow's density of 0.60 while every other cell is held, before t
 same square then held 68%, global routing left no overflow, and detailed routing ended with no
 violation.
 
-New flops take the clock leaf, scan enable and chain position of the nearest flop on the same clock
-branch, ahead of it in its chain, with at most four new loads on a leaf where the branch allows.
-Removed flops leave their chain, which then runs from their scan input to their successor. The
-core_clk chains stay balanced at 1,141 flops each, and ``scan_chains.txt`` is written again.
+New flops take the clock leaf and scan enable of the nearest flop on the same clock branch, with at
+most four new loads on a leaf where the branch allows. Each goes into a chain ahead of the flop of
+its branch whose scan input gains the least wire, from that input's driver to the new flop and on to
+the flop, less the wire that it replaces. Choosing the nearest flop, as the first version of the
+stage did, added 8,572 um of scan wire; the least added wire adds 4,938 um. Removed flops leave
+their chain, which then runs from their scan input to their successor. The core_clk chains stay
+balanced at 1,141 flops each, and ``scan_chains.txt`` is written again.
 
 Clock leaves
 ------------
@@ -91,86 +111,195 @@ buffer now get a copy of that buffer, driven from the same net and placed
 among them (``basis_clkbuf_1`` to ``basis_clkbuf_11``, 38 flops), and
 ``clocks`` passes.
 
+Wire length
+-----------
+
+``make basis-wires`` (``scripts/wire_change.py``) compares every net of ``basis.def`` with release
+1.0's ``eco.def`` by name, pins and routed length. The span is the half perimeter of a net's pins.
+
+.. code-block:: text
+
+   nets                       count  wire before   wire after    change  span before   span after
+   added                       9577            0        37837    +37837            0        33546
+   removed                     7702        20525            0    -20525        19138            0
+   kept, pins changed          2249        22156        22516      +360        19385        19612
+   kept, routed again           138         5420         5595      +175         4320         4320
+   kept, same wire            60994       243678       243678        +0       248075       248075
+   total                      80660       291778       309625    +17847       290918       305552
+
+   changed nets by kind       count  wire before   wire after    change
+   logic                      17190        33274        44618    +11344
+   scan                        2130        12676        17614     +4938
+   clock                        107         2104         3669     +1565
+
+The wire grows 6.1%. Detours of unchanged nets play no part: the 138 nets that were routed again
+with the same pins grew by 175 um. Most of the growth is the new logic of the two changed units.
+Its 9,577 nets take 37,837 um, where the 7,702 nets that they replace took 20,525 um. There are
+more of them, because the change adds about 1,500 cells, and each is longer, 3.5 um of span against
+2.5 um, because the new cells fill free sites between held cells of release 1.0 at the flow's
+density, not a region of their own. Moving the held cells would shorten them but is barred by the
+frozen placement. The scan wire came mostly from the choice of chain places (above), and the clock
+wire from the leaves that reach the new flops and the leaf-buffer copies. The first version of the
+stage, which chose the nearest flop for a chain place and repaired once, reached 314,830 um (scan
++8,572 um, logic +12,833 um, clock +1,645 um).
+
+Repair
+------
+
+The first version of the stage repaired slew, setup and hold once, on placement estimates, with the
+routing stage's margins of 5 ps. Its worst hold path in sign-off, +1.1 ps at FF in both modes, ran
+from ``u_search.x_count[8]`` through a new inverter (``basis_u_search._10236_``) and a hold buffer
+of the stage (``basis_hold5489``) to ``u_search.y_count[8]/D``. Both ends and both cells belong to
+the change, and the capture clock arrives 41 ps after the launch clock (leaf buffers
+``clkbuf_leaf_235`` and ``clkbuf_leaf_16``). The path lost about 4 ps of its margin in routing,
+because release 1.0's flow repairs hold on the global routes as well and the stage did not. The
+stage now repairs again on the global routes with the same margins, with the unchanged cells held
+as in the first round, and routes the nets that the repair changed with the rest.
+
 Results
 -------
 
-Figures of the stage record ``build/basis/basis.changes.txt``, the flow's log
-and the whole sign-off run of commit ``1402b1b``'s layout (``signoff run
-signoff/ncal_basis.toml --record -j 7``), and of ``make basis-checks`` on the
-same layout. The layout of commit ``335ba44`` is the same.
+Figures of the stage record ``build/basis/basis.changes.txt``, the flow's log, ``make
+basis-checks`` and the whole sign-off run of the layout of commit ``6ac3859`` (``signoff run
+signoff/ncal_basis.toml -j 6``, in a scratch clone with a copy of the build), beside those of the
+first version of the stage (the layout of commit ``1402b1b``, which a clean clone of ``335ba44``
+repeated).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (``eco.odb``)
-     - Release 1.1 (``basis.odb``)
+     - Release 1.1, first version (``1402b1b``)
+     - Release 1.1 (``6ac3859``)
    * - synthesized cells (sign-off ``size``)
      - 60,985
      - 62,527
+     - 62,632
    * - placed cells without taps and fill
      - 63,606
      - 65,279
+     - 65,418
    * - area of cells, taps and memories without fill, utilization of the core
      - 11,529.3 um2, 53.7%
      - 11,801.7 um2, 55.0%
+     - 11,817.9 um2, 55.1%
    * - cells added, removed, moved, resized
      -
      - 8,676, 7,003, 15, 55
+     - 8,863, 7,051, 25, 35
    * - nets routed again
      -
      - 11,672
+     - 11,837
    * - free area taken
      -
      - 272.4 of 9,920.8 um2
+     - 288.6 of 9,920.8 um2
    * - detailed-route violations
+     - 0
      - 0
      - 0
    * - wire length (sign-off ``routing``)
      - 291,778 um
      - 314,830 um
+     - 309,625 um
    * - setup and hold, all modes and corners (sign-off ``slack``)
      - +23.3 ps, +3.6 ps
      - +28.2 ps, +1.1 ps
+     - +26.2 ps, +3.6 ps
    * - core_clk skew and insertion at SS (project check)
      - 41.2 ps, 271.0 ps
      - 40.3 ps, 272.4 ps
+     - 43.0 ps, 272.3 ps
    * - lane skew at SS and FF
+     - 14.4 ps, 10.3 ps
      - 14.4 ps, 10.3 ps
      - 14.4 ps, 10.3 ps
    * - idle against workload power
      - 4.6%
      - 5.3% (2.62 against 49.45 mW)
+     - 5.3% (2.60 against 49.39 mW)
    * - SLVT share
      - 3.5%
      - 4.4%
+     - 4.4%
+   * - static IR drop, VDD and VSS (sign-off ``ir``)
+     - 1.57%, 2.62%
+     - 1.57%, 2.61%
+     - 1.57%, 2.61%
    * - power (sign-off ``power``)
      - 81.09 mW
      - 81.30 mW
+     - 81.25 mW
 
 The moved and resized cells all belong to the changed units. The removed cells
 are the replaced logic of the changed units, release 1.0's repair buffers that
-served only that logic, and 8 gates of other units whose only loads were in it.
-``basis.changes.txt`` lists the 300 cells outside the changed units' names that
-the change moved, resized or removed, and ``scripts/frozen_except.py`` writes
-them into the sign-off's [frozen] table (``make basis-frozen`` fails if the
-committed table differs, seen once on a table with one name deleted).
+served only that logic, 8 gates of other units whose only loads were in it,
+and the 16 gates of ``u_reg_port`` that formed the reply's reset.
+``basis.changes.txt`` lists the 323 cells outside the changed units' names that
+the change removed, and ``scripts/frozen_except.py`` writes them into the
+sign-off's [frozen] table (``make basis-frozen`` fails if the committed table
+differs, seen once on a table with one name deleted, and again when the reply
+fix added names).
 
-Hold fell from +3.6 to +1.1 ps. The worst hold path was not traced in this
-record. Wire length grew 7.9%, and its cause was not looked into either.
+.. list-table:: Worst paths in sign-off, with the change's own worst hold path
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup
+     - Worst hold
+     - Worst hold of the change
+   * - func SS
+     - +26.2 ps, ``u_filter_bank.word[48]`` to ``u_frame_window.product[3][25]``
+     - +8.3 ps, ``scan_in[9]`` to ``u_stg1_reset.release_q[0]/SI``
+     - +29.4 ps, ``u_search.step_tap[2]`` to ``step_tap[3]``
+   * - func TT
+     - +211.5 ps, ``u_energy.p2_entry[3][14]`` to ``scan_out[7]``
+     - +6.9 ps, as at SS
+     -
+   * - func FF
+     - +250.4 ps, ``u_energy.p2_entry[3][14]`` to ``scan_out[7]``
+     - +3.6 ps, as at SS
+     - +9.1 ps, ``u_search.y_count[14]`` to ``y_count[12]``
+   * - shift SS
+     - +2,642 ps, ``reg_req`` to ``u_reg_port.req_address[2]``
+     - +8.3 ps, as in func
+     - +29.4 ps, as in func
+   * - shift TT
+     - +2,741 ps, ``reg_req`` to ``u_reg_port.req_address[2]``
+     - +6.9 ps, as in func
+     -
+   * - shift FF
+     - +2,796 ps, ``reg_req`` to ``u_reg_port.req_wdata[15]``
+     - +3.6 ps, as in func
+     - +9.1 ps, as in func
+
+The worst setup and hold paths lie in release 1.0's logic, which the change
+leaves in place. The hold path is release 1.0's scan input path
+(``runs/fourth-signoff.rst``) at the same +3.6 ps. The setup path moved from
+the rotator (+23.3 ps in release 1.0) to the frame window of the filter bank
+(+26.2 ps). The change adds loads to clock leaves that it shares with release
+1.0's flops, which moves their clock arrival by a few picoseconds; the shift
+of the worst setup path was not traced further. The change's worst hold path
+is ``u_search.y_count[14]`` to ``y_count[12]``, +9.1 ps at FF. The sign-off
+reports list the worst paths of each clock, and at TT they hold no path of the
+change. The flow's own report gives the change's worst setup in ``u_search``,
++38.2 ps at SS.
 
 What was checked and what was not
 ---------------------------------
 
-The whole sign-off run passed 28 checks and failed ``equiv`` alone: 385
-registers of the unchanged filter bank (band-power, twiddle, real-split and
-rotator multipliers) were undecided between release 1.0's synthesis, which the
-layout keeps, and the resynthesis in ``files.synth``. The project's proof of
-the routed netlist against the patched RTL (``make basis-equivalence-final``)
-gave EQUIVALENT in 57 s, and the configuration now lists ``u_filter_bank.*``
-under [[retimed]] with that reason. The ``rtl`` check rests 1,655 of 33,245
-points on random cycles, the same multipliers among them. ``make
-basis-checks`` passed: SLVT share, clock trees at SS and FF, lane skew,
-latency, four-state, scan shift through all 12 chains and idle power, and the
-change's unit benches. Design rules were judged on 50 of the die's 247
-windows, as the sign-off command samples them.
+The whole sign-off run of ``6ac3859``'s layout passed 28 checks and left
+``equiv`` open: 377 registers of the unchanged filter bank (band-power,
+twiddle, real-split and rotator multipliers) were undecided between release
+1.0's synthesis, which the layout keeps, and the resynthesis in
+``files.synth``. The item stands in ``signoff/pending`` as a ``tool:`` row, so
+the verdict was SIGNOFF OPEN (run record *Release 1.1*). The project's proof
+of the routed netlist against the patched RTL (``make
+basis-equivalence-final``) stands in. The ``rtl`` check rests 1,635 of 33,245
+points on random cycles, the same multipliers among them, and found no
+difference in 64 runs of 20,000 cycles. ``make basis-checks`` passed: SLVT
+share, clock trees at SS and FF, lane skew, latency, four-state, scan shift
+through all 12 chains, idle power and the unit benches. Design rules were
+judged on 50 of the die's 247 windows, as the sign-off command samples them.

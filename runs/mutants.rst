@@ -144,6 +144,12 @@ describes and 14 of 20 in one later run from a clean checkout, where the move
 size reload in ``search`` counted as a survivor. The draw picks among the
 same survivors, so one run in a few lands on the bar.
 
+The whole sign-off run of the layout of commit ``6ac3859``, after the
+register bank's reply fix and the reset test of ``ENTRY0`` reads, gave the
+same figures: 29 of 30 and 15 of 20, with lines 99.46% (1,097 of 1,103) and
+branches 98.57% (413 of 419). Its survivors are those listed here, at
+``search.sv`` lines 380, 619, 620, 661 and 710 and ``regbank.sv`` line 257.
+
 The survivors of release 1.0 were worked through on the new search. The move
 size reload is gone, since the net-move pass takes ``MU`` once, at the start
 of the evaluation. The stored even-state results and the register tap index

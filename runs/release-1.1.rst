@@ -1,6 +1,54 @@
 Release 1.1
 ===========
 
+equiv at a higher patience
+--------------------------
+
+``equiv`` proves each register of the layout's netlist against
+``files.synth`` by a SAT run with a conflict limit of 50,000 (the command line
+in the check's log), and ``patience`` multiplies the check's time-out. The
+runs of ``equiv`` alone (``signoff run CONFIG --only equiv --out DIR`` with a
+scratch configuration that includes ``signoff/ncal_basis.toml`` and sets
+``patience``) and of the whole sign-off give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``patience``
+     - Undecided registers
+     - Time of ``equiv``
+   * - first version of the change (``1402b1b``, clean clone of ``335ba44``)
+     - 1
+     - 385 of 10,661
+     - 1,071 s
+   * - the same layout, ``equiv`` alone
+     - 6
+     - 49
+     - 61 min
+   * - the same layout rebuilt from ``a5d780c``, ``equiv`` alone (its
+       resynthesis has 38,939 filter-bank cells, the earlier one 39,625)
+     - 24
+     - 49, the SAT ran to its end
+     - 3,353 s
+   * - ``6ac3859`` (reply fix, repair on global routes), whole run
+     - 1
+     - 377 of 10,661
+     - 1,355 s
+
+At the default patience the time-out stops the SAT, and the undecided
+registers are those that it had not reached. At ``patience = 24`` the SAT ran
+to its end in 56 minutes and left the same 49 registers as at 6: 48
+cross-term bits of the four band-power units (``cross_term[9]`` to ``[20]``)
+and ``u_twiddle.re_high[3][24]``. Those stop at the conflict limit, which
+``patience`` does not change, so no higher patience decides them, and the
+``tool:`` row stays with these figures. Why the filter bank comes out
+restructured at all is described in *Layout of release 1.1 on the routed
+database of release 1.0*, section *Netlist difference*.
+
+First release run
+-----------------
+
 ``make signoff-1.1 SIGNOFF_FLAGS="--release -j 7"``, the release 1.1 half of
 ``make signoff``, ran in a clean clone of commit ``335ba44`` with an empty
 ``build/`` and the specification's lock beside it. It built release 1.0 to
@@ -35,7 +83,7 @@ committed configuration ends in SIGNOFF OPEN, not SIGNOFF PASS. A
 [[retimed]] entry for the filter bank was tried first and does not reach
 ``equiv``. ``equiv`` alone on the same layout with ``patience = 6``, in a
 scratch copy of the configuration, left 49 registers undecided (from 385) in
-61 minutes. A higher patience was not tried.
+61 minutes. The runs at higher patience are described above.
 
 The same target then ran the project's proof of the routed netlist
 (EQUIVALENT), the project's checks on the change's layout and its unit

@@ -10,3 +10,4 @@ final,22.3,0,6.5,0,0,9662,2026-12-23,6ed170a
 final,27.4,0,3.7,0,0,9663,2026-12-23,cfde1d8
 eco,23.3,0,3.6,0,0,9570,2026-12-23,116ae09
 basis,28.2,0,1.1,0,0,9842,2026-12-23,1402b1b
+basis,26.2,0,3.6,0,0,9859,2026-12-23,6ac3859

@@ -24,46 +24,42 @@ notes for chip integration are `doc/integration.rst`.
 Release 1.1 changes the calibration search, which now perturbs and moves the
 taps along mismatch directions held in registers (specification, section
 *Search along directions*; interface manual, *Changes from release 1.0*). It
-is built as patches on release 1.0 (`eco/basis/rtl.patch` and
-`eco/basis/tb.patch`, applied to a copy in `build/basis/src`) and laid out by a
-change stage on release 1.0's routed database (`make basis`), so die, core,
-pins and pin order and every cell outside the search controller and the
-register bank stay as they are. `signoff/ncal_basis.toml` signs it off.
+also keeps the register bank's read reply through a register-port reset, so
+that a read acknowledged after the reset pin fell returns its data, where
+release 1.0 can return 0. It is built as patches on release 1.0
+(`eco/basis/rtl.patch` and `eco/basis/tb.patch`, applied to a copy in
+`build/basis/src`) and laid out by a change stage on release 1.0's routed
+database (`make basis`), so die, core, pins and pin order and every cell
+outside the search controller and the register bank stay as they are.
+`signoff/ncal_basis.toml` signs it off.
 
-**Release 1.1 is not signed off.** `make signoff-1.1 SIGNOFF_FLAGS="--release
--j 7"` in a clean clone of commit `335ba44` rebuilt release 1.0 and the change
-to GDS, and the sign-off command passed 29 checks and failed `equiv` alone
-(SIGNOFF FAIL; `runs/release-1.1.rst`). Its undecided registers all lie in the
-unchanged filter bank, which the layout keeps as release 1.0 synthesized it
-while `files.synth` is the resynthesis. The project's proof of the routed
-netlist against the patched RTL passed in the same run, and the item now
-stands in `signoff/pending` as a `tool:` row with that proof standing in, so
-the committed configuration gives SIGNOFF OPEN. In the same run the project's checks, the change's unit benches and
-`check-failures` passed. `make basis-handoff` and `make basis-handoff-failures` failed there
-on a table reader and passed in the same clone once the reader was fixed
-(`b3df7bd`). The figures
-below come from the layout of `1402b1b`, which the clean clone of `335ba44`
-rebuilt with equal figures.
+**Release 1.1 is not signed off.** The whole sign-off run
+of the layout of commit `6ac3859` passed 28 checks and left `equiv` open, on
+the pending list as a `tool:` row, so its verdict was SIGNOFF OPEN
+(`runs/release-1.1.rst`). Two items stay open: `equiv` leaves 377 registers
+of the unchanged filter bank undecided, and the calibration target is missed
+on the model after three attempts. The figures below come from the layout of
+`6ac3859`.
 
 ![routed block, release 1.1](doc/layout_basis.png)
 
 | Target | Limit | Release 1.0 | Release 1.1 | Run of release 1.1 |
 |---|---|---|---|---|
-| Setup, both modes, SS and FF | met | +23.3 ps | +28.2 ps | sign-off `slack`, layout of `1402b1b` |
-| Hold, both modes, SS and FF | met | +3.6 ps | +1.1 ps | sign-off `slack`, layout of `1402b1b` |
-| Static IR drop per rail | 3% | 1.57% VDD, 2.62% VSS | 1.57% VDD, 2.61% VSS | sign-off `ir`, layout of `1402b1b` |
+| Setup, both modes, SS and FF | met | +23.3 ps | +26.2 ps | sign-off `slack`, layout of `6ac3859` |
+| Hold, both modes, SS and FF | met | +3.6 ps | +3.6 ps (release 1.0's `scan_in[9]` path; the change's worst +9.1 ps) | sign-off `slack`, layout of `6ac3859` |
+| Static IR drop per rail | 3% | 1.57% VDD, 2.62% VSS | 1.57% VDD, 2.61% VSS | sign-off `ir`, layout of `6ac3859` |
 | Die area | 22,761 um2 | 22,760 um2 | 22,760 um2 (unchanged) | sign-off `goals`, `frozen` |
-| Synthesized cells | 100,000 | 60,985 | 62,527 (+1,542) | sign-off `size` |
-| Cells of the change (search and register bank) | as synthesized | | +1,511 cells, +231.7 um2 | synthesis, `runs/basis-layout.rst` |
-| Placed cells, routed utilization | | 63,606, 53.7% | 65,279, 55.0% | flow log of `make basis` |
-| core_clk skew, insertion at SS | 80 ps, 350 ps | 41.2, 271.0 ps | 40.3, 272.4 ps | `make basis-checks` |
+| Synthesized cells | 100,000 | 60,985 | 62,632 (+1,647) | sign-off `size` |
+| Placed cells, routed utilization | | 63,606, 53.7% | 65,418, 55.1% | flow log of `make basis` |
+| Wire length | | 291,778 um | 309,625 um (+6.1%) | sign-off `routing`, `make basis-wires` |
+| core_clk skew, insertion at SS | 80 ps, 350 ps | 41.2, 271.0 ps | 43.0, 272.3 ps | `make basis-checks` |
 | Lane skew | 30 ps | 14.4 ps | 14.4 ps | `make basis-checks` |
-| Idle against workload power | at most 15% | 4.6% | 5.3% | `make basis-checks` |
+| Idle against workload power | at most 15% | 4.6% | 5.3% (2.60 against 49.39 mW) | `make basis-checks` |
 | SLVT share | at most 35% | 3.5% | 4.4% | `make basis-checks` |
 | Scan shift, all chains | 12 chains | 12 of 12 | 12 of 12 (1,141 flops a core chain) | `make basis-checks` |
 | Mutants | 85% all, 70% control | 96.7%, 75% | 96.7%, 75% | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.4%, 98.6% | 99.5%, 98.6% | sign-off `coverage` |
-| Calibration target on the model | below the nominal taps | missed (one seed +2.0 dB) | missed (gain errors, up to +1.6 dB, +5.5 dB with a tone) | `runs/calibration-second.rst` |
+| Calibration target on the model | below the nominal taps | missed (one seed +2.0 dB) | missed (gain errors up to +2.7 dB, +4.4 dB with a tone or the workload, 18 of 48 judged runs) | `runs/calibration-third.rst` |
 
 The control mutants of release 1.0 moved between 14 and 15 of 20 in earlier
 runs: the draw picks among the same survivors, and in one clean-checkout run
@@ -72,26 +68,41 @@ the move-size reload in `search` was drawn and survived (`runs/mutants.rst`).
 Open in release 1.1, besides the items of release 1.0 below:
 
 - The calibration target is missed (`signoff/pending`, row
-  `calibration_target`). With `STEP` 8 and `DWELL` 64 every pole error and a
-  combined error meet it, but gain errors leak up to 1.6 dB above the nominal
-  taps in 8 of 18 judged runs, and up to 5.5 dB with a tone or the workload,
-  because the weighted energy couples the pole and gain coefficients. A
-  mismatch outside the reset directions (excess loop delay) is made worse, by
-  14 to 20 dB on the model.
-- Sign-off's `equiv` leaves 385 registers of the unchanged filter bank
+  `calibration_target`). With the reset values (`STEP` 8, `DWELL` 64, the pole
+  and gain directions) every pole error and a combined error meet it on the
+  judged seeds 31 to 36, but gain errors leak up to 2.7 dB above the nominal
+  taps and up to 4.4 dB with a tone or the workload, in 18 of 48 runs. The
+  weighted energy couples the pole and gain coefficients, and no direction or
+  weighting that the registers hold brings that coupling near zero. A third
+  reset direction for excess loop delay lowered that mismatch's leakage from
+  16 to 21 dB to 2 to 11 dB above the nominal taps but missed the target in
+  30 of 54 runs, so it is offered to software in the interface manual and not
+  made the reset (`runs/calibration-third.rst`). With the reset values, an
+  excess loop delay of 0.1 leaks 16 to 21 dB above the nominal taps on the
+  model.
+- Sign-off's `equiv` leaves 377 registers of the unchanged filter bank
   undecided between release 1.0's synthesis, which the layout keeps, and the
   resynthesis (`signoff/pending`, row `ncal_basis:equiv:registers`, a `tool:`
   row). The project's proof of the routed netlist against the patched RTL
-  (`make basis-equivalence-final`, EQUIVALENT) stands in. A [[retimed]]
-  entry does not reach `equiv`. A run of `equiv` alone with `patience = 6`
-  left 49 registers undecided in 61 minutes; a higher patience was not
-  tried.
-- Hold fell to +1.1 ps, and the path was not traced. Wire length grew 7.9%.
-- The change's cell count, 1,511 cells in the two units, is above the
+  (`make basis-equivalence-final`, EQUIVALENT) stands in. On the
+  first layout of the change, `equiv` alone with `patience = 6` left 49
+  registers undecided in 61 minutes, and with `patience = 24` its SAT ran to
+  its end in 56 minutes and left the same 49. Patience lengthens the
+  time-out, not the SAT's conflict limit, so a higher patience does not
+  decide them (`runs/release-1.1.rst`).
+  The unchanged units come out restructured because synthesis builds the
+  design as a whole and draws every unit's cells afresh when any unit's logic
+  changes (`runs/basis-layout.rst`).
+- Wire length grows 6.1%, mostly in the new logic, whose cells fill free sites
+  between release 1.0's held cells (`runs/basis-layout.rst`).
+- The change's cell count, about 1,500 cells in the two units, is above the
   proposal's estimate, since storage alone (about 345 flops) costs about 1,000
   cells.
-- Three new mutant survivors are reasoned unobservable at the ports; one is
-  caught by the search unit bench, which the sign-off draw does not run.
+- Three mutant survivors of the change are reasoned unobservable at the
+  ports; one is caught by the search unit bench, which the sign-off draw does
+  not run.
+- Release 1.0 keeps its zero reply to a read acknowledged after a
+  register-port reset (integration notes).
 
 ### Release 1.0
 
@@ -151,9 +162,12 @@ Open items and known weaknesses:
   of the memories were not checked.
 - The worst hold path, +3.6 ps at FF, runs from the `scan_in[9]` port to the
   first flop of its chain (`runs/fourth-signoff.rst`).
-- The interface manual does not say what `ENTRY1` to `ENTRY3` hold after
-  `reg_rst_n` cuts an `ENTRY0` read that had already loaded the holding
-  register. The bench avoids that case.
+- A read acknowledged after `reg_rst_n` or `core_rst_n` fell can return 0
+  (integration notes). The interface manual of release 1.1 gives what
+  `ENTRY1` to `ENTRY3` hold after `reg_rst_n` cuts an `ENTRY0` read, and the
+  unit bench `entry_reset` (in `make basis-unit`) shows release 1.0 giving
+  the same outcomes apart from that reply. Release 1.0's own bench does not
+  cut `ENTRY0` reads after the holding register was loaded.
 - FIFO errors in steady state (DR-1) are checked by the bench, not by an RTL
   assertion.
 - Six mutants survive over the two draws, each worked through as invisible
@@ -209,6 +223,7 @@ change's placed netlist, which starts from release 1.0's routed database.
 | `make basis-checks`, `make basis-unit` | release 1.1: the project's checks on its layout, and its unit benches |
 | `make basis-equivalence`, `make basis-equivalence-final` | release 1.1: placed and routed netlists against the patched RTL |
 | `make basis-handoff` | release 1.1: the views for chip integration, in `build/basis/handoff` |
+| `make basis-wires` | release 1.1: wire length by net against release 1.0's layout |
 | `make signoff-1.0`, `make signoff-1.1` | the two halves of `make signoff` |
 
 The reference model is in `model/`. `python3 model/gen_cases.py` writes the
