@@ -529,7 +529,9 @@ perturbed states of a round leak less in-band than the nominal taps. The
 reset values meet it for pole errors and for a combined pole and gain error.
 Gain errors of 0.1 and 0.2 of either sign miss it in 8 of 18 judged runs, by
 up to 1.6 dB, and a gain error of 0.1 with a tone or the workload in 11 of 12,
-by up to 5.5 dB. ``E`` couples the pole and gain coefficients, so while the
+by up to 5.5 dB. On the seeds of the third study (31 to 36) the reset values
+miss in 18 of 48 runs, by up to 2.7 dB, and by up to 4.4 dB with a tone or the
+workload. ``E`` couples the pole and gain coefficients, so while the
 gain coefficient is short of its value the pole coefficient follows it away
 from zero. This miss is open.
 
