@@ -22,16 +22,16 @@ ncal_basis,bench_idle_start_ns,1935
 ncal_basis,bench_samples_per_cycle,4
 ncal_basis,bench_window_end_ns,4678
 ncal_basis,bench_window_start_ns,1957
-ncal_basis,cell_area_um2,9842.37
+ncal_basis,cell_area_um2,9858.59
 ncal_basis,core_area_um2,21450.1
 ncal_basis,die_area_um2,22760.2
 ncal_basis,excepted_endpoints,1692
 ncal_basis,exceptions,14
-ncal_basis,hold_slack_ns,0.001074
+ncal_basis,hold_slack_ns,0.003642
 ncal_basis,max_delays_ns,5.83333
 ncal_basis,period_ns,0.833333
-ncal_basis,power_mw,81.2992
-ncal_basis,setup_slack_ns,0.028154
-ncal_basis,synth_cells,62527
+ncal_basis,power_mw,81.2513
+ncal_basis,setup_slack_ns,0.026163
+ncal_basis,synth_cells,62632
 ncal_basis,timed_endpoints,43942
-ncal_basis,wire_length_um,314829
+ncal_basis,wire_length_um,309625
