@@ -2,8 +2,8 @@ name,figure,value
 ncal,bench_idle_end_ns,2883
 ncal,bench_idle_start_ns,1883
 ncal,bench_samples_per_cycle,4
-ncal,bench_window_end_ns,4534
-ncal,bench_window_start_ns,1814
+ncal,bench_window_end_ns,4678
+ncal,bench_window_start_ns,1957
 ncal,cell_area_um2,9569.99
 ncal,core_area_um2,21450.1
 ncal,die_area_um2,22760.2
