@@ -1,6 +1,73 @@
 Release 1.1
 ===========
 
+Second release run
+------------------
+
+``make signoff SIGNOFF_FLAGS="--release -j 7"`` ran in a clean clone of commit
+``5627ab6`` with an empty ``build/`` and the specification's lock beside it,
+in 90 minutes. It built release 1.0 to GDS, ran its sign-off, checks,
+``check-failures``, hand-off and hand-off failures, then applied the patches,
+ran the change stage to GDS (the frozen table equalled the committed one) and
+release 1.1's sign-off, equivalence proof, checks, unit benches, failures and
+hand-off. The layout of release 1.1 equals the one of ``6ac3859`` that the
+records describe: its DEF is the same file, and every figure of the sign-off
+report but the simulation time is equal.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ncal (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+           fail bench_window_end_ns: 4678, recorded as 4534 (within 90.7)
+           fail bench_window_start_ns: 1957, recorded as 1814 (within 36.3)
+   ERROR equiv        5 of 6 items passed, 1213 s
+           error registers: 377 of 10661 registers' next states are undecided: u_filter_bank.g_power[0].u_band_power.cross_term[10], ...
+   SIGNOFF FAIL ncal_basis (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.0 failed its ``record`` check alone. Its bench window starts 143 ns
+later than recorded, because the test cases, which both releases share, now
+write register 0x01 to 0, ``BASIS`` to 0 and 0x01 back to 3 before their
+settings, for release 1.1's per-tap mode. Release 1.0 ignores the write to
+0x18, an address that its map does not list. The bench figures were renewed
+(``signoff run signoff/ncal.toml --record --only bench``, commit ``4945235``),
+and ``make signoff-1.0 SIGNOFF_FLAGS="--release -j 4"`` in a clean clone of
+``4945235`` with an empty ``build/`` gave:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ncal: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its checks, ``check-failures``, ``make handoff`` and ``make
+handoff-failures`` passed in the same target (make exit 0, 50 minutes).
+
+Release 1.1 failed ``equiv`` alone, the item of the ``tool:`` row, which the
+release bars do not admit. The whole run of the same layout without
+``--release`` gave SIGNOFF OPEN with ``equiv`` as its only open item (28
+passed). In the same target the project's proof of the routed netlist against
+the patched RTL gave EQUIVALENT, and the checks, unit benches,
+``basis-check-failures``, ``basis-handoff`` and ``basis-handoff-failures``
+passed:
+
+.. code-block:: text
+
+   clock_tree: PASS core_clk skew 43.0 ps (limit 80) at SS
+   lane_skew: PASS worst lane difference -14.4 ps (limit 30) at SS, parasitics extracted (build/basis/basis.spef)
+   latency: PASS worst 8 core_clk cycles (limit 8) over 48 measurements
+   four_state: PASS no unknown bit on any output in 5330 samples after reset
+   scan_shift: PASS 12 chains shifted, 4216 bits compared at scan_out
+   idle_power: PASS idle is 5.3% of workload power (limit 15%)
+   basis_entry_reset_tb: PASS, 3478 checks
+   entry_reset_tb: PASS, 3478 checks
+   func_SS boundary_compare: PASS worst difference -0.700 ps at scan_out[8] to setup (tolerance 2 ps, 326 figures)
+   lef_check: PASS 0 faults, pins and obstructions of build/basis/handoff/ncal.lef against build/basis/basis.def
+
+CI (``make ci``) passed in fresh clones of ``6ac3859`` and ``55adf64`` with an
+empty HOME (``ci: 7 passed, 0 failed``, 14 and 15 minutes). Later commits
+change records, the README and the specification's text only. No single
+``make signoff`` ran on the last commit: release 1.1's half ran on
+``5627ab6`` and release 1.0's on ``4945235``, and the commits between them
+change only ``runs/signoff.csv``.
+
 equiv at a higher patience
 --------------------------
 

@@ -33,13 +33,17 @@ database (`make basis`), so die, core, pins and pin order and every cell
 outside the search controller and the register bank stay as they are.
 `signoff/ncal_basis.toml` signs it off.
 
-**Release 1.1 is not signed off.** The whole sign-off run
-of the layout of commit `6ac3859` passed 28 checks and left `equiv` open, on
-the pending list as a `tool:` row, so its verdict was SIGNOFF OPEN
+**Release 1.1 is not signed off.** `make signoff SIGNOFF_FLAGS="--release
+-j 7"` in a clean clone of commit `5627ab6` rebuilt both releases to GDS. Under
+the release bars release 1.1's sign-off passed 29 checks and failed `equiv`
+alone, whose item stands on the pending list as a `tool:` row; the whole run
+of the same layout without `--release` gave SIGNOFF OPEN with `equiv` as its
+only open item. The project's proof of the routed netlist, its checks, unit
+benches, failure checks and hand-off passed in the same target
 (`runs/release-1.1.rst`). Two items stay open: `equiv` leaves 377 registers
 of the unchanged filter bank undecided, and the calibration target is missed
 on the model after three attempts. The figures below come from the layout of
-`6ac3859`.
+`6ac3859`, which the release run rebuilt to the same DEF.
 
 ![routed block, release 1.1](doc/layout_basis.png)
 
@@ -118,8 +122,13 @@ checks, `make handoff` and `make handoff-failures` passed
 The RTL of release 1.0 is frozen at commit `223cf61`, and the outline is fixed
 in the flow's settings. Release 1.0's sign-off configuration was later split
 into `signoff/ncal.toml` and the shared `signoff/ncal.block.toml`, with the same
-settings, and its four-state check writes `DWELL` 8; release 1.0 was not
-signed off again after those commits.
+settings, and its four-state check writes `DWELL` 8. In the release run of
+`5627ab6` release 1.0 failed its `record` check alone, since the shared test
+cases now write `BASIS` and move the bench window by 143 ns. With the bench
+figures renewed, `make signoff-1.0 SIGNOFF_FLAGS="--release -j 4"` in a clean
+clone of `4945235` gave SIGNOFF PASS (29 checks), and its checks, `check-failures`,
+`make handoff` and `make handoff-failures` passed in the same target, in 50
+minutes (`runs/release-1.1.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
