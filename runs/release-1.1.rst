@@ -61,8 +61,8 @@ passed:
    func_SS boundary_compare: PASS worst difference -0.700 ps at scan_out[8] to setup (tolerance 2 ps, 326 figures)
    lef_check: PASS 0 faults, pins and obstructions of build/basis/handoff/ncal.lef against build/basis/basis.def
 
-CI (``make ci``) passed in fresh clones of ``6ac3859`` and ``55adf64`` with an
-empty HOME (``ci: 7 passed, 0 failed``, 14 and 15 minutes). Later commits
+CI (``make ci``) passed in fresh clones of ``6ac3859``, ``55adf64`` and ``a39aa1e`` with an
+empty HOME (``ci: 7 passed, 0 failed``, 13 to 15 minutes). Later commits
 change records, the README and the specification's text only. No single
 ``make signoff`` ran on the last commit: release 1.1's half ran on
 ``5627ab6`` and release 1.0's on ``4945235``, and the commits between them
