@@ -2,7 +2,7 @@
 set -e
 build=$(realpath "$1")
 netlist=$(realpath "${2:-$build/place.v}")
-work=$build/equivalence
+work=$build/${3:-equivalence}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 rm -rf "$work"
@@ -52,4 +52,16 @@ log_file: equivalence.log
 YAML
 
 cd "$work"
+
+# EXPECT_DIFFERENCE=1 turns the job into a failure check: only a proven difference (exit 1) passes it
+if [ "${EXPECT_DIFFERENCE:-0}" = 1 ]; then
+    status=0
+    eqcheck --config job.yaml || status=$?
+    if [ $status -eq 1 ]; then
+        echo "equivalence: FAIL as expected, the netlist differs from the RTL ($netlist)"
+        exit 0
+    fi
+    echo "equivalence: the failure check got exit $status, not a proven difference ($netlist)"
+    exit 1
+fi
 eqcheck --config job.yaml
