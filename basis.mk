@@ -12,6 +12,7 @@ BASIS_LAST = $(BASIS_BUILD)/basis
 RELEASE_BUILD ?= build/ncal
 BASIS_START = $(RELEASE_BUILD)/eco.odb
 BASIS_START_NETLIST = $(RELEASE_BUILD)/eco.v
+BASIS_START_SYNTH = $(RELEASE_BUILD)/synth.v
 
 $(shell $(CONTENT) settle $(BASIS_BUILD) $(BASIS_SRC)/applied)
 
@@ -29,8 +30,8 @@ $(BASIS_RTL) $(BASIS_BENCH): $(BASIS_SRC)/applied
 
 include basis_layout.mk
 
-# the change to GDS, and its frozen table
-basis: $(BASIS_LAST).gds basis-frozen
+# the change to GDS, its frozen table, and its own synthesis proved against the patched RTL
+basis: $(BASIS_LAST).gds basis-frozen basis-synthesis-equivalence
 
 # the project's checks on the change's layout, with the patched RTL and bench
 BASIS_CHECK_VARS = BUILD=$(BASIS_BUILD) RTL="$(BASIS_RTL)" BENCH_FILES="$(BASIS_BENCH)" \
@@ -45,6 +46,7 @@ basis-checks: $(BASIS_LAST).gds
 
 basis-check-failures: $(BASIS_LAST).gds
 	$(MAKE) --no-print-directory $(BASIS_CHECK_VARS) PRE_TREE_DEF=$(RELEASE_BUILD)/place.def check-failures
+	$(MAKE) --no-print-directory basis-synthesis-equivalence-failure
 
 basis-handoff: $(BASIS_LAST).gds
 	$(MAKE) --no-print-directory $(BASIS_CHECK_VARS) handoff
@@ -68,6 +70,18 @@ basis-frozen-update: $(BASIS_LAST).odb scripts/frozen_except.py
 # equivalence of the change's placed netlist with the patched RTL
 basis-equivalence: $(BASIS_BUILD)/basis_import.odb
 	$(EQUIVALENCE) $(BASIS_BUILD) $(BASIS_BUILD)/basis_import.v
+
+# The change's own synthesis against the patched RTL. Its failure check gives the search controller's
+# registers release 1.0's logic, which the proof must find different.
+.PHONY: basis-synthesis-equivalence basis-synthesis-equivalence-failure
+basis-synthesis-equivalence: $(BASIS_BUILD)/synth_change.v
+	$(EQUIVALENCE) $(BASIS_BUILD) $< synthesis_equivalence
+
+basis-synthesis-equivalence-failure: $(BASIS_BUILD)/synth_change.v
+	@mkdir -p $(BASIS_BUILD)/failures
+	python3 flow/basis_synth.py --start $(BASIS_START_SYNTH) --edits $(BASIS_BUILD)/synth_change.edits \
+	    --liberty $(SS_LIBS) --macro fakeregfile_64x64 --old-unit u_search --out $(BASIS_BUILD)/failures/synth_old_search.v
+	EXPECT_DIFFERENCE=1 $(EQUIVALENCE) $(BASIS_BUILD) $(BASIS_BUILD)/failures/synth_old_search.v synthesis_failure
 
 # unit benches of the change's search controller and register bank, and entry_reset, which runs
 # release 1.0's register bank through the same reset cuts for comparison

@@ -258,6 +258,8 @@ def main():
     parser.add_argument("--edits", required=True)
     parser.add_argument("--seed", default="basis")
     parser.add_argument("--units", nargs="+", required=True, help="units whose RTL changed, ncal for the top")
+    parser.add_argument("--synthesis", action="store_true",
+                        help="the second netlist is release 1.0's synthesis: no scan twins, clock leaves or port buffers")
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -422,6 +424,8 @@ def main():
         created[name] = cell
         lines.append(f"cell {PREFIX + name} {cell}")
         for output, output_net in pins.items():
+            if args.synthesis:
+                break
             if output in outputs and new_values.get(output_net) in place_of:
                 lines.append(f"near {PREFIX + name} {place_of[new_values[output_net]]}")
                 break
@@ -438,18 +442,24 @@ def main():
         cell, pins = new.instances[name]
         if cell not in SCAN_TWINS:
             sys.exit(f"basis_change: new state element {name} is a {cell}, which has no scan twin")
-        lines.append(f"flop {name} {SCAN_TWINS[cell]}")
+        lines.append(f"flop {name} {cell if args.synthesis else SCAN_TWINS[cell]}")
         output_net = pins["QN"]
         nets[output_net] = PREFIX + output_net
         lines.append(f"net {PREFIX + output_net}")
         lines.append(f"connect {name} QN {PREFIX + output_net}")
     for name in added:
         lines.append(f"connect {name} D {build(new.instances[name][1]['D'])}")
+        if args.synthesis:
+            lines.append(f"connect {name} CLK {build(new.instances[name][1]['CLK'])}")
+            continue
         clock = new_values[new.instances[name][1]["CLK"]]
         lines.append(f"clock {name} {clock_class(clock, layout, layout_values)}")
     for name, pin, net in changed:
         lines.append(f"connect {name} {pin} {build(net)}")
     for port in outputs_changed:
+        if args.synthesis:
+            lines.append(f"port {port} {build(port)}")
+            continue
         driver = layout.driver.get(port)
         if driver is None or not re.match(r"BUF", layout.instances[driver[0]][0]):
             sys.exit(f"basis_change: output port {port} has no port buffer in the layout")

@@ -32,6 +32,6 @@ ncal_basis,max_delays_ns,5.83333
 ncal_basis,period_ns,0.833333
 ncal_basis,power_mw,81.2513
 ncal_basis,setup_slack_ns,0.026163
-ncal_basis,synth_cells,62632
+ncal_basis,synth_cells,62586
 ncal_basis,timed_endpoints,43942
 ncal_basis,wire_length_um,309625
