@@ -112,3 +112,21 @@ doc/layout_basis.png: $(BASIS_LAST).odb flow/picture_routed.tcl
 .PHONY: basis-wires
 basis-wires: $(BASIS_LAST).odb
 	python3 scripts/wire_change.py build/ncal/eco.def $(BASIS_BUILD)/basis.def | tee $(BASIS_BUILD)/wire_change.txt
+
+# the worst setup paths of both releases at SS, compared stage by stage (twiddle product, frame window)
+BASIS_TRACE_twiddle = 'u_filter_bank.u_twiddle.sine[3][14]$$_DFF_P_' 'u_filter_bank.u_twiddle.re_high[3][24]$$_DFF_P_/D'
+BASIS_TRACE_window = 'u_filter_bank.word[48]$$_DFF_P_' 'u_filter_bank.u_frame_window.product[3][25]$$_DFF_P_/D'
+.PHONY: basis-path-trace
+basis-path-trace: $(BASIS_LAST).odb
+	@mkdir -p $(BASIS_BUILD)/trace
+	@for path in twiddle window; do \
+	    case $$path in twiddle) set -- $(BASIS_TRACE_twiddle);; window) set -- $(BASIS_TRACE_window);; esac; \
+	    CHECK_DESIGN=$(RELEASE_BUILD)/eco.def CHECK_CORNER=SS CHECK_SPEF=$(RELEASE_BUILD)/eco.spef CHECK_FROM="$$1" CHECK_TO="$$2" \
+	        $(CHECK_TIMING) scripts/path_compare.tcl > $(BASIS_BUILD)/trace/$$path.1.0.log 2>&1 || exit 1; \
+	    CHECK_DESIGN=$(BASIS_LAST).def CHECK_CORNER=SS CHECK_SPEF=$(BASIS_LAST).spef CHECK_FROM="$$1" CHECK_TO="$$2" \
+	        $(CHECK_TIMING) scripts/path_compare.tcl > $(BASIS_BUILD)/trace/$$path.1.1.log 2>&1 || exit 1; \
+	    python3 scripts/path_nets.py $(BASIS_BUILD)/trace/$$path.1.0.log $(BASIS_BUILD)/trace/$$path.1.1.log \
+	        $(RELEASE_BUILD)/eco.def $(BASIS_LAST).def --spef $(RELEASE_BUILD)/eco.spef $(BASIS_LAST).spef \
+	        > $(BASIS_BUILD)/trace/$$path.txt || exit 1; \
+	    echo "$$path: $$1 to $$2"; grep -h '^slack' $(BASIS_BUILD)/trace/$$path.1.0.log $(BASIS_BUILD)/trace/$$path.1.1.log; \
+	done
