@@ -4,7 +4,7 @@ Layout of release 1.1 on the routed database of release 1.0
 Release 1.1 is brought into the routed database of release 1.0 (``eco.odb``) by a stage of its
 own, so that the die, the pins and every cell of the unchanged units stay where they are. The
 patched RTL is synthesized with the settings of release 1.0 into ``build/basis``, and the change
-runs in three steps (``basis_layout.mk``):
+runs in the steps below (``basis_layout.mk``):
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +21,14 @@ runs in three steps (``basis_layout.mk``):
      - ``flow/basis_change.py``
      - netlist difference against the layout's netlist, as edits
      - 23 s
+   * - ``build/basis/synth_change.v``
+     - ``flow/basis_change.py --synthesis``, ``flow/basis_synth.py``
+     - the same edits made on release 1.0's synthesis: the change's own synthesis
+     - 22 s
+   * - ``basis-synthesis-equivalence``
+     - the equivalence job of ``tools/``
+     - the change's own synthesis against the patched RTL
+     - 1 min
    * - ``basis-import``
      - ``flow/basis_import.tcl``
      - edits, dead logic, placement of new cells, clock leaves and scan chains
@@ -75,6 +83,55 @@ bank. The resynthesis of the patched RTL repeats exactly (two runs gave the same
 record of an earlier run gave 39,625 cells for ``u_filter_bank``, which was not reproduced here.
 Keeping each unit's ports (``set_keep_hierarchy -ports``) would build unchanged units alike, but
 release 1.0's netlist, which the layout keeps, was not built that way.
+
+The change's own synthesis
+--------------------------
+
+The change stage keeps release 1.0's synthesis of every unchanged unit, so the layout implements
+neither release 1.0's synthesis nor the resynthesis of the patched RTL. Sign-off's ``equiv``
+compares the layout's netlist with ``files.synth``, which was the resynthesis until this record's
+last revision. It then compared the layout's multipliers of the filter bank with multipliers that
+the layout never implemented, and its SAT stopped on them (377 registers undecided at the default
+patience, 49 at ``patience`` 6 and 24; run record *Release 1.1*). That reference was the wrong
+netlist, not a fault of the check.
+
+``files.synth`` is now the change's own synthesis, ``build/basis/synth_change.v``.
+``flow/basis_change.py --synthesis`` takes the difference between the resynthesis and release
+1.0's synthesis by the same rules as for the layout, and ``flow/basis_synth.py`` makes those edits
+on release 1.0's synthesis and sweeps the logic that lost its loads, as the import does. The new
+flops keep their synthesis cells and their clock nets, since a synthesis has no scan or clock tree.
+
+.. code-block:: text
+
+   basis_change: 409 registers added, 2609 changed, 35 removed, 17 output ports changed, 7996 gates to place
+   basis_synth: 7996 gates and 409 registers added, 35 registers removed, 38413 pins connected,
+                0 output ports reassigned, 6769 dead cells swept, 62594 cells written
+
+The changed units get the same edits as in the layout (``u_search`` 252 registers added, 1,368
+rejoined and 6,558 gates; ``u_regbank`` 157, 261 and 1,371). Outside them 2,609 registers are
+rejoined against the layout's 2,542, and 67 gates are made against 77, because the two start
+netlists differ in buffers and in which nets carry a value first. The 17 output ports that the layout
+rejoins keep release 1.0's drivers in the synthesis, since their nets there already carry the new
+netlist's values. The proof below covers the
+result, whatever the edits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make basis-synthesis-equivalence``: the change's own synthesis against the patched RTL
+     - EQUIVALENT, 1 minute
+   * - ``make basis-synthesis-equivalence-failure``: the same with the registers of ``u_search``
+       keeping release 1.0's fan-in (``--old-unit u_search``)
+     - NOT-EQUIVALENT, 9 minutes, as it must
+   * - sign-off ``equiv`` alone on the layout of ``6ac3859`` against the change's own synthesis
+       (``signoff run signoff/ncal_basis.toml --only equiv --out DIR``)
+     - PASS, 6 of 6 items, 46 s
+   * - the same check against the resynthesis, in the whole run of that layout
+     - ERROR, 377 of 10,661 registers undecided, 1,355 s
+   * - sign-off ``size``
+     - 62,586 synthesized cells, against 62,632 in the resynthesis
 
 Placement
 ---------
@@ -277,27 +334,77 @@ fix added names).
 
 The worst setup and hold paths lie in release 1.0's logic, which the change
 leaves in place. The hold path is release 1.0's scan input path
-(``runs/fourth-signoff.rst``) at the same +3.6 ps. The setup path moved from
-the rotator (+23.3 ps in release 1.0) to the frame window of the filter bank
-(+26.2 ps). The change adds loads to clock leaves that it shares with release
-1.0's flops, which moves their clock arrival by a few picoseconds; the shift
-of the worst setup path was not traced further. The change's worst hold path
+(``runs/fourth-signoff.rst``) at the same +3.6 ps. The change's worst hold path
 is ``u_search.y_count[14]`` to ``y_count[12]``, +9.1 ps at FF. The sign-off
 reports list the worst paths of each clock, and at TT they hold no path of the
 change. The flow's own report gives the change's worst setup in ``u_search``,
 +38.2 ps at SS.
 
+Worst setup path
+----------------
+
+Release 1.0's worst setup path is a twiddle product of the filter bank,
+``u_filter_bank.u_twiddle.sine[3][14]`` to ``re_high[3][24]``, not the rotator
+as an earlier revision of this record said. In release 1.1 the frame window,
+``u_filter_bank.word[48]`` to ``u_frame_window.product[3][25]``, became the
+worst. ``make basis-path-trace`` (``scripts/path_compare.tcl`` and
+``scripts/path_nets.py``) times both paths at func SS in both databases and
+compares every stage, cell and net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.0, sign-off
+     - Release 1.1, sign-off
+     - Change, trace with the project's parasitics
+   * - twiddle product
+     - +23.25 ps (worst)
+     - +28.41 ps
+     - +17.79 to +22.94 ps (+5.15)
+   * - frame window
+     - +29.95 ps
+     - +26.16 ps (worst)
+     - +24.07 to +20.12 ps (-3.95)
+
+The trace reads the project's own extraction and lies 5.5 to 6 ps below
+sign-off on both paths. With sign-off's parasitics it came within 0.15 ps of
+sign-off, and the change between releases agrees within 0.2 ps.
+
+The twiddle path gained its slack by repair, not by extraction or clock
+arrival. Every cell of the path and of both clock branches keeps its master
+and place. The change stage's setup repair put ``basis_rebuffer5372`` on the
+launch flop's output net ``u_twiddle._0518_`` and moved a side load of the
+imaginary product behind it, so the net's load fell from 2.04 to 1.52 fF. The
+flop's clock-to-output became 3.65 ps faster and the next buffer 1.47 ps faster
+from the sharper slew. No other net of the path changed its pins or route.
+Both clock branches arrive about 0.9 ps later through the trunk's added load,
+which cancels on the path (+0.04 ps with the pessimism removed).
+
+The frame window lost slack to the clock. The change put four new flops
+(``u_search.product[3]`` bits 0, 3, 5 and 6) on its launch leaf
+``clknet_leaf_409__0059_``, whose load rose from 21 to 25 pins and from 12.69
+to 16.87 fF. The leaf buffer became 3.68 ps slower, and its slower slew added
+2.10 ps to the clock-to-output of ``word[48]``. A repair buffer on
+``u_frame_window._03861_`` gave 2.3 ps back. The capture leaf is unchanged.
+
+The unchanged units' cells keep their masters and places, but the change
+stage's repair does buffer their nets. Of the stage's 176 setup repair
+buffers, 71 take their input from cells of ``u_filter_bank`` and 39 from
+``u_combiner`` (traced back through the flow's buffers in ``basis.v``), and 96
+of its 247 hold buffers sit on nets of unchanged units. Sign-off's ``frozen``
+admits buffers, and the frozen table lists no such cell, since it counts only
+removed cells.
+
 What was checked and what was not
 ---------------------------------
 
 The whole sign-off run of ``6ac3859``'s layout passed 28 checks and left
-``equiv`` open: 377 registers of the unchanged filter bank (band-power,
-twiddle, real-split and rotator multipliers) were undecided between release
-1.0's synthesis, which the layout keeps, and the resynthesis in
-``files.synth``. The item stands in ``signoff/pending`` as a ``tool:`` row, so
-the verdict was SIGNOFF OPEN (run record *Release 1.1*). The project's proof
-of the routed netlist against the patched RTL (``make
-basis-equivalence-final``) stands in. The ``rtl`` check rests 1,635 of 33,245
+``equiv`` open against the resynthesis (section *The change's own
+synthesis*). ``equiv`` alone against the change's own synthesis passed on the
+same layout. The project's proof of the routed netlist against the patched RTL
+(``make basis-equivalence-final``) gave EQUIVALENT. The ``rtl`` check rests
+1,635 of 33,245
 points on random cycles, the same multipliers among them, and found no
 difference in 64 runs of 20,000 cycles. ``make basis-checks`` passed: SLVT
 share, clock trees at SS and FF, lane skew, latency, four-state, scan shift

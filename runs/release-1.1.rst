@@ -1,6 +1,44 @@
 Release 1.1
 ===========
 
+equiv against the change's own synthesis
+----------------------------------------
+
+The release runs below compared the layout with a ``files.synth`` that the
+layout does not implement. That file was a fresh synthesis of the whole
+patched RTL, which draws the unchanged filter bank's cells anew, while the
+change stage keeps release 1.0's synthesis of every unchanged unit. ``equiv``
+then met multipliers of two structures, and its SAT stopped on them. The
+``tool:`` row that these runs describe was therefore not true: the reference
+was the wrong netlist, and the command was not at fault.
+
+``files.synth`` is now the change's own synthesis, release 1.0's synthesis
+with the change stage's edits (run record *Layout of release 1.1 on the
+routed database of release 1.0*, section *The change's own synthesis*). ``make
+basis`` proves it equal to the patched RTL, and the proof fails, as it must,
+when the search controller's registers keep release 1.0's logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``files.synth``
+     - Run on the layout of ``6ac3859``
+     - ``equiv``
+   * - resynthesis of the patched RTL (62,632 cells)
+     - whole sign-off run, ``patience`` 1
+     - ERROR, 377 of 10,661 registers undecided, 1,355 s
+   * - change's own synthesis (62,586 cells)
+     - ``signoff run signoff/ncal_basis.toml --only equiv --out DIR``
+     - PASS, 6 of 6 items, 46 s
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 46 s
+           note: compared only with scan_en = 0, scan_mode = 0
+           note: nothing fails under the pending row ncal_basis:equiv:registers in signoff 1.6d: remove the row if its fault is mended
+
+The pending row was removed.
+
 Second release run
 ------------------
 
