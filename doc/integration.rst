@@ -28,7 +28,11 @@ Release 1.0 can return 0 in ``reg_rdata`` for a read that is acknowledged
 after ``reg_rst_n`` or ``core_rst_n`` fell, because its register bank clears
 the reply before the register-port half is reset. Release 1.1 returns the
 data. Software for release 1.0 should not use the data of a read that
-overlaps a reset of the register port.
+overlaps a reset of the register port. Apart from that reply, release 1.0
+leaves ``ENTRY1`` to ``ENTRY3`` as release 1.1 does after ``reg_rst_n`` cuts an
+``ENTRY0`` read (interface manual). The unit bench ``entry_reset`` in ``make
+basis-unit`` shows this on release 1.0's register bank. Release 1.0's own
+bench does not cut an ``ENTRY0`` read after the holding register is loaded.
 
 The layout of release 1.1 is made from the routed database of release 1.0 by a
 change stage, so die, core, ports, pins, pin order, supply straps and every

@@ -61,7 +61,11 @@ report but the simulation time is equal.
            error registers: 377 of 10661 registers' next states are undecided: u_filter_bank.g_power[0].u_band_power.cross_term[10], ...
    SIGNOFF FAIL ncal_basis (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
 
-Release 1.0 failed its ``record`` check alone. Its bench window starts 143 ns
+Release 1.0's sign-off configuration had been split into
+``signoff/ncal.toml`` and the shared ``signoff/ncal.block.toml`` with the same
+settings, and its four-state check writes a dwell of 8, so that the first swap falls
+inside the run at either release's reset value. Release 1.0 failed its
+``record`` check alone. Its bench window starts 143 ns
 later than recorded, because the test cases, which both releases share, now
 write register 0x01 to 0, ``BASIS`` to 0 and 0x01 back to 3 before their
 settings, for release 1.1's per-tap mode. Release 1.0 ignores the write to
