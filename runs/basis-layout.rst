@@ -109,8 +109,12 @@ flops keep their synthesis cells and their clock nets, since a synthesis has no 
 
 The changed units get the same edits as in the layout (``u_search`` 252 registers added, 1,368
 rejoined and 6,558 gates; ``u_regbank`` 157, 261 and 1,371). Outside them 2,609 registers are
-rejoined against the layout's 2,542, and 67 gates are made against 77, because the two start
-netlists differ in buffers and in which nets carry a value first. The 17 output ports that the layout
+rejoined against the layout's 2,542, and 67 gates are made against 77. In release 1.0's synthesis
+the tie cells carry the top's own names, so the 55 pins that they drive (the reset synchronizers'
+and 39 constant inputs of the filter bank) count as fed by a changed unit and get new ties; in the
+layout the ties carry the flow's names. Another 16 registers of ``u_combiner`` are rejoined in the
+synthesis alone, to nets that it already had, and 21 pins in the layout alone (its port buffers and
+four request registers of ``u_reg_port``). The 17 output ports that the layout
 rejoins keep release 1.0's drivers in the synthesis, since their nets there already carry the new
 netlist's values. The proof below covers the
 result, whatever the edits.
