@@ -113,7 +113,7 @@ rejoined against the layout's 2,542, and 67 gates are made against 77. In releas
 the tie cells carry the top's own names, so the 55 pins that they drive (the reset synchronizers'
 and 39 constant inputs of the filter bank) count as fed by a changed unit and get new ties; in the
 layout the ties carry the flow's names. Another 16 registers of ``u_combiner`` are rejoined in the
-synthesis alone, to nets that it already had, and 21 pins in the layout alone (its port buffers and
+synthesis alone, to nets that it already had, and 21 cells in the layout alone (its port buffers and
 four request registers of ``u_reg_port``). The 17 output ports that the layout
 rejoins keep release 1.0's drivers in the synthesis, since their nets there already carry the new
 netlist's values. The proof below covers the
