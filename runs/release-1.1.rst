@@ -1,6 +1,84 @@
 Release 1.1
 ===========
 
+Third release run
+-----------------
+
+``make signoff SIGNOFF_FLAGS="--release -j 7"`` ran in a clean clone of commit
+``25df9c3`` with an empty ``build/`` and the specification's lock beside it,
+in 94 minutes, and ended with make exit 0. It rebuilt release 1.0 to GDS and
+ran its sign-off, checks, ``check-failures``, hand-off and hand-off failures.
+It then applied the patches, ran the change stage to GDS (the frozen table
+equalled the committed one), built the change's own synthesis and proved it
+equal to the patched RTL, and ran release 1.1's sign-off, the proof of its
+routed netlist, checks, unit benches, failures and hand-off. Both releases
+were signed off under the release bars:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ncal: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   Verdict: EQUIVALENT (exit 0)        change's own synthesis against the patched RTL
+   PASS  frozen       7 of 7 items passed, 148 s
+   PASS  equiv        6 of 6 items passed, 244 s
+   PASS  slack        42 of 42 items passed, 222 s
+   PASS  ir           2 of 2 items passed, 1024 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ncal_basis: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   Verdict: EQUIVALENT (exit 0)        routed netlist against the patched RTL
+   Verdict: NOT-EQUIVALENT (exit 1)    failure check, release 1.0's search logic
+   equivalence: FAIL as expected, the netlist differs from the RTL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup, hold (sign-off ``slack``)
+     - +23.3 ps, +3.6 ps
+     - +26.2 ps, +3.6 ps
+   * - static IR drop, VDD and VSS (sign-off ``ir``)
+     - 1.55%, 2.60%
+     - 1.57%, 2.61%
+   * - synthesized cells, placed cells, utilization
+     - 60,985, 63,606, 53.7%
+     - 62,586, 65,418, 55.1%
+   * - wire length, power
+     - 291,778 um, 80.36 mW
+     - 309,625 um, 81.25 mW
+   * - mutants, all and control
+     - 96.7%, 70% (14 of 20)
+     - 96.7%, 75%
+   * - coverage, lines and branches
+     - 99.4%, 98.6%
+     - 99.5%, 98.6%
+   * - core_clk skew and insertion at SS, lane skew at SS
+     - 41.2 ps, 271.0 ps, 14.4 ps
+     - 43.0 ps, 272.3 ps, 14.4 ps
+   * - idle against workload power
+     - 4.6%
+     - 5.3%
+
+Release 1.1's layout is the one that the records describe: sign-off's setup,
+hold, wire and power figures equal those of the run of ``6ac3859``'s layout.
+Release 1.0's power and IR drop differ from its first release run (81.09 mW,
+2.62% on VSS) because the shared test cases moved the bench window, from which
+sign-off takes the activity. Its control mutants came to 14 of 20, at the
+limit of 70%: the draw picks among the same survivors as before (run record
+*Mutants and coverage*). Release 1.1's six survivors are those of the run of
+``6ac3859``.
+
+The first attempt at this run, on ``b9b458a``, was stopped after release 1.0's
+sign-off failed ``lock``: the specification's lock had gained the limits file
+of the grid change, ``signoff/ncal_grid.limits.toml``, which was then copied in
+unchanged (``25df9c3``).
+
+CI (``make ci``) passed in a fresh clone of ``b9b458a`` with an empty HOME in
+14 minutes (``ci: 7 passed, 0 failed``). Later commits change the lock's copy,
+the README and run records only.
+
 equiv against the change's own synthesis
 ----------------------------------------
 

@@ -21,45 +21,45 @@ the hand-off views, `doc/integration.rst`.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Run |
 |---|---|---|---|---|
-| Setup, both modes, SS and FF | met | +23.3 ps | +26.2 ps | sign-off `slack`: 1.0 `116ae09`, 1.1 `6ac3859` |
-| Hold, both modes, SS and FF | met | +3.6 ps (`scan_in[9]`) | +3.6 ps (`scan_in[9]`) | sign-off `slack`: 1.0 `116ae09`, 1.1 `6ac3859` |
-| Static IR drop per rail | 3% | 1.57% VDD, 2.62% VSS | 1.57% VDD, 2.61% VSS | sign-off `ir`: 1.0 `116ae09`, 1.1 `6ac3859` |
-| Die area | 22,761 um2 | 22,760 um2 | 22,760 um2 | sign-off `goals`: 1.0 `116ae09`, 1.1 `6ac3859` |
-| Synthesized cells | 100,000 | 60,985 | 62,586 | sign-off `size`: 1.0 `116ae09`, 1.1 `6ac3859` with the change's own synthesis |
-| Placed cells, routed utilization | | 63,606, 53.7% | 65,418, 55.1% | sign-off `placement`: 1.0 `116ae09`; flow log of `make basis`: 1.1 `6ac3859` |
-| Wire length | | 291,778 um | 309,625 um | sign-off `routing`: 1.0 `116ae09`, 1.1 `6ac3859` |
-| core_clk skew, insertion at SS | 80 ps, 350 ps | 41.2 ps, 271.0 ps | 43.0 ps, 272.3 ps | `make check-clock-tree`: 1.0 `116ae09`; `make basis-checks`: 1.1 `6ac3859` |
-| Lane skew | 30 ps | 14.4 ps | 14.4 ps | `make check-lane-skew`: 1.0 `116ae09`; `make basis-checks`: 1.1 `6ac3859` |
-| Idle against workload power | at most 15% | 4.6% (2.24 against 48.40 mW) | 5.3% (2.60 against 49.39 mW) | `make check-idle-power`: 1.0 `116ae09`; `make basis-checks`: 1.1 `6ac3859` |
-| SLVT share | at most 35% | 3.5% | 4.4% | `make check-slvt`: 1.0 `116ae09`; `make basis-checks`: 1.1 `6ac3859` |
-| Scan shift, all chains | 12 chains | 12 of 12 | 12 of 12 | `make check-scan`: 1.0 `116ae09`; `make basis-checks`: 1.1 `6ac3859` |
-| Mutants, all and control | 85%, 70% | 96.7%, 75% | 96.7%, 75% | sign-off `mutants`: 1.0 `116ae09`, 1.1 `6ac3859` |
-| Coverage, lines and branches | 90% | 99.4%, 98.6% | 99.5%, 98.6% | sign-off `coverage`: 1.0 `116ae09`, 1.1 `6ac3859` |
-| Sustained stream | 4 samples a cycle | 4.000 | 4 | sign-off `goals` (bench `+test=workload`): 1.0 `116ae09`, 1.1 `6ac3859` |
-| Latency, FIFO read register to `dec_data` | at most 8 cycles | 6 to 8 | 8 at worst | `make check-latency` on the RTL; 1.1 by `make basis-checks` |
-| Calibration target on the model | below the nominal taps | missed (in-band leakage between -10 and +9 dB) | listed miss: gain errors up to +2.7 dB, +4.4 dB with a tone or the workload, 18 of 48 judged runs | model: 1.0 `runs/model.rst`, 1.1 `runs/calibration-third.rst` |
+| Setup, both modes, SS and FF | met | +23.3 ps (twiddle product) | +26.2 ps (frame window) | sign-off `slack` |
+| Hold, both modes, SS and FF | met | +3.6 ps (`scan_in[9]`) | +3.6 ps (`scan_in[9]`) | sign-off `slack` |
+| Static IR drop per rail | 3% | 1.55% VDD, 2.60% VSS | 1.57% VDD, 2.61% VSS | sign-off `ir` |
+| Die area | 22,761 um2 | 22,760 um2 | 22,760 um2 | sign-off `goals` |
+| Synthesized cells | 100,000 | 60,985 | 62,586 (the change's own synthesis) | sign-off `size` |
+| Placed cells, routed utilization | | 63,606, 53.7% | 65,418, 55.1% | sign-off `placement` |
+| Wire length | | 291,778 um | 309,625 um | sign-off `routing` |
+| Power, workload at TT | | 80.36 mW | 81.25 mW | sign-off `power` |
+| core_clk skew, insertion at SS | 80 ps, 350 ps | 41.2 ps, 271.0 ps | 43.0 ps, 272.3 ps | `make checks`, `make basis-checks` |
+| Lane skew, SS and FF | 30 ps | 14.4 ps, 10.3 ps | 14.4 ps, 10.3 ps | `make checks`, `make basis-checks` |
+| Idle against workload power | at most 15% | 4.6% (2.24 against 48.41 mW) | 5.3% (2.60 against 49.39 mW) | `make checks`, `make basis-checks` |
+| SLVT share | at most 35% | 3.5% | 4.4% | `make checks`, `make basis-checks` |
+| Scan shift, all chains | 12 chains | 12 of 12 | 12 of 12 | `make checks`, `make basis-checks` |
+| Latency, FIFO read register to `dec_data` | at most 8 cycles | 8 at worst | 8 at worst | `make checks`, `make basis-checks` (RTL) |
+| Sustained stream | 4 samples a cycle | 4 | 4 | sign-off `goals` (bench `+test=workload`) |
+| Mutants, all and control | 85%, 70% | 96.7%, 70% | 96.7%, 75% | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.4%, 98.6% | 99.5%, 98.6% | sign-off `coverage` |
+| Calibration target on the model | below the nominal taps | missed (in-band leakage between -10 and +9 dB) | listed miss: gain errors up to +2.7 dB, +4.4 dB with a tone or the workload, 18 of 48 judged runs | model: `runs/model.rst`, `runs/calibration-third.rst` |
+
+Every figure but the last comes from one run, `make signoff SIGNOFF_FLAGS="--release -j 7"` in a clean
+clone of `25df9c3` with an empty build folder (`runs/release-1.1.rst`).
 
 ## Status
 
-Release 1.0 (RTL frozen at `223cf61`) is signed off at commit `22c8ae0`. `make
-signoff SIGNOFF_FLAGS="--release -j 7"` in a clean clone of that commit gave
-SIGNOFF PASS (29 checks) on the layout of `116ae09`, and its checks and
-hand-off passed (`runs/release.rst`). After the shared test cases moved the
-bench window, `make signoff-1.0 SIGNOFF_FLAGS="--release -j 4"` in a clean
-clone of `4945235` gave SIGNOFF PASS again (`runs/release-1.1.rst`).
-
-Release 1.1 has its own sign-off configuration, `signoff/ncal_basis.toml`.
-Its last release run, `make signoff SIGNOFF_FLAGS="--release -j 7"` in a clean
-clone of `5627ab6`, failed `equiv` alone, whose reference was a resynthesis
-that the layout does not implement. With the change's own synthesis as the
-reference, `equiv` alone passes on the same layout (`runs/release-1.1.rst`).
-Release 1.1 is not signed off while its calibration target stays a listed
-miss.
+Release 1.0 (RTL frozen at `223cf61`) was first signed off at commit `22c8ae0`
+on the layout of `116ae09` (`runs/release.rst`). Release 1.1 is laid out by a
+change stage on that routed database and signed off by `signoff/ncal_basis.toml`.
+The release run of `25df9c3` rebuilt both releases from a clean clone and gave
+**SIGNOFF PASS** for release 1.0 (29 checks) and for release 1.1 (30 checks),
+and the project's checks, unit benches, failure checks, equivalence proofs and
+hand-off of both passed in the same target (make exit 0, 94 minutes). Later
+commits change the README and run records only. Release 1.1 is still not
+signed off as a whole, because its calibration target stays a listed miss
+after three attempts.
 
 Open items:
 
 - Calibration target of release 1.1, missed after three attempts (`signoff/pending`, row `calibration_target`; run record *Calibration along three directions*, `runs/calibration-third.rst`).
-- Paths, power and IR drop of the memories are estimates on their typical-only view, and VSS leaves 0.38% of the drop limit to the chip (integration notes, *Estimates* and *Power and IR drop*).
+- Paths, power and IR drop of the memories are estimates on their typical-only view, and VSS leaves under 0.4% of the drop limit to the chip (integration notes, *Estimates* and *Power and IR drop*).
 - DRC ran on 50 of the die's 247 windows (integration notes, *DRC coverage*).
 - The worst hold path, +3.6 ps at FF, starts at `scan_in[9]` (run record *Fourth whole sign-off run*, `runs/fourth-signoff.rst`).
 - The timing views were not checked in a flat run of a real top (integration notes, *How the views were checked*).
