@@ -75,9 +75,9 @@ sign-off failed ``lock``: the specification's lock had gained the limits file
 of the grid change, ``signoff/ncal_grid.limits.toml``, which was then copied in
 unchanged (``25df9c3``).
 
-CI (``make ci``) passed in a fresh clone of ``b9b458a`` with an empty HOME in
-14 minutes (``ci: 7 passed, 0 failed``). Later commits change the lock's copy,
-the README and run records only.
+CI (``make ci``) passed with an empty HOME in fresh clones of ``b9b458a`` (14
+minutes) and ``bf47b58`` (17 minutes), each with ``ci: 7 passed, 0 failed``.
+Commits after ``25df9c3`` change the README and run records only.
 
 equiv against the change's own synthesis
 ----------------------------------------
