@@ -12,23 +12,22 @@ It then applied the patches, ran the change stage to GDS (the frozen table
 equalled the committed one), built the change's own synthesis and proved it
 equal to the patched RTL, and ran release 1.1's sign-off, the proof of its
 routed netlist, checks, unit benches, failures and hand-off. Both releases
-were signed off under the release bars:
+were signed off under the release bars. The equivalence checker found the
+change's own synthesis and the routed netlist equal to the patched RTL, and
+found the failure check's netlist, with release 1.0's search logic, different,
+as it must:
 
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS ncal: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   Verdict: EQUIVALENT (exit 0)        change's own synthesis against the patched RTL
    PASS  frozen       7 of 7 items passed, 148 s
    PASS  equiv        6 of 6 items passed, 244 s
    PASS  slack        42 of 42 items passed, 222 s
    PASS  ir           2 of 2 items passed, 1024 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS ncal_basis: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   Verdict: EQUIVALENT (exit 0)        routed netlist against the patched RTL
-   Verdict: NOT-EQUIVALENT (exit 1)    failure check, release 1.0's search logic
-   equivalence: FAIL as expected, the netlist differs from the RTL
 
 .. list-table::
    :header-rows: 1
