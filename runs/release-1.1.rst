@@ -15,7 +15,7 @@ routed netlist, checks, unit benches, failures and hand-off. Both releases
 were signed off under the release bars. The equivalence checker found the
 change's own synthesis and the routed netlist equal to the patched RTL, and
 found the failure check's netlist, with release 1.0's search logic, different,
-as it must:
+as it must. From the sign-off output:
 
 .. code-block:: text
 
