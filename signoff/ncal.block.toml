@@ -1,8 +1,3 @@
-# assumed bump points on the M9 straps, 50 um apart per rail (integration notes)
-[power]
-sources.VDD = [["M9", 24.16, 25.0], ["M9", 72.16, 25.0], ["M9", 126.16, 25.0], ["M9", 174.16, 25.0], ["M9", 24.16, 75.0], ["M9", 72.16, 75.0], ["M9", 126.16, 75.0], ["M9", 174.16, 75.0]]
-sources.VSS = [["M9", 3.16, 50.0], ["M9", 51.16, 50.0], ["M9", 99.16, 50.0], ["M9", 147.16, 50.0], ["M9", 3.16, 100.0], ["M9", 51.16, 100.0], ["M9", 99.16, 100.0], ["M9", 147.16, 100.0]]
-
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
