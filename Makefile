@@ -228,11 +228,12 @@ check-failures: $(CHECKS)/rtl_cells.f
 
 # the whole sign-off of both releases: every result rebuilt, the sign-off command, then the project's checks
 # (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, --release applies the release bars)
-.PHONY: signoff signoff-1.0 signoff-1.1
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
 	exit $$status
 
 signoff-1.0: gds
@@ -254,5 +255,17 @@ signoff-1.1: basis
 	$(MAKE) --no-print-directory basis-handoff-failures || status=1; \
 	exit $$status
 
+# Release 1.2 is release 1.1's layout under the landing rule: its configuration feeds each rail at the
+# worst landing that the rule allows. The release 1.1 targets above build and check the layout.
+signoff-1.2: basis
+	@status=0; \
+	signoff run signoff/ncal_grid.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grid-rule || status=1; \
+	$(MAKE) --no-print-directory grid-sources || status=1; \
+	$(MAKE) --no-print-directory grid-sweep-failure || status=1; \
+	$(MAKE) --no-print-directory grid-sources-failure || status=1; \
+	exit $$status
+
 include handoff.mk
 include basis.mk
+include grid.mk

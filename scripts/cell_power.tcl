@@ -63,3 +63,21 @@ puts [format "cell_power: standard cells %.4f mW (sequential %.4f, combinational
     [expr {$cells * 1e3}] [expr {[lindex [dict get $groups Sequential] 3] * 1e3}] \
     [expr {[lindex [dict get $groups Combinational] 3] * 1e3}] [expr {[lindex [dict get $groups Clock] 3] * 1e3}] \
     [expr {[lindex [dict get $groups Macro] 3] * 1e3}] $parasitics $activity]
+
+# Each instance's power under the same activity, for the static-drop sweep (CHECK_INSTANCES names the table).
+if {[info exists ::env(CHECK_INSTANCES)] && $::env(CHECK_INSTANCES) ne ""} {
+    set table [open $::env(CHECK_INSTANCES) w]
+    puts $table "instance\tcell\ttotal_w"
+    set count 0
+    foreach inst [sta::network_leaf_instances] {
+        set figures [sta::instance_power $inst [sta::cmd_scene]]
+        if {[llength $figures] != 4} {
+            puts "cell_power: FAIL no power for [get_full_name $inst]"
+            exit 1
+        }
+        puts $table [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] [lindex $figures 3]] \t]
+        incr count
+    }
+    close $table
+    puts "cell_power: instances $count written to $::env(CHECK_INSTANCES)"
+}

@@ -1,0 +1,89 @@
+# Release 1.2: the block's static drop over the landings of the chip's bump grid, on release 1.1's layout,
+# and the landing rule that the integration notes set (section Landing rule).
+GRID_BUILD ?= build/grid
+GRID_LAYOUT ?= $(BASIS_LAST)
+GRID_VCD = $(BASIS_BUILD)/checks/power/workload.vcd
+# Each analysis runs in one thread, so the figures do not depend on the number of sessions.
+GRID_WORKERS ?= 12
+# The rule: offset (x, y) in um of the chip's VDD bump grid from the copy's lower left corner, modulo 50 um,
+# and the chip's placement step in x and y within which a copy meets it.
+GRID_RULE = 4.5 11.97
+GRID_PLACEMENT_STEP = 0.054 0.27
+GRID_SWEEP = python3 scripts/ir_sweep.py --setrc $(FLOW_HOME)/platforms/asap7/setRC.tcl --tech-lef $(TECH_LEF) \
+	--workers $(GRID_WORKERS)
+
+GRID_STAGES = $(addprefix $(GRID_BUILD)/,instances.tsv sweep/landings.csv rule/landings.csv own/instances.tsv \
+	own/sweep/landings.csv)
+$(shell $(CONTENT) settle $(GRID_BUILD) $(GRID_STAGES))
+
+.PHONY: grid-sweep grid-rule grid-sources grid-sweep-failure grid-sources-failure
+
+# Each instance's power as sign-off's power check gives it for release 1.1 (workload at TT, sign-off's
+# parasitics), with its own output folder. The sweep adds the macros' 2.5 mW itself.
+GRID_SIGNOFF_POWER = $(GRID_BUILD)/signoff_power
+$(GRID_BUILD)/instances.tsv: $(BASIS_LAST).def $(BASIS_LAST).gds $(BASIS_BUILD)/synth_change.v signoff/ncal_basis.toml \
+		signoff/ncal.block.toml signoff/ncal_basis.limits.toml
+	@mkdir -p $(GRID_BUILD)
+	signoff run signoff/ncal_basis.toml --only power --out $(GRID_SIGNOFF_POWER) > $(GRID_BUILD)/signoff_power.log 2>&1 \
+	    || (tail -5 $(GRID_BUILD)/signoff_power.log; false)
+	tail -2 $(GRID_BUILD)/signoff_power.log
+	python3 scripts/ir_sweep.py --convert $(GRID_SIGNOFF_POWER)/power/instances.tsv $@
+	$(CONTENT) record $(GRID_BUILD) $@ $^
+
+# The same sweep with the project's own power check (its own workload window and the layout's own
+# parasitics), to show how far the figures move with the window.
+$(GRID_VCD): $(BASIS_LAST).v
+	$(MAKE) --no-print-directory $(BASIS_CHECK_VARS) $(BASIS_BUILD)/checks/power/workload.power
+
+$(GRID_BUILD)/own/instances.tsv: $(GRID_VCD) $(GRID_LAYOUT).def $(GRID_LAYOUT).spef scripts/cell_power.tcl
+	@mkdir -p $(@D)
+	CHECK_DESIGN=$(GRID_LAYOUT).def CHECK_VCD=$(GRID_VCD) CHECK_SPEF=$(GRID_LAYOUT).spef CHECK_INSTANCES=$@ \
+	    openroad -exit -no_init -threads $(THREADS) scripts/cell_power.tcl > $(@D)/instances.log 2>&1 \
+	    || (tail -3 $(@D)/instances.log; false)
+	grep '^cell_power:' $(@D)/instances.log
+	$(CONTENT) record $(GRID_BUILD) $@ $^
+
+.PHONY: grid-sweep-own
+grid-sweep-own: $(GRID_BUILD)/own/sweep/landings.csv
+$(GRID_BUILD)/own/sweep/landings.csv: $(GRID_BUILD)/own/instances.tsv $(GRID_LAYOUT).def scripts/ir_sweep.py scripts/ir_landing.tcl
+	@mkdir -p $(@D)
+	$(GRID_SWEEP) --def $(GRID_LAYOUT).def --power $< --out $(@D) > $(GRID_BUILD)/own/sweep.log 2>&1; status=$$?; \
+	    grep '^ir_sweep:' $(GRID_BUILD)/own/sweep.log; exit $$status
+	$(CONTENT) record $(GRID_BUILD) $@ $^
+
+# every landing over one 50 x 50 um cell in 5 um steps, R0 and MX, and where rows and columns cross edges
+grid-sweep: $(GRID_BUILD)/sweep/landings.csv
+$(GRID_BUILD)/sweep/landings.csv: $(GRID_BUILD)/instances.tsv $(GRID_LAYOUT).def scripts/ir_sweep.py scripts/ir_landing.tcl
+	@mkdir -p $(@D)
+	$(GRID_SWEEP) --def $(GRID_LAYOUT).def --power $< --out $(@D) > $(GRID_BUILD)/sweep.log 2>&1; status=$$?; \
+	    grep '^ir_sweep:' $(GRID_BUILD)/sweep.log; exit $$status
+	$(CONTENT) record $(GRID_BUILD) $@ $^
+
+# every landing that the rule allows, in both orientations
+grid-rule: $(GRID_BUILD)/rule/landings.csv
+$(GRID_BUILD)/rule/landings.csv: $(GRID_BUILD)/instances.tsv $(GRID_LAYOUT).def scripts/ir_sweep.py scripts/ir_landing.tcl grid.mk
+	@mkdir -p $(@D)
+	$(GRID_SWEEP) --def $(GRID_LAYOUT).def --power $< --no-sweep --rule $(GRID_RULE) \
+	    --tolerance $(GRID_PLACEMENT_STEP) --out $(@D) > $(GRID_BUILD)/rule.log 2>&1; status=$$?; \
+	    grep '^ir_sweep:' $(GRID_BUILD)/rule.log; exit $$status
+	$(CONTENT) record $(GRID_BUILD) $@ $^
+
+# The configuration of release 1.2 must feed each rail at the points of its worst landing under the rule.
+grid-sources: $(GRID_BUILD)/rule/landings.csv
+	python3 scripts/ir_sources.py $< signoff/ncal_grid.toml
+
+# The sweep must fail on a power table that lacks an instance of the layout (here the first macro),
+# and the comparison of points on a configuration that feeds another landing (release 1.1's).
+grid-sweep-failure: $(GRID_BUILD)/instances.tsv
+	@mkdir -p $(GRID_BUILD)/failures
+	grep -v -m1 'fakeregfile_64x64' $< > $(GRID_BUILD)/failures/instances.tsv
+	grep -v 'u_energy.g_bank\[0\].u_copy_a.u_macro	' $< | tail -n +2 >> $(GRID_BUILD)/failures/instances.tsv
+	! $(GRID_SWEEP) --def $(GRID_LAYOUT).def --power $(GRID_BUILD)/failures/instances.tsv --no-sweep \
+	    --out $(GRID_BUILD)/failures/sweep > $(GRID_BUILD)/failures/sweep.log 2>&1
+	grep 'ir_sweep: FAIL .* has no power for 1 instances of the layout, such as u_energy.g_bank\[0\].u_copy_a.u_macro$$' \
+	    $(GRID_BUILD)/failures/sweep.log
+
+grid-sources-failure: $(GRID_BUILD)/rule/landings.csv
+	@mkdir -p $(GRID_BUILD)/failures
+	! python3 scripts/ir_sources.py $< signoff/ncal_basis.toml > $(GRID_BUILD)/failures/sources.log
+	grep 'ir_sources: FAIL' $(GRID_BUILD)/failures/sources.log
