@@ -16,7 +16,7 @@ GRID_STAGES = $(addprefix $(GRID_BUILD)/,instances.tsv sweep/landings.csv rule/l
 	own/sweep/landings.csv)
 $(shell $(CONTENT) settle $(GRID_BUILD) $(GRID_STAGES))
 
-.PHONY: grid-sweep grid-rule grid-sources grid-sweep-failure grid-sources-failure
+.PHONY: grid-sweep grid-rule grid-sources grid-sweep-failure grid-sources-failure grid-goal-failure
 
 # Each instance's power as sign-off's power check gives it for release 1.1 (workload at TT, sign-off's
 # parasitics), with its own output folder. The sweep adds the macros' 2.5 mW itself.
@@ -87,3 +87,13 @@ grid-sources-failure: $(GRID_BUILD)/rule/landings.csv
 	@mkdir -p $(GRID_BUILD)/failures
 	! python3 scripts/ir_sources.py $< signoff/ncal_basis.toml > $(GRID_BUILD)/failures/sources.log
 	grep 'ir_sources: FAIL' $(GRID_BUILD)/failures/sources.log
+
+# The configuration's goal must fail where the block reads above its share: the same configuration fed at
+# release 1.1's landing (VSS 2.61% at sign-off). Only the power, drop and goal checks run.
+GRID_GOAL_FAILURE = $(GRID_BUILD)/failures/ncal_grid_release_1_1_landing.toml
+grid-goal-failure:
+	@mkdir -p $(GRID_BUILD)/failures
+	python3 scripts/ir_sources.py --copy signoff/ncal_grid.toml signoff/ncal_basis.toml $(GRID_GOAL_FAILURE)
+	! signoff run $(GRID_GOAL_FAILURE) --only power,ir,goals --out $(GRID_BUILD)/failures/goal \
+	    > $(GRID_BUILD)/failures/goal.log 2>&1
+	python3 scripts/ir_sources.py --goal $(GRID_BUILD)/failures/goal/report.json
