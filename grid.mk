@@ -7,7 +7,7 @@ GRID_VCD = $(BASIS_BUILD)/checks/power/workload.vcd
 GRID_WORKERS ?= 12
 # The rule: offset (x, y) in um of the chip's VDD bump grid from the copy's lower left corner, modulo 50 um,
 # and the chip's placement step in x and y within which a copy meets it.
-GRID_RULE = 4.5 11.97
+GRID_RULE = 6.5 36.965
 GRID_PLACEMENT_STEP = 0.054 0.27
 GRID_SWEEP = python3 scripts/ir_sweep.py --setrc $(FLOW_HOME)/platforms/asap7/setRC.tcl --tech-lef $(TECH_LEF) \
 	--workers $(GRID_WORKERS)

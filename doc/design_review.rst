@@ -260,3 +260,69 @@ of the change, and ``basis`` its top bench run.
        (+23.3 ps). The specification states the saturation case.
      - ``basis_search`` (every saturation of the perturbed set and of the
        move)
+
+Review of the grid margin
+-------------------------
+
+The plan for release 1.2, the block's share of the static drop over the
+landings of the chip's bump grid, was reviewed against the requirements by
+working concrete landings through it. The run record of the landing sweep
+holds the tables that the last column names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-26
+     - serious
+     - The configuration was to tighten ``ir_drop_pct`` to 2.0 in its own
+       limits while it includes the locked limits with 3.0. An included file
+       cannot set a key twice, so the run ends in an error.
+     - The locked limit stays 3.0. The configuration ``ncal_grid`` adds a
+       goal of 2.0 on the ``ir_drop_pct`` figure, since goals add up.
+     - the whole sign-off run of ``ncal_grid``, which reads the goal, and
+       ``make grid-goal-failure``, where the same goal fails at release 1.1's
+       landing
+   * - DR-27
+     - serious
+     - Moving M8 and M9 metal from VDD to VSS over the east memories cannot
+       lower the worst case of the sweep, because every landing of one rail
+       is also a landing of the other. At MX the rail far from the south
+       memories changes. Moving M9 straps also moves the supply pins of the
+       abstract.
+     - The rails keep equal shares and M9 stays as it is. Every landing is
+       judged by the larger rail, in R0 and MX.
+     - the sweep of release 1.1, both rails, R0 and MX. No grid change was
+       made (DR-28)
+   * - DR-28
+     - serious
+     - The 2.0% share cannot be reached by the grid's levers over every
+       landing: a landing 15 um west leaves VSS three columns on the die and
+       the east memories about 54 um from a point. M8 and M9 are at the
+       deck's width and spacing ceiling.
+     - The sweep of release 1.1 comes first, and the integration notes set a
+       landing rule from it, with both east columns on the die and MX mapped
+       onto the same landing. A grid change follows only where the rule
+       leaves the block above its share.
+     - the sweep of release 1.1, the figures at every landing that the rule
+       allows (``make grid-rule``), and sign-off of ``ncal_grid`` at the
+       worst of them
+   * - DR-29
+     - minor
+     - A 5 um sweep misses the landings where a row or column just leaves the
+       straps or the die.
+     - The sweep adds, on both sides, the landings at which each row of
+       either rail crosses a strap end and each column crosses a die edge.
+     - the crossing table of the sweep's run record
+   * - DR-30
+     - minor
+     - Supply metal added on M5 to M7 changes the coupling of signal wires,
+       and with frozen cells no repair can restore a lost margin.
+     - A grid change hands over the whole view folder again and is compared
+       path by path. Release 1.2 needs none, so its views are release 1.1's.
+     - not exercised: the landing rule alone meets the share

@@ -12,6 +12,17 @@ Every measured figure below comes from the routed layout of commit
 ``116ae09``, which the fourth whole sign-off run passed, and names the run or
 the file of that layout that it was read from.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout, views and function under a landing rule
+for the chip's bump grid (section *Landing rule*). It changes no metal, no
+cell and no view, so a chip that integrates release 1.1's view folder has
+release 1.2's. What release 1.2 adds is the rule, and the block's static drop
+judged at the worst landing that the rule allows, in R0 and MX, against the
+block's share of 2.0% per rail (specification, section *Power grid and drop
+share*). A copy placed off the rule is not within that share.
+
 Release 1.1
 -----------
 
@@ -423,10 +434,10 @@ chip's share is what the block leaves of the 3% on each rail.
      - 0.38% (about 2.7 mV)
      - memory of bank 3, copy B, at the east edge, (177.3, 16.1) um
 
-The VSS share left for the chip is small. The drop was computed for these
-points at R0 only. An MX copy sees the chip's bumps at other points of its own
-straps, where y becomes 123.93 um minus y, unless the chip's bump grid is
-mirrored with it, and no drop was computed for that case.
+The VSS share left for the chip is small at this landing, and the figure
+holds for these points at R0 only. Release 1.2 replaces that landing with the
+landing rule below, which every copy must meet.
+
 
 Each of the eight memories is counted at its typical-view Liberty power under
 the workload activity plus 2.5 mW, which the sign-off configuration adds to
@@ -436,6 +447,80 @@ added 2.5 mW per macro (fourth sign-off run, ``power``). At 0.70 V the block
 draws about 116 mA per rail, about 14.5 mA per point on average, and the eight
 copies draw about 650 mW together. These power and drop figures are estimates
 (section Estimates).
+
+Landing rule
+~~~~~~~~~~~~
+
+The chip's bump grid lands where the chip's floorplan puts each copy, and a
+copy may be R0 or MX. The run record *Static drop over the landings of the
+chip's bump grid* gives the block's drop at every landing over one 50 um cell
+in 5 um steps, in both orientations, with the landings at which a row or
+column crosses a strap end or a die edge. Off a good landing the block alone
+reads up to 3.52% (R0) and 3.33% (MX), above the whole 3% limit, and 170 of
+the 240 R0 landings and 165 of the 240 MX landings are above the block's 2.0%
+share. The figures come from sign-off's inputs and solver (that record,
+section *Method*).
+
+**Rule.** Place each copy so that, in the chip's coordinates, the chip's VDD
+bumps lie at (6.5 + 50i, 36.965 + 50j) um from the lower left corner of the
+copy's outline, for every integer i and j, within one placement step of the
+chip (0.054 um in x, 0.27 um in y). The VSS bumps then lie at
+(31.5 + 50i, 11.965 + 50j) um. The same offset holds for R0 and MX copies:
+in an MX copy the VDD rows fall at 123.93 - 36.965 - 50j um of the block's
+own coordinates, which are again 36.965 and 86.965 um. So both orientations
+see the same points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Columns, moved onto the rail's nearest M9 strap (um)
+     - Rows (um)
+     - Points
+   * - VDD
+     - 6.5, 56.5, 106.5, 156.5 onto 6.16, 54.16, 108.16, 156.16
+     - 36.965, 86.965
+     - 8
+   * - VSS
+     - 31.5, 81.5, 131.5, 181.5 onto 33.16, 81.16, 129.16, 177.16
+     - 11.965, 61.965, 111.965
+     - 12
+
+Both rails keep four columns on the die. The east VSS column is 2.15 um inside
+the east die edge, and the west VDD column 6.5 um inside the west one. Every
+x within the placement step gives the same straps. Rows are not moved, so the
+drop was computed at eleven values of y across the placement step in each
+orientation (``make grid-rule``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop over every allowed landing, R0 and MX
+     - Worst allowed landing
+     - Worst place
+     - Left for the chip at that landing
+   * - VDD
+     - 1.650% to 1.711%
+     - 1.711% (11.98 mV), R0 at y = 36.749 um, MX at 37.181 um
+     - cells in the channel of bank 0, (59.5, 16.5) um
+     - 1.289% (9.0 mV)
+   * - VSS
+     - 1.382% to 1.575%
+     - 1.575% (11.02 mV), R0 at y = 36.803 um, MX at 37.127 um
+     - cells in the channel of bank 0, (59.5, 16.2) um
+     - 1.425% (10.0 mV)
+
+The block's share is 2.0%, so the chip keeps at least its 1.0% at every
+allowed landing, with 0.29% to spare on VDD. The configuration
+``signoff/ncal_grid.toml`` feeds each rail at the points of its worst
+allowed landing, and ``make grid-sources`` checks that it does. Within one
+placement step the drop changes in steps of up to 0.17% (run record, section
+*Landing rule*). So a landing between the computed values of y may read
+slightly above the worst figure above. The drop rests on the workload
+window's activity, which moved the figures by about 10% either way between
+two windows (run record, section *How far the figures move with the workload
+window*). The memories' power is an estimate (section *Estimates*).
 
 Estimates
 ---------

@@ -742,6 +742,53 @@ north edge with ``rx_en`` and the register port, the decimator outputs leave
 on the east edge and the scan ports stand in the west quarter of the south
 edge.
 
+Power grid and drop share
+-------------------------
+
+The requirements hold the static IR drop to 3% of the supply on each rail, with
+2.5 mW counted for each memory. In the chip that drop has two parts in series.
+The chip's part runs from the package through its bumps and its own top metal
+to the block's M9 straps, where each bump lands. The block's part runs from
+those landings through M9 to M1 to its cells. The two parts add, so the 3% is
+shared out between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Per rail
+     - At 0.70 V
+   * - the block, from its M9 straps to any cell
+     - 2.0%
+     - 14 mV
+   * - the chip, from the package to the block's M9 straps
+     - 1.0%
+     - 7 mV
+
+The split follows from what each part carries and what sets its resistance.
+A copy draws about 116 mA a rail on the workload at TT (81.25 mW, release 1.1
+sign-off), and the chip's part carries it through each rail's bumps on the
+copy: under the landing rule of the integration notes (section Landing rule)
+eight points on VDD, about 14.5 mA each, and twelve on VSS. Its resistance a point is that of a
+bump and a short stack of the chip's top metal, which does not depend on where
+the bump lands. 1.0% then allows the chip about 0.48 ohm a point (7 mV at
+14.5 mA) for that path and the current that its grid spreads between the
+copies. The block's part depends on how far its worst cell lies from a landing,
+since the current spreads through the M8 and M9 mesh from a few points to the
+whole area. That distance is set by the chip's floorplan, which is why the
+block's share is judged at the worst landing that the landing rule allows and
+not at one chosen landing. The block takes the larger part, 2.0%, because the
+memories along the south edge draw about half of its power (each copy B about
+9 mA) from a small area. The two rails' rows of points alternate 25 um apart,
+so on one rail the nearest row always lies at least about 12 um from the
+middle of the memories, and that rail's drop sets the block's figure.
+
+The block's share is held by a goal of 2.0% on the sign-off drop figure of the
+configuration ``ncal_grid``, which feeds each rail at the points of its worst
+landing under the rule, while the limit itself stays 3%. The sweep of every
+landing and the figures at the rule's landings are in the integration notes
+and the run record of the landing sweep.
+
 Scan
 ----
 

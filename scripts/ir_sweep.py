@@ -202,11 +202,13 @@ def edge_landings(design, orient, step):
 
 
 def rule_landings(design, offset, tolerance):
-    """Every landing within the placement step of the stated offset, one for each distinct point set in x."""
+    """Landings within the placement step of the stated offset: one for each distinct point set in x,
+    against eleven rows of y across the band."""
     ox0, oy0 = offset
     tx, ty = tolerance
     xs = [ox0 - tx + 2 * tx * i / 36 for i in range(37)]
-    ys = [oy0 - ty, oy0, oy0 + ty]
+    # Rows are not moved onto straps, so the drop changes with every y: ten steps across the band.
+    ys = [oy0 - ty + 2 * ty * i / 10 for i in range(11)]
     found = []
     for orient in ("R0", "MX"):
         seen = set()
