@@ -673,3 +673,25 @@ the 2.0% share at every computed landing, so no grid change was tried. The
 split of the drop by layer group, which a grid change would start from, was
 not made. The worst allowed landing of each rail (VDD 1.711%, VSS 1.575%)
 feeds ``signoff/ncal_grid.toml``.
+
+Sign-off of release 1.2
+-----------------------
+
+``signoff run signoff/ncal_grid.toml --record -j 7`` on ``213248c`` (release
+1.1's layout, each rail fed at its worst allowed landing) gave **SIGNOFF
+PASS** with 29 checks passed, and wrote the configuration's figures to
+``runs/signoff.csv``. Excerpt::
+
+   PASS  ir           2 of 2 items passed
+     drop/VDD 1.7109 % (at most 3), 12 mV at clkbuf_5_0__f__0059_ (59.616, 16.47)
+     drop/VSS 1.5749 % (at most 3), 11 mV at clkbuf_5_0__f__0059_ (59.616, 16.2)
+   PASS  goals        3 of 3 items passed
+     ir_drop_pct 1.7109 (at most 2)
+   SIGNOFF PASS ncal_grid: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ``ir_drop_pct`` figure is the larger rail (VDD), so the goal judges the
+larger one. Sign-off's figures equal those of ``make grid-rule`` at the same
+points. Every other figure equals release 1.1's, since the files are the
+same. ``make grid-goal-failure`` fed the same configuration at release 1.1's
+landing, and the goal failed as it must (``ir_drop_pct 2.6054 (at most 2)``,
+power, ir and goals only).

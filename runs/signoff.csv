@@ -35,3 +35,21 @@ ncal_basis,setup_slack_ns,0.026163
 ncal_basis,synth_cells,62586
 ncal_basis,timed_endpoints,43942
 ncal_basis,wire_length_um,309625
+ncal_grid,bench_idle_end_ns,2934
+ncal_grid,bench_idle_start_ns,1935
+ncal_grid,bench_samples_per_cycle,4
+ncal_grid,bench_window_end_ns,4678
+ncal_grid,bench_window_start_ns,1957
+ncal_grid,cell_area_um2,9858.59
+ncal_grid,core_area_um2,21450.1
+ncal_grid,die_area_um2,22760.2
+ncal_grid,excepted_endpoints,1692
+ncal_grid,exceptions,14
+ncal_grid,hold_slack_ns,0.003642
+ncal_grid,max_delays_ns,5.83333
+ncal_grid,period_ns,0.833333
+ncal_grid,power_mw,81.2513
+ncal_grid,setup_slack_ns,0.026163
+ncal_grid,synth_cells,62586
+ncal_grid,timed_endpoints,43942
+ncal_grid,wire_length_um,309625

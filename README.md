@@ -9,7 +9,10 @@ out-of-band energy falls. The block is one flat level on ASAP7 at 1.2 GHz, timed
 SS and FF in functional and scan-shift modes, so flat timing across a
 hierarchy does not apply. Release 1.1 searches along mismatch directions held
 in registers (specification, section *Search along directions*) and is laid
-out by a change stage on the routed database of release 1.0.
+out by a change stage on the routed database of release 1.0. Release 1.2 is
+release 1.1's layout under a landing rule for the chip's bump grid, which
+holds the block's static drop to its 2.0% share of the 3% per rail in R0 and
+MX (integration notes, section *Landing rule*).
 
 ![routed block, release 1.1](doc/layout_basis.png)
 
@@ -97,7 +100,7 @@ releases' placed netlists.
 | `make check`, `make equivalence`, `make early` | on the placed design: outline, utilization band, floorplan and scan targets, equivalence with the RTL, and the early sign-off run |
 | `make checks`, `make check-failures` | the project's checks of targets that sign-off does not measure, and each shown to fail on a bad input |
 | `make handoff`, `make handoff-failures` | one folder of views for chip integration with its checks, and each check shown to fail on a bad input |
-| `make signoff` | both releases from a clean checkout (halves `make signoff-1.0`, `make signoff-1.1`): sign-off, the checks and the hand-off (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff` | all three releases from a clean checkout (`make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2`): sign-off, the checks and the hand-off (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make picture`, `make basis-picture` | `doc/layout.png` and `doc/layout_basis.png` from the routed DEFs |
 | `make basis` | release 1.1: patches of `eco/basis` applied to a copy in `build/basis/src`, synthesis, change stage on release 1.0's routed database, GDS, frozen table compared |
 | `make basis-checks`, `make basis-unit`, `make basis-check-failures` | release 1.1: the project's checks on its layout, its unit benches, and each check shown to fail on a bad input |
@@ -106,6 +109,10 @@ releases' placed netlists.
 | `make basis-path-trace` | release 1.1: both releases' worst setup paths compared stage by stage |
 | `make basis-handoff`, `make basis-handoff-failures` | release 1.1: the views for chip integration in `build/basis/handoff`, and their failures |
 | `make basis-wires` | release 1.1: wire length by net against release 1.0's layout |
+| `make grid-sweep` | release 1.2: static drop of both rails at every landing of the chip's bump grid over one 50 um cell, R0 and MX, with sign-off's power and solver (about 50 minutes on 12 sessions) |
+| `make grid-rule`, `make grid-sources` | release 1.2: the drop at every landing that the rule allows, and the check that `signoff/ncal_grid.toml` feeds each rail at its worst |
+| `make grid-sweep-failure`, `make grid-sources-failure`, `make grid-goal-failure` | release 1.2: the sweep on a power table without a macro, the point check on release 1.1's points, and the 2.0% goal at release 1.1's landing, each failing as it must |
+| `make grid-sweep-own` | release 1.2: the sweep with the project's own workload window, to show how far the figures move |
 
 The reference model is in `model/`. `python3 model/gen_cases.py` writes the
 test cases in `tests/cases/`. Run records are in `runs/`, with the table of
