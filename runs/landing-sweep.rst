@@ -695,3 +695,25 @@ points. Every other figure equals release 1.1's, since the files are the
 same. ``make grid-goal-failure`` fed the same configuration at release 1.1's
 landing, and the goal failed as it must (``ir_drop_pct 2.6054 (at most 2)``,
 power, ir and goals only).
+
+Open points
+-----------
+
+- The drop rests on the workload window. Another window of the same workload
+  moved it by about 10% either way (section *How far the figures move with
+  the workload window*). The memories' power is an estimate.
+- Within one placement step the drop changes in steps of up to 0.17%, which
+  the 5 um sweep does not resolve. The rule was judged at eleven values of y.
+  A landing between them may read slightly above the worst computed figure.
+  The cause of the steps was not traced.
+- The placement step is taken as the block's site and row (0.054 um and
+  0.27 um). A chip with a coarser placement grid must place the copies more
+  finely, or have the rule judged over its own step.
+- Of the candidate offsets, four were judged at three values of y only.
+  Offsets that give MX copies a different landing of their own were not
+  sought.
+- No split of the drop by layer group was made, since no grid change was
+  needed.
+- Release 1.2 has no frozen table against release 1.1's database, because
+  its files are release 1.1's own and sign-off refuses a start equal to the
+  final layout. It keeps release 1.1's table against release 1.0.
