@@ -26,7 +26,8 @@ the hand-off views, `doc/integration.rst`.
 |---|---|---|---|---|
 | Setup, both modes, SS and FF | met | +23.3 ps (twiddle product) | +26.2 ps (frame window) | sign-off `slack` |
 | Hold, both modes, SS and FF | met | +3.6 ps (`scan_in[9]`) | +3.6 ps (`scan_in[9]`) | sign-off `slack` |
-| Static IR drop per rail | 3% | 1.55% VDD, 2.60% VSS | 1.57% VDD, 2.61% VSS | sign-off `ir` |
+| Static IR drop per rail, at release 1.1's landing, R0 | 3% | 1.55% VDD, 2.60% VSS | 1.57% VDD, 2.61% VSS | sign-off `ir` |
+| Release 1.2: static IR drop per rail at the worst landing that the rule allows, R0 and MX alike | block's share 2.0% | | 1.71% VDD, 1.57% VSS; 1.29% and 1.43% left to the chip | sign-off `ir` and `goals` of `ncal_grid` |
 | Die area | 22,761 um2 | 22,760 um2 | 22,760 um2 | sign-off `goals` |
 | Synthesized cells | 100,000 | 60,985 | 62,586 (the change's own synthesis) | sign-off `size` |
 | Placed cells, routed utilization | | 63,606, 53.7% | 65,418, 55.1% | sign-off `placement` |
