@@ -717,3 +717,15 @@ Open points
 - Release 1.2 has no frozen table against release 1.1's database, because
   its files are release 1.1's own and sign-off refuses a start equal to the
   final layout. It keeps release 1.1's table against release 1.0.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS="--release -j 7"`` ran in a clean clone of
+``e2a1b84`` with an empty build folder. It gave **SIGNOFF PASS** for ``ncal``
+(29 checks), ``ncal_basis`` (30) and ``ncal_grid`` (30, the record check
+included), and make exited 0 after 135 minutes. In ``ncal_grid`` the drop was
+1.7109% on VDD and 1.5749% on VSS, as above. ``make grid-rule`` and ``make
+grid-sources`` gave the same worst landings and points. Both failure checks
+failed as they must. CI passed in a fresh clone of ``e2a1b84`` with an empty
+HOME (7 passed, 15 minutes).

@@ -52,18 +52,20 @@ clone of `25df9c3` with an empty build folder (`runs/release-1.1.rst`).
 Release 1.0 (RTL frozen at `223cf61`) was first signed off at commit `22c8ae0`
 on the layout of `116ae09` (`runs/release.rst`). Release 1.1 is laid out by a
 change stage on that routed database and signed off by `signoff/ncal_basis.toml`.
-The release run of `25df9c3` rebuilt both releases from a clean clone and gave
-**SIGNOFF PASS** for release 1.0 (29 checks) and for release 1.1 (30 checks),
-and the project's checks, unit benches, failure checks, equivalence proofs and
-hand-off of both passed in the same target (make exit 0, 94 minutes). Later
-commits change the README and run records only. Release 1.1 is still not
-signed off as a whole, because its calibration target stays a listed miss
-after three attempts.
+It is still not signed off as a whole, because its calibration target stays a
+listed miss after three attempts. Release 1.2 is release 1.1's layout under the
+landing rule, signed off by `signoff/ncal_grid.toml`. The release run of
+`e2a1b84`, in a clean clone with an empty build folder, gave **SIGNOFF PASS**
+for all three configurations (29, 30 and 30 checks). In the same target every
+check, proof, failure check, hand-off, rule figure and point check passed
+(make exit 0, 135 minutes). CI passed in a fresh clone of `e2a1b84` with an
+empty HOME (7 passed, 15 minutes). Later commits change only the README, the
+run records and the tools notes.
 
 Open items:
 
 - Calibration target of release 1.1, missed after three attempts (`signoff/pending`, row `calibration_target`; run record *Calibration along three directions*, `runs/calibration-third.rst`).
-- Paths, power and IR drop of the memories are estimates on their typical-only view, and VSS leaves under 0.4% of the drop limit to the chip (integration notes, *Estimates* and *Power and IR drop*).
+- Paths, power and IR drop of the memories are estimates on their typical-only view (integration notes, *Estimates*). Under release 1.2's landing rule the block reads at most 1.71%, but off the rule up to 3.52%. The drop moves about 10% with the workload window, and in steps of up to 0.17% within one placement step (run record *Static drop over the landings of the chip's bump grid*, `runs/landing-sweep.rst`, *Open points*).
 - DRC ran on 50 of the die's 247 windows (integration notes, *DRC coverage*).
 - The worst hold path, +3.6 ps at FF, starts at `scan_in[9]` (run record *Fourth whole sign-off run*, `runs/fourth-signoff.rst`).
 - The timing views were not checked in a flat run of a real top (integration notes, *How the views were checked*).
