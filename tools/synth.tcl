@@ -27,7 +27,7 @@ set_keep_hierarchy -all -min_size 100
 set parameters {}
 if {[info exists ::env(NTAPS)] && $::env(NTAPS) ne ""} { set parameters [list -parameter NTAPS=$::env(NTAPS)] }
 read_rtl -top ncal {*}$parameters $rtl_files
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]/func.sdc
 
 synthesize -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/synth.v
