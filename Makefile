@@ -2,9 +2,14 @@ include tools/tools.mk
 
 BUILD ?= build/ncal
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC = constraints/func.sdc constraints/shift.sdc constraints/clocks_ports.sdc
+CONSTRAINTS ?= constraints
+SDC = $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc constraints/clocks_ports.sdc
+# a grade's settings (flow/settings_GRADE.tcl) and constraints
+GRADE ?=
+GRADE_SETTINGS = $(if $(GRADE),flow/settings_$(GRADE).tcl)
+BENCH_PERIOD ?= 0.833333
 export BUILD_DIR = $(BUILD)
-export THREADS NTAPS
+export THREADS NTAPS CONSTRAINTS GRADE
 
 .PHONY: all synth floorplan place cts route final eco gds check picture picture-placed equivalence early clean
 .DELETE_ON_ERROR:
@@ -27,19 +32,19 @@ $(BUILD)/synth.v: $(RTL) $(SDC) tools/synth.tcl tools/tools.mk
 	$(CONTENT) record $(BUILD) $@ $^
 
 floorplan: $(BUILD)/floorplan.odb
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(addprefix flow/,floorplan.tcl settings.tcl libraries.tcl rc.tcl macros.tcl pins.tcl pdn.tcl fences.tcl scan.tcl queries.tcl)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(addprefix flow/,floorplan.tcl settings.tcl libraries.tcl rc.tcl macros.tcl pins.tcl pdn.tcl fences.tcl scan.tcl queries.tcl outline.tcl) $(SDC) $(GRADE_SETTINGS)
 	$(LAYOUT) -log $(BUILD)/floorplan.log flow/floorplan.tcl
 	$(CONTENT) record $(BUILD) $@ $^
 
 place: $(BUILD)/place.odb
-$(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl flow/rc.tcl flow/scan.tcl flow/report.tcl flow/gates.tcl
+$(BUILD)/place.odb: $(BUILD)/floorplan.odb flow/place.tcl flow/rc.tcl flow/scan.tcl flow/report.tcl flow/gates.tcl $(SDC)
 	$(LAYOUT) -log $(BUILD)/place.log flow/place.tcl
 	$(CONTENT) record $(BUILD) $@ $^
 
 $(BUILD)/place.def: $(BUILD)/place.odb
 
 # scripts that every stage from the clock tree on sources
-STAGE_TCL = $(addprefix flow/,settings.tcl libraries.tcl scenes.tcl queries.tcl regions.tcl report.tcl rc.tcl)
+STAGE_TCL = $(addprefix flow/,settings.tcl libraries.tcl scenes.tcl queries.tcl regions.tcl report.tcl rc.tcl) $(SDC) $(GRADE_SETTINGS)
 
 cts: $(BUILD)/cts.odb
 $(BUILD)/cts.odb: $(BUILD)/place.odb flow/cts.tcl flow/lanes.tcl flow/scan.tcl $(STAGE_TCL)
@@ -119,6 +124,7 @@ ci-basis-function: basis-src
 ci-basis-equivalence: basis-equivalence
 
 include tools/checks.mk
+include fast.mk
 
 # checks of the targets that sign-off does not measure
 CHECKS ?= $(BUILD)/checks
@@ -173,11 +179,11 @@ check-idle-power: $(CHECKS)/power/workload.power $(CHECKS)/power/idle.power
 $(CHECKS)/power/%.power: $(CHECKS)/rtl_cells.f check-always
 	@mkdir -p $(CHECKS)/power
 	$(CHECK_SIMULATE) -f $< $(RTL) models/fakeregfile_64x64.v $(BENCH_FILES) --top ncal_tb \
-	    +test=$* +seed=$(SEED_$*) +period_ns=0.833333 > $(CHECKS)/power/rtl_$*.log 2>&1 || (tail -3 $(CHECKS)/power/rtl_$*.log; false)
+	    +test=$* +seed=$(SEED_$*) +period_ns=$(BENCH_PERIOD) > $(CHECKS)/power/rtl_$*.log 2>&1 || (tail -3 $(CHECKS)/power/rtl_$*.log; false)
 	python3 scripts/idle_power.py window $* $(CHECKS)/power/rtl_$*.log > $(CHECKS)/power/$*.window
 	python3 scripts/cell_wrappers.py $(CHECKS)/power/cells.v $(CHECKS)/power/cells.f $(CHECK_NETLIST)
 	$(CHECK_GATE_SIMULATE) -f $(CHECKS)/power/cells.f $(CHECK_NETLIST) models/fakeregfile_64x64.v $(BENCH_FILES) \
-	    tests/power/power_window.sv --top ncal_tb --top power_window +test=$* +seed=$(SEED_$*) +period_ns=0.833333 \
+	    tests/power/power_window.sv --top ncal_tb --top power_window +test=$* +seed=$(SEED_$*) +period_ns=$(BENCH_PERIOD) \
 	    $$(cat $(CHECKS)/power/$*.window) +vcd=$(CHECKS)/power/$*.full.vcd \
 	    > $(CHECKS)/power/gate_$*.log 2>&1 || (tail -3 $(CHECKS)/power/gate_$*.log; false)
 	python3 scripts/idle_power.py bench $* $(CHECKS)/power/rtl_$*.log $(CHECKS)/power/gate_$*.log

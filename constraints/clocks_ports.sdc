@@ -31,11 +31,11 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# adc buses, valid 300 ps either side of the forwarded edge
+# adc buses, valid for bus_input_min either side of the forwarded edge
 foreach clock {stg1_fclk stg2_fclk} bus {stg1_data stg2_data} {
     set reference [expr {$bus_at_pins ? [list -clock $clock] : [at_mean_arrival $clock]}]
-    set_input_delay {*}$reference -max 533.333 [get_ports "$bus\[*\]"]
-    set_input_delay {*}$reference -min 300 [get_ports "$bus\[*\]"]
+    set_input_delay {*}$reference -max $bus_input_max [get_ports "$bus\[*\]"]
+    set_input_delay {*}$reference -min $bus_input_min [get_ports "$bus\[*\]"]
 }
 
 # receive sequencer and decimator
@@ -83,3 +83,14 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # core_clk is asynchronous to reg_clk, so hold has no meaning here
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# scan ports
+# Chains 0 to 8 are in core_clk, 9 in stg1_fclk, 10 in stg2_fclk and 11 in reg_clk.
+set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk stg1_fclk stg2_fclk reg_clk}
+for {set chain 0} {$chain < 12} {incr chain} {
+    set outside [at_mean_arrival [lindex $chain_clocks $chain]]
+    set_input_delay {*}$outside -max $scan_port_delay [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max $scan_port_delay [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}

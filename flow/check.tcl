@@ -23,14 +23,24 @@ proc um {value} {
 # outline and utilization
 set aspect [expr {double([$core dx]) / [$core dy]}]
 judge aspect [expr {abs($aspect - $core_aspect) < 0.01}] [format "core %s x %s um, %.3f:1" [um [$core dx]] [um [$core dy]] $aspect]
-set fixed [expr {[um [$die dx]] == [format %.3f $die_width] && [um [$die dy]] == [format %.3f $die_height] &&
-    [um [$core xMin]] == [format %.3f $die_margin] && [um [$core yMin]] == [format %.3f $die_margin]}]
-judge outline $fixed "die [um [$die dx]] x [um [$die dy]] um, settings $die_width x $die_height um, margin $die_margin um"
 # The netlist's area with scan, from the floorplan stage, over this database's core.
 set outline [read [open $build/outline.txt]]
 if {![regexp {cells ([\d.]+) um2, scan growth ([\d.]+) um2, macros ([\d.]+) um2} $outline -> cells growth memory]} {
     error "no areas in $build/outline.txt"
 }
+# a grade without a fixed outline is held to the one derived from its synthesis
+set outline_source settings
+if {![info exists die_width]} {
+    source flow/outline.tcl
+    set site [[lindex [$block getRows] 0] getSite]
+    lassign [outline_from_area [expr {$cells + $growth + $memory}] [um [$site getHeight]] [um [$site getWidth]]] \
+        die_width die_height
+    set outline_source synthesis
+}
+set fixed [expr {[um [$die dx]] == [format %.3f $die_width] && [um [$die dy]] == [format %.3f $die_height] &&
+    [um [$core xMin]] == [format %.3f $die_margin] && [um [$core yMin]] == [format %.3f $die_margin]}]
+judge outline $fixed [format "die %s x %s um, %s %.3f x %.3f um, margin %s um" [um [$die dx]] [um [$die dy]] \
+    $outline_source $die_width $die_height $die_margin]
 set starting [expr {($cells + $growth + $memory) / ([um [$core dx]] * [um [$core dy]])}]
 judge utilization [expr {abs($starting - $core_utilization) <= $core_utilization_band}] \
     [format "%.1f%% of the core with scan before placement, %.0f%% to %.0f%% allowed" [expr {100 * $starting}] \

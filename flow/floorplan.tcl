@@ -9,7 +9,7 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/$memory_master.lef
 read_verilog $build/synth.v
 link_design ncal
-read_sdc constraints/func.sdc
+read_sdc $constraint_dir/func.sdc
 source flow/rc.tcl
 
 set block [ord::get_db_block]
@@ -35,6 +35,13 @@ foreach inst [$block getInsts] {
 }
 foreach lib [$db getLibs] {
     if {[$lib findSite $site_name] ne "NULL"} { set site [$lib findSite $site_name] }
+}
+if {![info exists die_width]} {
+    source flow/outline.tcl
+    # from the areas as outline.txt records them, so that the floorplan check derives the same
+    set recorded [lmap area [list $cell_area $scan_growth $macro_area] { format %.1f $area }]
+    lassign [outline_from_area [expr [join $recorded +]] \
+        [expr {double([$site getHeight]) / $dbu}] [expr {double([$site getWidth]) / $dbu}]] die_width die_height
 }
 set core_width [expr {$die_width - 2 * $die_margin}]
 set core_height [expr {$die_height - 2 * $die_margin}]

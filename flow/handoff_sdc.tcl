@@ -20,7 +20,7 @@ read_liberty $lib_dir/$memory_master.lib
 read_db $last.odb
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $constraint_dir/$mode.sdc
 read_spef $spef
 
 # The constraints are written back as the timer holds them. Each port budget then names the

@@ -4,7 +4,7 @@ set build $::env(BUILD_DIR)
 set_thread_count $thread_count
 
 read_db $build/floorplan.odb
-read_sdc constraints/func.sdc
+read_sdc $constraint_dir/func.sdc
 source flow/rc.tcl
 
 # first placement, to order the scan chains

@@ -11,9 +11,9 @@ set slow_libraries [lmap name $fast_libraries { string map {_FF_ _SS_} $name }]
 foreach library $fast_libraries { read_liberty $library }
 
 proc read_modes {} {
-    global slow_libraries fast_libraries lib_dir memory_master
+    global slow_libraries fast_libraries lib_dir memory_master constraint_dir
     foreach mode {func shift} {
-        read_sdc -mode $mode constraints/$mode.sdc
+        read_sdc -mode $mode $constraint_dir/$mode.sdc
     }
     if {[llength [sta::scenes]] == 4} return
     foreach mode {func shift} {

@@ -1,6 +1,10 @@
+# constraints, one file a mode
+set constraint_dir [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
+
 # floorplan
-# The outline was fixed at RTL freeze, 1.5:1 at 52% starting utilization, and no longer follows
-# the netlist's area.
+# Release 1.0's outline was fixed at its RTL freeze, 1.5:1 at 52% starting utilization, and no
+# longer follows the netlist's area. A grade without die_width and die_height takes its outline
+# from its own synthesis (outline.tcl).
 set site_name asap7sc7p5t
 set die_width 183.654
 set die_height 123.930
@@ -81,3 +85,8 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # A hold margin just under zero mends only the ends that miss and pads no others, so a layout
 # that meets timing passes through unchanged.
 set eco_hold_margin -0.01
+
+# the 1.3 GHz grade
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source flow/settings_$::env(GRADE).tcl
+}

@@ -30,7 +30,7 @@ if {![info exists ::env(VIEW_CORNER)]} {
     # The model writer counts an input driver into every arc, so the drivers stay off.
     set ::clock_tree_built 1
     set ::timing_view 1
-    read_sdc constraints/$mode.sdc
+    read_sdc $constraint_dir/$mode.sdc
     read_spef $spef
 
     write_timing_model -library_name ncal_${mode}_$corner -cell_name ncal $folder/ncal_${mode}_$corner.lib

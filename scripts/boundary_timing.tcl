@@ -7,7 +7,8 @@ foreach name [list BOUNDARY_CORNER BOUNDARY_MODE BOUNDARY_NETLIST [expr {$view n
 }
 set corner $::env(BOUNDARY_CORNER)
 set mode $::env(BOUNDARY_MODE)
-set inputs [list $::env(BOUNDARY_NETLIST) constraints/$mode.sdc [expr {$view ne "" ? $view : $::env(BOUNDARY_SPEF)}]]
+set constraint_dir [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
+set inputs [list $::env(BOUNDARY_NETLIST) $constraint_dir/$mode.sdc [expr {$view ne "" ? $view : $::env(BOUNDARY_SPEF)}]]
 foreach file $inputs {
     if {![file readable $file]} {
         puts "boundary: FAIL cannot read $file"
@@ -60,7 +61,7 @@ if {$view ne ""} {
 # and the drivers stay off, as when the views were written.
 set ::clock_tree_built 0
 set ::timing_view 1
-read_sdc constraints/$mode.sdc
+read_sdc $constraint_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 if {$view eq ""} {
     read_spef $::env(BOUNDARY_SPEF)

@@ -26,7 +26,8 @@ read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $design
 
 set clock_tree_built 1
-read_sdc constraints/func.sdc
+set constraint_dir [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
+read_sdc $constraint_dir/func.sdc
 
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 if {$spef ne "" && [file readable $spef]} {
