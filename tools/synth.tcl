@@ -27,7 +27,8 @@ set_keep_hierarchy -all -min_size 100
 set parameters {}
 if {[info exists ::env(NTAPS)] && $::env(NTAPS) ne ""} { set parameters [list -parameter NTAPS=$::env(NTAPS)] }
 read_rtl -top ncal {*}$parameters $rtl_files
-read_sdc -read_dir /opt/signoff [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]/func.sdc
+# A grade's constraints source the shared clocks_ports.sdc, so the project's root may be read too.
+read_sdc -read_dir /opt/signoff -read_dir [pwd] [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]/func.sdc
 
 synthesize -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/synth.v
