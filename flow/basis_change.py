@@ -1,16 +1,3 @@
-"""Works out the edits that bring a resynthesized netlist into the routed layout.
-
-Synthesis maps the whole design afresh after any RTL change, so gate and net names, and much of the
-structure, differ from the layout's even in units whose RTL is the same. Registers keep their names.
-Every net of the new netlist and of the layout is simulated on the same random values at the
-registers, macros and input ports. The registers, clock gates and macros of the units whose RTL
-changed take their whole fan-in from the new netlist. Elsewhere one is rebuilt only where its input
-changes its values or runs through logic of a changed unit. A new gate outside the changed units
-takes the net of the layout with the same values, where those values have enough ones and zeros to
-tell functions apart, and registers, ports and macros join their own nets. Random values cannot
-prove a rare difference absent, which is why the changed units are rebuilt whole, and why the
-result goes through the equivalence check.
-"""
 import argparse
 import gzip
 import hashlib
@@ -266,6 +253,8 @@ def main():
     for macro in args.macro:
         library.setdefault(macro, {"inputs": set(), "outputs": {}})["block"] = True
         library[macro]["outputs"] = {pin: None for pin in library[macro]["outputs"]}
+    # only registers keep their names through a fresh synthesis, even in units whose RTL is the same.
+    # gates and nets are matched by their values under the same random leaves instead.
     value = leaf_values(args.seed)
     new = Netlist(args.new, library)
     layout = Netlist(args.layout, library)
@@ -366,6 +355,8 @@ def main():
                 continue
             old_net = layout.instances[name][1].get(pin)
             differs = layout_values.get(old_net) != new_values.get(net)
+            # random values cannot prove a rare difference absent. the changed units are rebuilt whole for
+            # that reason, and the result must still pass the equivalence check.
             if unit_of(name) in units or differs or reaches_changed(old_net):
                 changed.append((name, pin, net))
                 if differs and unit_of(name) not in units:

@@ -1,11 +1,3 @@
-"""The change's own synthesis: release 1.0's synthesis with the edits that the change stage makes.
-
-The change stage keeps release 1.0's cells outside the changed units and brings in the new logic by
-the edits of basis_change.py. Run against release 1.0's synthesis (--synthesis), the same edits give
-the netlist that the layout implements, without its scan, clock tree and repair. Logic that lost its
-loads is swept as the import stage sweeps it. An output port whose logic changed is driven by an
-assign, since a synthesis has no port buffer to take the new net.
-"""
 import argparse
 import os
 import re
@@ -109,6 +101,7 @@ def main():
                 for pin, other in pins.items():
                     if other == port:
                         pins[pin] = held
+            # an assign drives the port because a synthesis has no port buffer to take the new net
             assigns[port] = net
         elif kind in ("near", "clock", "clock_class"):
             sys.exit(f"basis_synth: line {number}: '{kind}' belongs to edits for a layout, not a synthesis")

@@ -1,10 +1,3 @@
-"""Keeps make from redoing a stage whose inputs changed in date but not in content.
-
-After a stage, `record` stores the digest of each of its inputs beside the
-build. Before make reads its rules, `settle` walks the stages in order and
-gives each one whose inputs still have the recorded content a fresh date, so
-that make takes it as up to date.
-"""
 import hashlib
 import os
 import sys

@@ -1,4 +1,3 @@
-"""Writes the [frozen] table of the change's sign-off from the layout change's record of cells."""
 import argparse
 import sys
 

@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Checks that a sign-off configuration feeds each rail at the points of the worst landing of a rule.
-
-The table is the one that scripts/ir_sweep.py --rule writes (landings.csv). For each rail the landing
-with the largest drop on that rail is taken, and the configuration's power.sources for the rail must
-be exactly its points, on M9, in any order.
-"""
 import csv
 import json
 import re

@@ -1,24 +1,4 @@
 #!/usr/bin/env python3
-"""Static IR drop of the block over the landings of the chip's bump grid.
-
-The chip's bumps stand on a 50 um grid per rail, with the VSS grid shifted by (25, 25) um from the VDD
-grid. A landing is the offset (ox, oy) of the VDD grid from the lower left corner of the copy, in the
-chip's coordinates, modulo 50 um. An R0 copy sees the VDD points at (ox + 50i, oy + 50j) of its own
-coordinates, an MX copy at (ox + 50i, H - oy - 50j), where H is the die height.
-
-A point feeds the rail if its row lies within the y extent of the rail's M9 straps and its column lies
-on the die; it is then moved in x onto the centre line of the nearest M9 strap of its rail. Each point
-becomes a 2 x 2 um source on M9. The inputs are those of the sign-off drop check: each instance's
-power under the workload at the typical corner, the macros' addition, the supply voltage, and the
-layer and via resistances of the kit (the platform's RC file per micron, times each layer's minimum
-width from the technology LEF; layers that the RC file leaves out take the value of the highest layer
-that it gives, as the sign-off check does).
-
-The sweep covers one 50 x 50 um cell of landings in steps of --step um in R0 and MX, plus the landings
-at which a row or column of either rail crosses an edge of the straps or the die, on both sides. With
---rule OX OY it also gives every landing within the chip's placement step (--tolerance) of that offset.
-Each distinct set of points of a rail is solved once, by scripts/ir_landing.tcl in --workers sessions.
-"""
 import argparse
 import csv
 import hashlib
@@ -99,6 +79,9 @@ def kit_ohms(setrc, tech_lef):
         if found:
             width[m.group(1)] = float(found.group(1))
     ohms = {"V0": 0.0}
+
+    # layers that the RC file leaves out take the value of the highest layer it gives, as the sign-off
+    # check does
     last = None
     for layer in LAYERS:
         if layer in per_um:
@@ -149,6 +132,8 @@ def snap(x, centres):
     return min(centres, key=lambda c: (abs(c - x), c))
 
 
+# a landing (ox, oy) is the offset of the VDD bump grid from the copy's lower left corner, modulo the
+# pitch. an MX copy sees the rows mirrored about the die height.
 def rail_points(design, rail, orient, ox, oy):
     straps = design["straps"][rail]
     centres = sorted({s[0] for s in straps})
@@ -274,7 +259,7 @@ def solve(jobs, design, args, ohms, power_path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description="Static IR drop of the block over the landings of the bump grid.")
     parser.add_argument("--def", dest="defn", required=True, help="routed DEF of the block")
     parser.add_argument("--power", required=True, help="instance power table (scripts/cell_power.tcl)")
     parser.add_argument("--setrc", required=True, help="the platform's RC file")

@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Tables of the static-drop sweep for the run record, in reStructuredText.
-
-Reads the landings.csv that scripts/ir_sweep.py writes and prints, for each orientation, the larger
-rail's drop at every landing of the step grid (rows: oy, columns: ox), then the landings at which a
-row or column crosses an edge, and the worst landings. Each cell gives VDD/VSS in percent.
-"""
 import csv
 import sys
 

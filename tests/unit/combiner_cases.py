@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Write the combiner's stimulus and expected output for its unit testbench.
-
-Each stimulus line holds the inputs presented in one cycle, packed as
-{taps, tag, slip, commit, delay, valid, s2_word, s1_word}. Each expected line
-holds {dec_tag, dec_valid, dec_data} seen in that cycle.
-"""
-
 import argparse
 import pathlib
 
@@ -119,7 +112,7 @@ def expected(ntaps, s1, s2, valid, delay, commit, slip, tag, taps):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Writes the combiner's unit stimulus and expected output.")
     parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parents[1] / "cases" / "combiner"))
     args = parser.parse_args()
     out = pathlib.Path(args.out)
@@ -133,6 +126,7 @@ def main():
         width = (12 * ntaps + 42 + 3) // 4
         with open(out / f"stimulus_{ntaps}.hex", "w") as f:
             f.write(note)
+            # one line a cycle: {taps, tag, slip, commit, delay, valid, s2_word, s1_word}
             for j in range(CYCLES):
                 packed = 0
                 for k in reversed(range(ntaps)):
@@ -147,6 +141,7 @@ def main():
                 f.write(f"{packed:0{width}x}\n")
         with open(out / f"expected_{ntaps}.hex", "w") as f:
             f.write(note)
+            # one line a cycle: {dec_tag, dec_valid, dec_data}
             for value in expected(ntaps, *fields):
                 f.write(f"{value:016x}\n")
 

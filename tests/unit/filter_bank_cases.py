@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write the filter-bank unit cases into tests/cases/filter_bank."""
-
 import math
 import os
 import sys
