@@ -4,30 +4,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["models/fakeregfile_64x64.v"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped and stitched in the layout flow; the RTL ties scan_out low"
-
-# scan chain ends in functional mode, half a core period outside
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 0.416667]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.416667]
 
 # scan shift from a 200 MHz tester, 1.5 ns of each cycle outside the block
 [[timing.port]]
@@ -41,11 +22,6 @@ modes = ["shift"]
 output_ns = [0.0, 1.5]
 
 # functional ports keep their budgets during shift
-[[timing.port]]
-name = ["stg1_data*", "stg2_data*"]
-modes = ["shift"]
-input_ns = [0.300, 0.533333]
-
 [[timing.port]]
 name = ["rx_en"]
 modes = ["shift"]

@@ -1,4 +1,4 @@
-include = ["signoff/ncal.limits.toml", "signoff/ncal.block.toml"]
+include = ["signoff/ncal.limits.toml", "signoff/ncal.block.toml", "signoff/ncal.modes.toml"]
 design = "design.json"
 
 [files]

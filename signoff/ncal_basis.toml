@@ -1,4 +1,4 @@
-include = ["signoff/ncal_basis.limits.toml", "signoff/ncal.block.toml", "signoff/ncal_basis.frozen.toml"]
+include = ["signoff/ncal_basis.limits.toml", "signoff/ncal.block.toml", "signoff/ncal.modes.toml", "signoff/ncal_basis.frozen.toml"]
 design = "eco/basis/design.json"
 
 # The change's own synthesis: release 1.0's synthesis of the unchanged units with the changed units'

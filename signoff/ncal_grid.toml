@@ -2,7 +2,7 @@
 # section Landing rule). The layout, its synthesis and its design are release 1.1's.
 # It changes no metal, so its files are release 1.1's own, and the frozen table is release 1.1's (against
 # release 1.0's database); a table against release 1.1's database would compare the layout with itself.
-include = ["signoff/ncal_grid.limits.toml", "signoff/ncal.block.toml", "signoff/ncal_basis.frozen.toml"]
+include = ["signoff/ncal_grid.limits.toml", "signoff/ncal.block.toml", "signoff/ncal.modes.toml", "signoff/ncal_basis.frozen.toml"]
 design = "eco/basis/design.json"
 
 [files]
