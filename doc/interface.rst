@@ -113,7 +113,8 @@ Ports
      - 12
      - per chain
      - south
-     - chain outputs, 0 in functional mode
+     - chain outputs; the RTL ties them low, and in the netlist each
+       carries the last register of its chain, in functional mode too
 
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output sees 5 fF.
 

@@ -49,14 +49,26 @@ module four_state_tb;
     .scan_out(scan_out)
   );
 
-  initial forever #417 core_clk = !core_clk;
+  // fast clocks at 417 ps unless +half_period_ps=N gives another grade's half period
+  int half_period = 417;
+
   initial begin
-    #123;
-    forever #417 stg1_fclk = !stg1_fclk;
-  end
-  initial begin
-    #701;
-    forever #417 stg2_fclk = !stg2_fclk;
+    void'($value$plusargs("half_period_ps=%d", half_period));
+    if (half_period < 1) begin
+      $error("four_state: FAIL half period of %0d ps", half_period);
+      $finish;
+    end
+    fork
+      forever #half_period core_clk = !core_clk;
+      begin
+        #123;
+        forever #half_period stg1_fclk = !stg1_fclk;
+      end
+      begin
+        #701;
+        forever #half_period stg2_fclk = !stg2_fclk;
+      end
+    join_none
   end
   initial forever #2000 reg_clk = !reg_clk;
 
@@ -72,7 +84,9 @@ module four_state_tb;
     if (!checking)
       return;
     checked++;
-    if ($isunknown({reg_ack, reg_rdata, dec_valid, dec_data, scan_out})) begin
+    // In a netlist each scan_out carries the last register of its chain, which may hold no value yet
+    // in functional mode, so only the functional outputs are judged.
+    if ($isunknown({reg_ack, reg_rdata, dec_valid, dec_data})) begin
       unknown++;
       if (unknown <= 5)
         $display("unknown output at %0t ps (%s): reg_ack %b dec_valid %b scan_out %b dec_data %h reg_rdata %h",

@@ -1,3 +1,10 @@
+// A flat netlist has no FIFO scopes, so its run compiles the defines of scripts/latency_probe.py ahead of
+// this file, and they read the same read register flops by instance name.
+`ifndef STG1_READ_WORD
+`define STG1_READ_WORD dut.u_stg1_fifo.rdata
+`define STG2_READ_WORD dut.u_stg2_fifo.rdata
+`endif
+
 module latency_tb;
   timeunit 1ps;
   timeprecision 1ps;
@@ -51,15 +58,26 @@ module latency_tb;
     .scan_out(scan_out)
   );
 
-  // clocks, the forwarded ones at fixed phases against core_clk
-  initial forever #417 core_clk = !core_clk;
+  // clocks, the forwarded ones at fixed phases against core_clk, with +half_period_ps=N for another grade
+  int half_period = 417;
+
   initial begin
-    #211;
-    forever #417 stg1_fclk = !stg1_fclk;
-  end
-  initial begin
-    #538;
-    forever #417 stg2_fclk = !stg2_fclk;
+    void'($value$plusargs("half_period_ps=%d", half_period));
+    if (half_period < 1) begin
+      $error("latency: FAIL half period of %0d ps", half_period);
+      $finish;
+    end
+    fork
+      forever #half_period core_clk = !core_clk;
+      begin
+        #211;
+        forever #half_period stg1_fclk = !stg1_fclk;
+      end
+      begin
+        #538;
+        forever #half_period stg2_fclk = !stg2_fclk;
+      end
+    join_none
   end
   initial forever #2000 reg_clk = !reg_clk;
 
@@ -118,7 +136,7 @@ module latency_tb;
     while (quiet < 24) begin
       @(posedge core_clk);
       #1;
-      if (loaded < 0 && (stage == 1 ? dut.u_stg1_fifo.rdata : dut.u_stg2_fifo.rdata) == IMPULSE)
+      if (loaded < 0 && (stage == 1 ? `STG1_READ_WORD : `STG2_READ_WORD) == IMPULSE)
         loaded = cycle;
       if (dec_valid !== 1'b1 || $isunknown(dec_data)) begin
         $error("latency: FAIL output not valid in cycle %0d", cycle);
