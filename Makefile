@@ -101,17 +101,27 @@ clean:
 # continuous integration: function checks, the flow through placement with its
 # gates, equivalence, the early sign-off run and the floorplan and scan targets;
 # for release 1.1 the function checks of the patched copy and the equivalence of
-# its placed netlist, which starts from release 1.0's routed database
+# its placed netlist, which starts from release 1.0's routed database; for the
+# 1.3 GHz grade, the same from its own synthesis. The grade's steps run beside
+# the others, in a second lane, so that CI stays near 20 minutes.
 CI_STEPS = function place check equivalence early basis-function basis-equivalence
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+CI_FAST_STEPS = fast-function fast-place fast-check fast-equivalence fast-early
+.PHONY: ci ci-lane-main ci-lane-fast $(addprefix ci-,$(CI_STEPS) $(CI_FAST_STEPS))
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "ci step $$step failed"; fi; \
-	done; \
+	@mkdir -p build/ci
+	@$(MAKE) --no-print-directory -j2 ci-lane-main ci-lane-fast; \
+	cat build/ci/lane-main.log build/ci/lane-fast.log; \
+	passed=$$(cat build/ci/lane-*.passed | wc -l); failed=$$(cat build/ci/lane-*.failed | wc -l); \
 	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 -a $$passed -eq $(words $(CI_STEPS) $(CI_FAST_STEPS))
+
+ci-lane-main ci-lane-fast: ci-lane-%:
+	@rm -f build/ci/lane-$*.passed build/ci/lane-$*.failed build/ci/lane-$*.log; touch build/ci/lane-$*.passed build/ci/lane-$*.failed
+	@steps="$(if $(filter fast,$*),$(CI_FAST_STEPS),$(CI_STEPS))"; \
+	for step in $$steps; do \
+		if $(MAKE) --no-print-directory ci-$$step >> build/ci/lane-$*.log 2>&1; then echo $$step >> build/ci/lane-$*.passed; \
+		else echo $$step >> build/ci/lane-$*.failed; echo "ci step $$step failed" >> build/ci/lane-$*.log; fi; \
+	done
 
 ci-function:
 	signoff run signoff/ncal.toml --only lock,design,bench,mutants,coverage --out build/ci/function
@@ -122,6 +132,14 @@ ci-early: early
 ci-basis-function: basis-src
 	signoff run signoff/ncal_basis.toml --only lock,design,bench,mutants,coverage --out build/ci/basis-function
 ci-basis-equivalence: basis-equivalence
+# The grade's RTL is release 1.1's with the grade's own patch, so its mutants and coverage come
+# from its own run at the grade's period.
+ci-fast-function: fast-src
+	signoff run signoff/ncal_fast.toml --only lock,design,bench,mutants,coverage --out build/ci/fast-function
+ci-fast-place: fast-place
+ci-fast-check: fast-check
+ci-fast-equivalence: fast-equivalence
+ci-fast-early: fast-early
 
 include tools/checks.mk
 include fast.mk
@@ -204,6 +222,7 @@ check-failures: $(CHECKS)/rtl_cells.f
 	rm -rf $(OUTLINE_FAULT) && mkdir -p $(OUTLINE_FAULT)/build
 	cp -r flow constraints $(OUTLINE_FAULT)/
 	sed -i 's/^set die_width .*/set die_width 195.0/' $(OUTLINE_FAULT)/flow/settings.tcl
+	$(if $(GRADE),sed -i 's/^unset die_width die_height/set die_width 195.0/' $(OUTLINE_FAULT)/flow/settings_$(GRADE).tcl)
 	ln -s $(abspath $(BUILD))/synth.v $(OUTLINE_FAULT)/build/synth.v
 	cd $(OUTLINE_FAULT) && BUILD_DIR=build $(LAYOUT) -log floorplan.log flow/floorplan.tcl > /dev/null
 	! CHECK_DB=$(OUTLINE_FAULT)/build/floorplan.odb BUILD_DIR=$(OUTLINE_FAULT)/build \

@@ -12,7 +12,7 @@ FAST_VARS = BUILD=$(FAST_BUILD) RTL="$(FAST_RTL)" BENCH_FILES="$(FAST_BENCH)" CO
 
 $(shell $(CONTENT) settle $(FAST_BUILD) $(FAST_SRC)/applied)
 
-.PHONY: fast-src fast-synth fast-floorplan fast-place fast-cts fast-route fast-final fast-eco fast-gds fast-check \
+.PHONY: fast-check-failures fast-src fast-synth fast-floorplan fast-place fast-cts fast-route fast-final fast-eco fast-gds fast-check \
 	fast-equivalence fast-early fast-checks fast-picture
 
 fast-src: $(FAST_SRC)/applied
@@ -33,6 +33,61 @@ fast-synth fast-floorplan fast-place fast-cts fast-route fast-final fast-eco fas
 fast-early: fast-place
 	signoff run signoff/ncal_fast.toml --early $(FAST_BUILD)/place.def --out $(FAST_BUILD)/early
 
-# the project's checks on the grade's layout
+# the project's checks on the grade's layout, and on its netlists
 fast-checks: fast-gds
-	$(MAKE) --no-print-directory -k $(FAST_VARS) checks
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(FAST_VARS) checks || status=1; \
+	$(MAKE) --no-print-directory fast-netlist-checks || status=1; \
+	exit $$status
+
+fast-check-failures: fast-gds
+	@status=0; \
+	$(MAKE) --no-print-directory $(FAST_VARS) check-failures || status=1; \
+	$(MAKE) --no-print-directory fast-netlist-check-failures || status=1; \
+	exit $$status
+
+fast-picture: doc/layout_fast.png
+doc/layout_fast.png: $(FAST_BUILD)/eco.odb flow/picture_routed.tcl
+	BUILD_DIR=$(FAST_BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture_routed.tcl > $(FAST_BUILD)/picture.log 2>&1
+	python3 flow/png_palette.py $(FAST_BUILD)/layout_routed.png $@
+
+# Latency and four-state runs on the grade's synthesized and routed netlists, with the kit's cell
+# models. The benches take the half period in whole picoseconds, 385 for 769.231 ps, which a run
+# without cell delays does not feel.
+FAST_NETLIST_CHECKS = $(FAST_BUILD)/checks/netlists
+FAST_HALF_PERIOD_PS = 385
+FAST_NETLISTS = synth eco
+.PHONY: fast-netlist-checks fast-netlist-check-failures
+fast-netlist-checks: $(addprefix $(FAST_NETLIST_CHECKS)/,$(addsuffix /cells.f,$(FAST_NETLISTS)))
+	@status=0; for netlist in $(FAST_NETLISTS); do \
+	    folder=$(FAST_NETLIST_CHECKS)/$$netlist; \
+	    $(CHECK_GATE_SIMULATE) -f $$folder/cells.f $(FAST_BUILD)/$$netlist.v models/fakeregfile_64x64.v $$folder/latency_probe.sv \
+	        tests/latency/latency_tb.sv --top latency_tb +half_period_ps=$(FAST_HALF_PERIOD_PS) > $$folder/latency.log 2>&1; \
+	    result=$$?; echo "$$netlist.v:"; \
+	    grep -E 'latency: (PASS|FAIL)' $$folder/latency.log || echo "latency: FAIL no verdict, exit $$result"; \
+	    [ $$result -eq 0 ] && grep -q 'latency: PASS' $$folder/latency.log || status=1; \
+	    $(CHECK_GATE_SIMULATE) -f $$folder/cells.f $(FAST_BUILD)/$$netlist.v models/fakeregfile_64x64.v \
+	        tests/four_state/four_state_tb.sv --top four_state_tb +half_period_ps=$(FAST_HALF_PERIOD_PS) > $$folder/four_state.log 2>&1; \
+	    result=$$?; grep -E '^unknown' $$folder/four_state.log; \
+	    grep -E 'four_state: (PASS|FAIL)' $$folder/four_state.log || echo "four_state: FAIL no verdict, exit $$result"; \
+	    [ $$result -eq 0 ] && grep -q 'four_state: PASS' $$folder/four_state.log || status=1; \
+	done; exit $$status
+
+# each must fail: a latency limit of 7 cycles, and rx_en left unknown
+fast-netlist-check-failures: $(addprefix $(FAST_NETLIST_CHECKS)/,$(addsuffix /cells.f,$(FAST_NETLISTS)))
+	@for netlist in $(FAST_NETLISTS); do \
+	    folder=$(FAST_NETLIST_CHECKS)/$$netlist; echo "$$netlist.v:"; \
+	    ! $(CHECK_GATE_SIMULATE) -f $$folder/cells.f $(FAST_BUILD)/$$netlist.v models/fakeregfile_64x64.v $$folder/latency_probe.sv \
+	        tests/latency/latency_tb.sv --top latency_tb +half_period_ps=$(FAST_HALF_PERIOD_PS) +limit=7 \
+	        > $$folder/failure_latency.log 2>&1 || exit 1; \
+	    grep 'latency: FAIL worst' $$folder/failure_latency.log || exit 1; \
+	    ! $(CHECK_GATE_SIMULATE) -f $$folder/cells.f $(FAST_BUILD)/$$netlist.v models/fakeregfile_64x64.v \
+	        tests/four_state/four_state_tb.sv --top four_state_tb +half_period_ps=$(FAST_HALF_PERIOD_PS) +floating_rx_en \
+	        > $$folder/failure_four_state.log 2>&1 || exit 1; \
+	    grep 'four_state: FAIL' $$folder/failure_four_state.log || exit 1; \
+	done
+
+$(FAST_NETLIST_CHECKS)/%/cells.f: $(FAST_BUILD)/%.v scripts/cell_wrappers.py scripts/latency_probe.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_wrappers.py $(@D)/cells.v $@ $<
+	python3 scripts/latency_probe.py $< $(@D)/latency_probe.sv
