@@ -42,6 +42,26 @@ repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# An input whose port buffer the repairs after the tree took away meets logic directly, so it
+# gets a buffer again beside its pin, kept from later repairs.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[is_null $net] || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
+    }
+    if {!$direct} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {double([$box xCenter]) / [$block getDbUnitsPerMicron]}] \
+        [expr {double([$box yCenter]) / [$block getDbUnitsPerMicron]}]]
+    set name [regsub -all {[\[\]]} [$bterm getName] _]
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location $location \
+        -buffer_name ${name}port -net_name ${name}port]
+    set_dont_touch [get_full_name $buffer]
+    puts "change stage: port [$bterm getName] buffered again by [get_full_name $buffer]"
+}
+
 if {[cell_list $block] eq $cells_before} {
     puts "change stage: no cell changed, so the routed database passes through with its wires"
     set changed 0
