@@ -91,3 +91,14 @@ $(FAST_NETLIST_CHECKS)/%/cells.f: $(FAST_BUILD)/%.v scripts/cell_wrappers.py scr
 	@mkdir -p $(@D)
 	python3 scripts/cell_wrappers.py $(@D)/cells.v $@ $<
 	python3 scripts/latency_probe.py $< $(@D)/latency_probe.sv
+
+# The trial: release 1.1's RTL alone, synthesized and placed at the grade's period, with its setup
+# endpoints by path group and unit (worst, failing, and below the 64 ps that release 1.1 would need).
+FAST_TRIAL = build/fast-trial
+.PHONY: fast-trial
+fast-trial:
+	$(MAKE) --no-print-directory fast-place FAST_BUILD=$(FAST_TRIAL) FAST_PATCHES="eco/basis/rtl.patch eco/basis/tb.patch"
+	CHECK_DB=$(FAST_TRIAL)/place.odb CHECK_OUT=$(FAST_TRIAL)/unit_slack.txt BUILD_DIR=$(FAST_TRIAL) \
+	    CONSTRAINTS=constraints/fast GRADE=fast $(CHECK_TIMING) scripts/unit_slack.tcl > $(FAST_TRIAL)/unit_slack.log 2>&1 \
+	    || (tail -5 $(FAST_TRIAL)/unit_slack.log; false)
+	cat $(FAST_TRIAL)/unit_slack.txt
