@@ -222,7 +222,7 @@ check-failures: $(CHECKS)/rtl_cells.f
 	rm -rf $(OUTLINE_FAULT) && mkdir -p $(OUTLINE_FAULT)/build
 	cp -r flow constraints $(OUTLINE_FAULT)/
 	sed -i 's/^set die_width .*/set die_width 195.0/' $(OUTLINE_FAULT)/flow/settings.tcl
-	$(if $(GRADE),sed -i 's/^unset die_width die_height/set die_width 195.0/' $(OUTLINE_FAULT)/flow/settings_$(GRADE).tcl)
+	$(if $(GRADE),sed -i 's/^set die_width .*/set die_width 195.0/' $(OUTLINE_FAULT)/flow/settings_$(GRADE).tcl)
 	ln -s $(abspath $(BUILD))/synth.v $(OUTLINE_FAULT)/build/synth.v
 	cd $(OUTLINE_FAULT) && BUILD_DIR=build $(LAYOUT) -log floorplan.log flow/floorplan.tcl > /dev/null
 	! CHECK_DB=$(OUTLINE_FAULT)/build/floorplan.odb BUILD_DIR=$(OUTLINE_FAULT)/build \
@@ -251,14 +251,15 @@ check-failures: $(CHECKS)/rtl_cells.f
 	    > $(CHECKS)/failures/idle_power.log
 	grep 'idle_power: FAIL idle is' $(CHECKS)/failures/idle_power.log
 
-# the whole sign-off of both releases: every result rebuilt, the sign-off command, then the project's checks
+# the whole sign-off of every release: every result rebuilt, the sign-off command, then the project's checks
 # (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, --release applies the release bars)
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
 	exit $$status
 
 signoff-1.0: gds
@@ -289,6 +290,15 @@ signoff-1.2: basis
 	$(MAKE) --no-print-directory grid-sources || status=1; \
 	$(MAKE) --no-print-directory grid-sweep-failure || status=1; \
 	$(MAKE) --no-print-directory grid-sources-failure || status=1; \
+	exit $$status
+
+# Release 1.3, the 1.3 GHz grade, from its own synthesis. Its hand-off views are not written yet.
+signoff-1.3: fast-gds
+	@status=0; \
+	signoff run signoff/ncal_fast.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory fast-equivalence || status=1; \
+	$(MAKE) --no-print-directory fast-checks || status=1; \
+	$(MAKE) --no-print-directory fast-check-failures || status=1; \
 	exit $$status
 
 include handoff.mk

@@ -326,3 +326,97 @@ holds the tables that the last column names.
      - A grid change hands over the whole view folder again and is compared
        path by path. Release 1.2 needs none, so its views are release 1.1's.
      - not exercised: the landing rule alone meets the share
+
+Review of the 1.3 GHz grade
+---------------------------
+
+The plan for release 1.3, release 1.1's function at 1.3 GHz, was reviewed
+against the requirements, the specification, the sign-off configurations and
+the bench by working concrete cases through it by reading and arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-31
+     - serious
+     - The grade was to keep release 1.0's outline (core 21,450 um2). The
+       floorplan check's band of 51 to 53% allows 11,368.5 um2 of cells, scan
+       growth and macros. Release 1.1's synthesis alone is about 11,411 um2
+       (53.2%, DR-17), and the plan's estimate of 55 to 58% lies 429 to
+       1,073 um2 above the band, so 52% starting utilization is missed at the
+       first placement.
+     - The grade's outline is sized from its own first synthesis with scan at
+       52% and 1.5:1 (about 185 x 123 um to 190 x 127 um), frozen at its RTL
+       freeze and then locked as a goal on ``die_area_um2``. The landing sweep
+       is run again on the grade's layout, and the grade gets its own landing
+       rule.
+     - the floorplan check on the grade at its first placement (``make
+       fast-check``). The grade's landing sweep and rule follow its first
+       sign-off and are not yet run
+   * - DR-32
+     - serious
+     - The grade's locked limits held no period for the fast clocks, no ADC
+       window and no memory power. With a trial at -20 ps, a period of
+       0.790 ns set in the configuration would give SIGNOFF PASS at
+       1.266 GHz with a clean lock check.
+     - The locked limits hold 0.769231 ns in func for ``core_clk``,
+       ``stg1_fclk`` and ``stg2_fclk``, the window of 0.2679 to 0.5013 ns
+       against the pin and 2.71 mW a macro. A miss then stands in the pending
+       list.
+     - ``signoff validate`` of the grade's locked limits, and the grade's
+       sign-off run, which reads its periods, window and memory power from
+       the lock
+   * - DR-33
+     - serious
+     - Release 1.1's bench runs ``phases`` once with ``+phase2=830`` and once
+       with ``+phase1=830``. At ``+period_ns=0.769231`` the bench refuses any
+       phase above 767 ps, so two of the twelve runs fail, and with them the
+       netlist simulations and the clean runs of the mutants.
+     - The grade's design description sets the phases to 3 and 766 ps, again
+       3 ps from a ``core_clk`` edge, and the specification states them. No
+       bench file changes.
+     - the bench's two ``phases`` runs at the grade's period in the grade's
+       design description
+   * - DR-34
+     - serious
+     - The plan let the filter bank, energy unit and search controller take
+       more stages. The locked bench fixes the evaluation lead at 9 edges and
+       compares every base tap exactly against the cases of release 1.1. One
+       stage more in the commit sequence makes the lead 10, and one in the
+       filter bank or energy unit moves every commit by an edge, so the grade
+       either fails the locked bench or breaks release 1.1's cases from the
+       same commit.
+     - The grade is cycle-exact to release 1.1 at every port, and no stage is
+       added on a path that the ports can see. Paths are cut by restructuring
+       within stages, by moving logic across existing registers, and by SLVT
+       cells, sizing and placement.
+     - every run of the locked bench on the grade's RTL against the cases of
+       release 1.1. The trial met the period without an RTL change, so the
+       grade's RTL is release 1.1's and no unit needed a proof against it
+   * - DR-35
+     - minor
+     - The plan quoted release 1.0's +23.3 ps on the twiddle product. Release
+       1.1 reads +26.2 ps on the frame window, +28.4 ps on the twiddle product
+       and +38.2 ps in the search controller, so at 769 ps these become about
+       -38, -36 and -26 ps, and the failing set reaches the search controller.
+     - The plan uses release 1.1's figures, and the trial reads the path
+       groups of every unit.
+     - the trial's path groups by unit in the run record *The 1.3 GHz grade*
+   * - DR-36
+     - minor
+     - VDD's 1.71% under release 1.2's rule, scaled by the clock ratio of
+       1.083, is 1.85%, and 1.90 to 1.96% with 4 to 11% more cells. The
+       margin to 2.0% is then less than the 0.17% that the drop moves within
+       one placement step, and less than the 10% spread between the
+       sign-off's and the project's workload windows.
+     - The grade's landing rule is chosen from the sweep of its own layout so
+       that the worst allowed landing stays within 2.0% under both windows.
+       The grid below M9 may change where the sweep shows the need.
+     - the grade's landing sweep under both workload windows and its sign-off
+       at the worst allowed landing, neither run yet

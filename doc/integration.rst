@@ -12,6 +12,22 @@ Every measured figure below comes from the routed layout of commit
 ``116ae09``, which the fourth whole sign-off run passed, and names the run or
 the file of that layout that it was read from.
 
+Release 1.3
+-----------
+
+Release 1.3 is a grade of the block for the 5.2 GS/s ADC, with ``core_clk``,
+``stg1_fclk`` and ``stg2_fclk`` at 1.3 GHz (specification, section *The 1.3
+GHz grade*). Its function, registers and software are release 1.1's, and every
+output falls on the same ``core_clk`` edge as in release 1.1. The chip must
+hold the ADC buses valid for 267.9 ps either side of the forwarded edge at the
+pins, in place of 300 ps. The grade has its own layout and a larger outline,
+187.380 x 126.360 um against 183.654 x 123.930 um, with the same pin edges,
+pin order and memory arrangement, so its pin positions, supply straps and
+views are its own. They are not handed over yet. Release 1.2's landing rule
+does not hold the grade within its 2.0% share. At the rule's offset the
+grade's first sign-off runs read 2.08% on VDD (run record *The 1.3 GHz
+grade*), so the grade will get a landing rule of its own.
+
 Release 1.2
 -----------
 

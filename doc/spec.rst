@@ -997,3 +997,133 @@ eight cycles.
    * - ``fb_power``
      - 4 x 32
      - bank ``q``'s band power at ``[32q+31:32q]``
+
+The 1.3 GHz grade
+-----------------
+
+Release 1.3 is a 1.3 GHz grade of the block for the radio's faster ADC grade,
+which samples at 5.2 GS/s. ``core_clk``, ``stg1_fclk`` and ``stg2_fclk`` run
+at 1.3 GHz (769.231 ps), while ``reg_clk`` stays at 250 MHz (4.0 ns) and scan
+shift at 200 MHz (5.0 ns). The grade has the function of release 1.1 as
+release 1.2 signs it off, implemented from its own synthesis at the new
+period.
+
+The grade is cycle-exact to release 1.1 at every port. For the same inputs,
+every output word, tap commit, round boundary, register reply and reset
+response falls on the same ``core_clk`` edge, so software, the model and the
+test cases are those of release 1.1. No register stage is added on a path
+that the ports can see. The testbench checks every base tap and an evaluation
+lead of 9 edges exactly, so a stage in the filter bank, the energy unit or the
+search controller would move the tap commits. In the combiner a stage would
+break the latency limit at the largest delay match and slip (section Pipeline
+and latency). Paths are shortened instead by restructuring logic within its
+stages, by moving logic across existing registers, and by SLVT cells, sizing
+and placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0 to 1.2
+     - Release 1.3
+   * - period of ``core_clk``, ``stg1_fclk`` and ``stg2_fclk``
+     - 833.333 ps
+     - 769.231 ps
+   * - ADC data valid at the pins, before and after the forwarded edge
+     - 300 ps
+     - 267.9 ps
+   * - ``rx_en`` input delay, ``dec_*`` output delay, register port delays
+     - 375 ps, 330 ps, 2.0 ns
+     - unchanged
+   * - scan port delays in functional mode
+     - 416.667 ps
+     - 384.6 ps
+   * - memory power counted per macro
+     - 2.5 mW
+     - 2.71 mW
+   * - testbench phases of the forwarded clocks
+     - 3 and 830 ps
+     - 3 and 766 ps
+
+The modulator's output transition region, 833.333 - 2 x 300 = 233.3 ps, is a
+property of its drivers and is kept at the shorter period. The window at the
+pins is therefore (769.231 - 233.3) / 2 = 267.9 ps either side of the
+forwarded edge, which is an input delay of 267.9 ps minimum and 501.331 ps
+maximum against the pin (0.2679 ns and 0.5013 ns in the grade's locked
+limits). In shift mode the ADC buses keep this window. The delays of
+``rx_en``, the decimator outputs and the register port are absolute figures
+of the neighbouring blocks and do not scale, while the scan ports stay at half
+a core period. The memories are accessed every cycle, so their power scales
+with the clock to 2.5 x 1.3 / 1.2 = 2.708 mW, rounded up. The testbench
+refuses a forwarded-clock phase above 767 ps at this period, so its two
+``phases`` runs use 3 and 766 ps, again 3 ps from a ``core_clk`` edge.
+
+Every other limit holds unchanged in the grade:
+
+* clock uncertainty of 25 ps for setup and 8 ps for hold
+* lane skew within 30 ps and forwarded-clock insertion within 150 ps
+* ``core_clk`` skew within 80 ps and insertion within 350 ps
+* idle standard-cell power at most 15% of workload power, both measured at
+  1.3 GHz
+* SLVT cells at most 35% of all cells
+* latency from the FIFO read register to ``dec_data`` of at most 8
+  ``core_clk`` cycles
+* every read-add-write of the energy unit finished before its entry recurs
+  8 cycles later
+* four samples a cycle without stalls
+* a 1.5:1 outline at 52% starting utilization
+* static IR drop of at most 3% per rail, with the block's share of 2.0%
+  (section Power grid and drop share) met at the worst landing that the
+  grade's landing rule allows, in R0 and MX
+
+The grade is built from release 1.1's sources. Its build folder
+(``build/fast``) takes ``rtl/`` and ``tb/``, applies release 1.1's RTL and
+bench patches and then the grade's own RTL patch (``eco/fast/rtl.patch``)
+where it has one, so releases 1.0 to 1.2 keep building from the same commit. The constraints are in
+``constraints/fast``, one file for each mode, and each sources
+``constraints/clocks_ports.sdc`` as the other releases do. The layout settings
+are in ``flow/settings_fast.tcl``, and the sign-off configuration is
+``ncal_fast``, which includes the grade's locked limits. No bench file
+changes. The locked testbench of release 1.1 runs at the grade's period
+through its ``+period_ns`` plusarg, so the power figures and the bench's
+windows are taken at 1.3 GHz.
+
+Outline of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's synthesis alone fills 53.2% of release 1.0's core, so the grade
+cannot keep that outline. Its outline is sized from its own first synthesis
+with scan, as release 1.0's was, at 52% starting utilization and 1.5:1. The
+core height is rounded up to a whole number of rows and the width to a whole
+number of sites, and the die adds the 2.16 um margin on each side. The pins
+keep their edges and order, with each forwarded clock in the middle of its
+lanes, and the memories keep their arrangement along the south edge (section
+Floorplan). A new outline meets the chip's bump grid at new landings, so the
+grade takes a landing rule of its own, set from a landing sweep of its
+layout. The outline is frozen at the grade's RTL freeze.
+
+The grade's RTL is frozen as release 1.1's RTL, with no patch of the grade's
+own, since the trial met the period without one (run record *The 1.3 GHz
+grade*). An RTL change from here on needs a reason from a report, a review or
+a failing test. The outline derived from the grade's first synthesis is
+frozen with it, and ``flow/settings_fast.tcl`` holds it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - die
+     - 187.380 um
+     - 126.360 um
+     - 23,677.3 um2
+   * - core
+     - 183.060 um
+     - 122.040 um
+     - 22,340.6 um2
+
+The starting utilization is 51.9% (8,938.7 um2 of cells, 774.8 um2 of scan
+growth and 1,872.6 um2 of memories). The sign-off configuration ``ncal_fast``
+holds the die to 23,678 um2 with a goal on ``die_area_um2``.

@@ -11,3 +11,6 @@ final,27.4,0,3.7,0,0,9663,2026-12-23,cfde1d8
 eco,23.3,0,3.6,0,0,9570,2026-12-23,116ae09
 basis,28.2,0,1.1,0,0,9842,2026-12-23,1402b1b
 basis,26.2,0,3.6,0,0,9859,2026-12-23,6ac3859
+fast-trial-place,23.0,0,,,,,2026-12-24,2d2a842
+fast-final,17.8,0,4.8,0,0,9989,2026-12-24,2d2a842
+fast-eco,17.8,0,4.8,0,0,9989,2026-12-24,40f7c10

@@ -35,6 +35,24 @@ ncal_basis,setup_slack_ns,0.026163
 ncal_basis,synth_cells,62586
 ncal_basis,timed_endpoints,43942
 ncal_basis,wire_length_um,309625
+ncal_fast,bench_idle_end_ns,2803
+ncal_fast,bench_idle_start_ns,1880
+ncal_fast,bench_samples_per_cycle,4
+ncal_fast,bench_window_end_ns,4389
+ncal_fast,bench_window_start_ns,1869
+ncal_fast,cell_area_um2,9989.18
+ncal_fast,core_area_um2,22340.6
+ncal_fast,die_area_um2,23677.3
+ncal_fast,excepted_endpoints,1692
+ncal_fast,exceptions,14
+ncal_fast,hold_slack_ns,0.004248
+ncal_fast,max_delays_ns,5.76923
+ncal_fast,period_ns,0.769231
+ncal_fast,power_mw,88.6468
+ncal_fast,setup_slack_ns,0.023122
+ncal_fast,synth_cells,63936
+ncal_fast,timed_endpoints,43942
+ncal_fast,wire_length_um,307962
 ncal_grid,bench_idle_end_ns,2934
 ncal_grid,bench_idle_start_ns,1935
 ncal_grid,bench_samples_per_cycle,4

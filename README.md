@@ -12,7 +12,8 @@ in registers (specification, section *Search along directions*) and is laid
 out by a change stage on the routed database of release 1.0. Release 1.2 is
 release 1.1's layout under a landing rule for the chip's bump grid, which
 holds the block's static drop to its 2.0% share of the 3% per rail in R0 and
-MX (integration notes, section *Landing rule*).
+MX (integration notes, section *Landing rule*). Release 1.3 is a 1.3 GHz grade
+of release 1.1 from its own synthesis and layout, not yet signed off.
 
 ![routed block, release 1.1](doc/layout_basis.png)
 
@@ -62,7 +63,20 @@ check, proof, failure check, hand-off, rule figure and point check passed
 empty HOME (7 passed, 15 minutes). Later commits change only the README, the
 run records and the tools notes.
 
+Release 1.3, a 1.3 GHz grade for the 5.2 GS/s ADC (specification, section
+*The 1.3 GHz grade*), is release 1.1's RTL synthesized and laid out afresh at
+769.231 ps, and its RTL is frozen without a change of its own. Its second
+whole sign-off run (`signoff run signoff/ncal_fast.toml --record` on the
+layout of `40f7c10`) passed 27 checks, with setup +23.1 ps and hold +4.2 ps
+over both modes at SS and FF, and failed only the 2.0% drop goal: 2.08% on
+VDD at release 1.2's landing offset, now a row of `signoff/pending`. The
+grade's own landing rule, its hand-off views and its release run are still to
+come, so it is not signed off (run record *The 1.3 GHz grade*,
+`runs/fast-grade.rst`).
+
 Open items:
+
+- Release 1.3: static drop of 2.08% on VDD at release 1.2's landing offset, above the block's 2.0% share, until the grade has its own landing rule (`signoff/pending`, row `ncal_fast:goals:ir_drop_pct`); no hand-off views yet.
 
 - Calibration target of release 1.1, missed after three attempts (`signoff/pending`, row `calibration_target`; run record *Calibration along three directions*, `runs/calibration-third.rst`).
 - Paths, power and IR drop of the memories are estimates on their typical-only view (integration notes, *Estimates*). Under release 1.2's landing rule the block reads at most 1.71%, but off the rule up to 3.52%. The drop moves about 10% with the workload window, and in steps of up to 0.17% within one placement step (run record *Static drop over the landings of the chip's bump grid*, `runs/landing-sweep.rst`, *Open points*).
@@ -87,10 +101,11 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on
-`signoff/ncal.toml` and `signoff/ncal_basis.toml`, the flow through placement
-(which stops on an unconstrained endpoint or an unconnected supply), the early
-sign-off run, the floorplan and scan check, and the equivalence proofs of both
-releases' placed netlists.
+`signoff/ncal.toml`, `signoff/ncal_basis.toml` and `signoff/ncal_fast.toml`,
+the flow through placement (which stops on an unconstrained endpoint or an
+unconnected supply), the early sign-off run, the floorplan and scan check, and
+the equivalence proofs of the placed netlists of releases 1.0, 1.1 and 1.3.
+The steps of release 1.3 run in a second lane beside the others.
 
 | Target | What it does |
 |---|---|
@@ -103,7 +118,7 @@ releases' placed netlists.
 | `make check`, `make equivalence`, `make early` | on the placed design: outline, utilization band, floorplan and scan targets, equivalence with the RTL, and the early sign-off run |
 | `make checks`, `make check-failures` | the project's checks of targets that sign-off does not measure, and each shown to fail on a bad input |
 | `make handoff`, `make handoff-failures` | one folder of views for chip integration with its checks, and each check shown to fail on a bad input |
-| `make signoff` | all three releases from a clean checkout (`make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2`): sign-off, the checks and the hand-off (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff` | every release from a clean checkout (`make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2`, `make signoff-1.3`): sign-off, the checks and the hand-off (`SIGNOFF_FLAGS=--record` or `--release`); release 1.3 has no hand-off yet |
 | `make picture`, `make basis-picture` | `doc/layout.png` and `doc/layout_basis.png` from the routed DEFs |
 | `make basis` | release 1.1: patches of `eco/basis` applied to a copy in `build/basis/src`, synthesis, change stage on release 1.0's routed database, GDS, frozen table compared |
 | `make basis-checks`, `make basis-unit`, `make basis-check-failures` | release 1.1: the project's checks on its layout, its unit benches, and each check shown to fail on a bad input |
@@ -116,6 +131,10 @@ releases' placed netlists.
 | `make grid-rule`, `make grid-sources` | release 1.2: the drop at every landing that the rule allows, and the check that `signoff/ncal_grid.toml` feeds each rail at its worst |
 | `make grid-sweep-failure`, `make grid-sources-failure`, `make grid-goal-failure` | release 1.2: the sweep on a power table without a macro, the point check on release 1.1's points, and the 2.0% goal at release 1.1's landing, each failing as it must |
 | `make grid-sweep-own` | release 1.2: the sweep with the project's own workload window, to show how far the figures move |
+| `make fast-trial` | release 1.3: release 1.1's RTL synthesized and placed at 769.231 ps, setup endpoints by path group and unit |
+| `make fast-gds`, `make fast-check`, `make fast-equivalence`, `make fast-early` | release 1.3: the layout stages on the grade's own synthesis in `build/fast`, with `constraints/fast` and `flow/settings_fast.tcl`, and the checks of the placed design |
+| `make fast-checks`, `make fast-check-failures` | release 1.3: the project's checks on the grade's layout, the latency and four-state runs on its synthesized and routed netlists, and each shown to fail on a bad input |
+| `make fast-picture` | `doc/layout_fast.png` from the grade's routed DEF |
 
 The reference model is in `model/`. `python3 model/gen_cases.py` writes the
 test cases in `tests/cases/`. Run records are in `runs/`, with the table of
