@@ -172,8 +172,13 @@ with no violation.
 Project's checks
 ----------------
 
-The project's checks ran on the routed layout of ``2d2a842`` with the grade's
-constraints (``make fast-checks`` runs the same targets).
+``make fast-checks`` ran the project's checks on the routed layout with the
+grade's constraints, at ``0297d42`` (the layout equal to the one that the
+second sign-off run judged, see *Outline freeze*). ``make fast-check-failures``
+then showed each check failing on its bad input: an outline of 195 um in the
+grade's settings (49.8% utilization), two SLVT cells of three, the layout
+before its clock tree, a latency limit of 7 cycles and an unknown ``rx_en`` on
+both netlists, a broken chain and swapped power windows.
 
 .. list-table::
    :header-rows: 1
