@@ -370,6 +370,31 @@ second sign-off run judged. The GDS is written from ``eco.def``, and two GDS
 files written from one DEF differ in their header alone (KLayout compared
 their layouts as the same), so the GDS holds the same layout too.
 
+Releases 1.0 to 1.2 and CI
+--------------------------
+
+The grade changed shared files: the constraints take the bus window and the
+scan-port budget as variables of each mode file, the flow reads the
+constraint folder and a grade's settings from the environment, the shared
+sign-off settings lost the modes and the budgets that follow the period, the
+change stage mends a lost port buffer, and the latency and four-state benches
+gained their grade options. Release 1.0's constraints, read into the timer
+and written back, are the same file for file before and after (``func`` and
+``shift``, before and after the tree).
+
+``make signoff SIGNOFF_FLAGS="--release -j 6"`` then ran in a clean clone of
+``2d2a842`` with an empty build folder, the specification's lock beside it
+and an empty HOME, and ended with make exit 0 after 144 minutes. Releases 1.0,
+1.1 and 1.2 gave **SIGNOFF PASS** (29, 30 and 30 checks), each with
+``record`` 20 of 20, so every recorded figure came out as before, and every
+check, failure check, hand-off and rule figure of the target passed. The
+grade's target ``signoff-1.3`` joined ``make signoff`` after that commit.
+
+CI (``.ci/run``, which runs ``make ci``) passed in a fresh clone of
+``e57d632`` with an empty HOME in 877 s, with the release run sharing the
+machine: ``ci: 12 passed, 0 failed``. The grade's five steps ran in their own
+lane beside the seven of releases 1.0 and 1.1.
+
 What next
 ---------
 
