@@ -373,9 +373,9 @@ their layouts as the same), so the GDS holds the same layout too.
 Releases 1.0 to 1.2 and CI
 --------------------------
 
-The grade changed shared files: the constraints take the bus window and the
+The grade changed files common to every release: the constraints take the bus window and the
 scan-port budget as variables of each mode file, the flow reads the
-constraint folder and a grade's settings from the environment, the shared
+constraint folder and a grade's settings from the environment, the common
 sign-off settings lost the modes and the budgets that follow the period, the
 change stage mends a lost port buffer, and the latency and four-state benches
 gained their grade options. Release 1.0's constraints, read into the timer

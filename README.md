@@ -72,7 +72,7 @@ over both modes at SS and FF, and failed only the 2.0% drop goal: 2.08% on
 VDD at release 1.2's landing offset, now a row of `signoff/pending`. The
 grade's own landing rule, its hand-off views and its release run are still to
 come, so it is not signed off (run record *The 1.3 GHz grade*,
-`runs/fast-grade.rst`). With the grade's shared changes in,
+`runs/fast-grade.rst`). With the grade's changes to common files in,
 `make signoff SIGNOFF_FLAGS="--release -j 6"` in a clean clone of `2d2a842`
 again gave **SIGNOFF PASS** for releases 1.0, 1.1 and 1.2 with their recorded
 figures (make exit 0, 144 minutes), and CI passed in a fresh clone of
