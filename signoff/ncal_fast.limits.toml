@@ -75,3 +75,8 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 4.0
+
+# the outline frozen at the grade's RTL freeze, 187.380 x 126.360 um (23,677.3 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 23678

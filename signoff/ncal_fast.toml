@@ -46,9 +46,3 @@ input_ns = [0.2679, 0.5013]
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.0
-
-# The outline frozen at the grade's RTL freeze, 23,677.3 um2 (specification, section Outline of the
-# grade).
-[[goal]]
-figure = "die_area_um2"
-max = 23678
