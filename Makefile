@@ -252,14 +252,25 @@ check-failures: $(CHECKS)/rtl_cells.f
 	grep 'idle_power: FAIL idle is' $(CHECKS)/failures/idle_power.log
 
 # the whole sign-off of every release: every result rebuilt, the sign-off command, then the project's checks
-# (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, --release applies the release bars)
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+# (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, --release applies the release bars).
+# Releases 1.1 and 1.2 start from release 1.0's layout, so they follow it in one lane; release 1.3 has its
+# own synthesis and runs in a second lane beside them. Each lane's output is printed when it ends.
+.PHONY: signoff signoff-lane-1.0 signoff-lane-1.3 signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 signoff:
+	@$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-lane-1.0 signoff-lane-1.3
+
+signoff-lane-1.0:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
+	echo "signoff: releases 1.0 to 1.2 $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
+	exit $$status
+
+signoff-lane-1.3:
+	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
+	echo "signoff: release 1.3 $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
 signoff-1.0: gds
@@ -292,13 +303,19 @@ signoff-1.2: basis
 	$(MAKE) --no-print-directory grid-sources-failure || status=1; \
 	exit $$status
 
-# Release 1.3, the 1.3 GHz grade, from its own synthesis. Its hand-off views are not written yet.
+# Release 1.3, the 1.3 GHz grade, from its own synthesis, fed at the worst landing of its own rule.
 signoff-1.3: fast-gds
 	@status=0; \
 	signoff run signoff/ncal_fast.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory fast-equivalence || status=1; \
 	$(MAKE) --no-print-directory fast-checks || status=1; \
 	$(MAKE) --no-print-directory fast-check-failures || status=1; \
+	$(MAKE) --no-print-directory fast-handoff || status=1; \
+	$(MAKE) --no-print-directory fast-handoff-failures || status=1; \
+	$(MAKE) --no-print-directory fast-grid-rule || status=1; \
+	$(MAKE) --no-print-directory fast-grid-sources || status=1; \
+	$(MAKE) --no-print-directory fast-grid-sweep-failure || status=1; \
+	$(MAKE) --no-print-directory fast-grid-sources-failure || status=1; \
 	exit $$status
 
 include handoff.mk

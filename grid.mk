@@ -2,15 +2,30 @@
 # and the landing rule that the integration notes set (section Landing rule).
 GRID_BUILD ?= build/grid
 GRID_LAYOUT ?= $(BASIS_LAST)
-GRID_VCD = $(BASIS_BUILD)/checks/power/workload.vcd
+GRID_VCD ?= $(BASIS_BUILD)/checks/power/workload.vcd
+# the make variables that build GRID_VCD's layout checks, and its netlist
+GRID_VCD_VARS ?= $(BASIS_CHECK_VARS)
+GRID_VCD_NETLIST ?= $(BASIS_LAST).v
+# the configuration whose power check gives each instance's power, with its files, and the one that the
+# rule's worst points must feed
+GRID_POWER_CONFIG ?= signoff/ncal_basis.toml
+GRID_POWER_FILES ?= $(BASIS_LAST).def $(BASIS_LAST).gds $(BASIS_BUILD)/synth_change.v signoff/ncal_basis.toml \
+	signoff/ncal.block.toml signoff/ncal_basis.limits.toml
+GRID_CONFIG ?= signoff/ncal_grid.toml
+# a configuration that feeds another landing, on which the comparison of points must fail
+GRID_OTHER_CONFIG ?= signoff/ncal_basis.toml
+# each macro's power added to the table, in mW (the specification's figure for the release)
+GRID_MACRO_MW ?= 2.5
 # Each analysis runs in one thread, so the figures do not depend on the number of sessions.
 GRID_WORKERS ?= 12
 # The rule: offset (x, y) in um of the chip's VDD bump grid from the copy's lower left corner, modulo 50 um,
 # and the chip's placement step in x and y within which a copy meets it.
-GRID_RULE = 6.5 36.965
+GRID_RULE ?= 6.5 36.965
 GRID_PLACEMENT_STEP = 0.054 0.27
+# values of y at which the rule is judged across the placement step
+GRID_RULE_ROWS ?= 11
 GRID_SWEEP = python3 scripts/ir_sweep.py --setrc $(FLOW_HOME)/platforms/asap7/setRC.tcl --tech-lef $(TECH_LEF) \
-	--workers $(GRID_WORKERS)
+	--workers $(GRID_WORKERS) --macro-mw $(GRID_MACRO_MW)
 
 GRID_STAGES = $(addprefix $(GRID_BUILD)/,instances.tsv sweep/landings.csv rule/landings.csv own/instances.tsv \
 	own/sweep/landings.csv)
@@ -18,13 +33,12 @@ $(shell $(CONTENT) settle $(GRID_BUILD) $(GRID_STAGES))
 
 .PHONY: grid-sweep grid-rule grid-sources grid-sweep-failure grid-sources-failure grid-goal-failure
 
-# Each instance's power as sign-off's power check gives it for release 1.1 (workload at TT, sign-off's
-# parasitics), with its own output folder. The sweep adds the macros' 2.5 mW itself.
+# Each instance's power as sign-off's power check gives it (workload at TT, sign-off's parasitics), with
+# its own output folder. The sweep adds the macros' power itself.
 GRID_SIGNOFF_POWER = $(GRID_BUILD)/signoff_power
-$(GRID_BUILD)/instances.tsv: $(BASIS_LAST).def $(BASIS_LAST).gds $(BASIS_BUILD)/synth_change.v signoff/ncal_basis.toml \
-		signoff/ncal.block.toml signoff/ncal_basis.limits.toml
+$(GRID_BUILD)/instances.tsv: $(GRID_POWER_FILES)
 	@mkdir -p $(GRID_BUILD)
-	signoff run signoff/ncal_basis.toml --only power --out $(GRID_SIGNOFF_POWER) > $(GRID_BUILD)/signoff_power.log 2>&1 \
+	signoff run $(GRID_POWER_CONFIG) --only power --out $(GRID_SIGNOFF_POWER) > $(GRID_BUILD)/signoff_power.log 2>&1 \
 	    || (tail -5 $(GRID_BUILD)/signoff_power.log; false)
 	tail -2 $(GRID_BUILD)/signoff_power.log
 	python3 scripts/ir_sweep.py --convert $(GRID_SIGNOFF_POWER)/power/instances.tsv $@
@@ -32,8 +46,8 @@ $(GRID_BUILD)/instances.tsv: $(BASIS_LAST).def $(BASIS_LAST).gds $(BASIS_BUILD)/
 
 # The same sweep with the project's own power check (its own workload window and the layout's own
 # parasitics), to show how far the figures move with the window.
-$(GRID_VCD): $(BASIS_LAST).v
-	$(MAKE) --no-print-directory $(BASIS_CHECK_VARS) $(BASIS_BUILD)/checks/power/workload.power
+$(GRID_VCD): $(GRID_VCD_NETLIST)
+	$(MAKE) --no-print-directory $(GRID_VCD_VARS) $(GRID_VCD:.vcd=.power)
 
 $(GRID_BUILD)/own/instances.tsv: $(GRID_VCD) $(GRID_LAYOUT).def $(GRID_LAYOUT).spef scripts/cell_power.tcl
 	@mkdir -p $(@D)
@@ -64,13 +78,13 @@ grid-rule: $(GRID_BUILD)/rule/landings.csv
 $(GRID_BUILD)/rule/landings.csv: $(GRID_BUILD)/instances.tsv $(GRID_LAYOUT).def scripts/ir_sweep.py scripts/ir_landing.tcl grid.mk
 	@mkdir -p $(@D)
 	$(GRID_SWEEP) --def $(GRID_LAYOUT).def --power $< --no-sweep --rule $(GRID_RULE) \
-	    --tolerance $(GRID_PLACEMENT_STEP) --out $(@D) > $(GRID_BUILD)/rule.log 2>&1; status=$$?; \
+	    --tolerance $(GRID_PLACEMENT_STEP) --rows $(GRID_RULE_ROWS) --out $(@D) > $(GRID_BUILD)/rule.log 2>&1; status=$$?; \
 	    grep '^ir_sweep:' $(GRID_BUILD)/rule.log; exit $$status
 	$(CONTENT) record $(GRID_BUILD) $@ $^
 
 # The configuration of release 1.2 must feed each rail at the points of its worst landing under the rule.
 grid-sources: $(GRID_BUILD)/rule/landings.csv
-	python3 scripts/ir_sources.py $< signoff/ncal_grid.toml
+	python3 scripts/ir_sources.py $< $(GRID_CONFIG)
 
 # The sweep must fail on a power table that lacks an instance of the layout (here the first macro),
 # and the comparison of points on a configuration that feeds another landing (release 1.1's).
@@ -85,7 +99,7 @@ grid-sweep-failure: $(GRID_BUILD)/instances.tsv
 
 grid-sources-failure: $(GRID_BUILD)/rule/landings.csv
 	@mkdir -p $(GRID_BUILD)/failures
-	! python3 scripts/ir_sources.py $< signoff/ncal_basis.toml > $(GRID_BUILD)/failures/sources.log
+	! python3 scripts/ir_sources.py $< $(GRID_OTHER_CONFIG) > $(GRID_BUILD)/failures/sources.log
 	grep 'ir_sources: FAIL' $(GRID_BUILD)/failures/sources.log
 
 # The configuration's goal must fail where the block reads above its share: the same configuration fed at

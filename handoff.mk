@@ -67,7 +67,7 @@ $(HANDOFF)/README.txt: scripts/handoff_tables.py $(HANDOFF_SPEF_SS) $(HANDOFF_SP
 slack_env = SLACK_CORNER=$(call corner_of,$1) SLACK_NETLIST=$(LAST).v SLACK_SPEF=$(HANDOFF_SPEF_$(call corner_of,$1))
 $(HANDOFF_CHECKS)/sdc_%.verdict: $(HANDOFF)/ncal_%.sdc $(LAST).v $(HANDOFF_SPEFS) scripts/sdc_slack.tcl scripts/slack_compare.py
 	@mkdir -p $(@D)
-	$(call slack_env,$*) SLACK_SDC=constraints/$(call mode_of,$*).sdc \
+	$(call slack_env,$*) SLACK_SDC=$(CONSTRAINTS)/$(call mode_of,$*).sdc \
 	    $(CHECK_TIMING) scripts/sdc_slack.tcl > $(@D)/sdc_$*.project.log 2>&1 || (tail -3 $(@D)/sdc_$*.project.log; false)
 	$(call slack_env,$*) SLACK_SDC=$< \
 	    $(CHECK_TIMING) scripts/sdc_slack.tcl > $(@D)/sdc_$*.handed.log 2>&1 || (tail -3 $(@D)/sdc_$*.handed.log; false)

@@ -186,14 +186,16 @@ def edge_landings(design, orient, step):
     return found
 
 
-def rule_landings(design, offset, tolerance):
+def rule_landings(design, offset, tolerance, rows):
     """Landings within the placement step of the stated offset: one for each distinct point set in x,
-    against eleven rows of y across the band."""
+    against ROWS values of y across the band."""
+    if rows < 2:
+        raise Fail(f"--rows {rows}: the band needs at least its two ends")
     ox0, oy0 = offset
     tx, ty = tolerance
     xs = [ox0 - tx + 2 * tx * i / 36 for i in range(37)]
-    # Rows are not moved onto straps, so the drop changes with every y: ten steps across the band.
-    ys = [oy0 - ty + 2 * ty * i / 10 for i in range(11)]
+    # Rows are not moved onto straps, so the drop changes with every y: ROWS - 1 steps across the band.
+    ys = [oy0 - ty + 2 * ty * i / (rows - 1) for i in range(rows)]
     found = []
     for orient in ("R0", "MX"):
         seen = set()
@@ -270,6 +272,7 @@ def main():
     parser.add_argument("--rule", type=float, nargs=2, metavar=("OX", "OY"), help="landing rule's offset, um")
     parser.add_argument("--tolerance", type=float, nargs=2, default=(0.054, 0.27), metavar=("TX", "TY"),
                         help="the chip's placement step, um")
+    parser.add_argument("--rows", type=int, default=11, help="values of y across the rule's band")
     parser.add_argument("--no-sweep", action="store_true", help="only the present landing and the rule")
     parser.add_argument("--ohms", nargs="*", default=[], metavar="LAYER=OHMS",
                         help="replaces the kit's resistance of a layer or via, for a split of the drop by layer group")
@@ -305,7 +308,7 @@ def main():
                 landings += [(orient, ox, oy, "grid") for ox in grid(args.step) for oy in grid(args.step)]
                 landings += edge_landings(design, orient, args.step)
         if args.rule:
-            landings += rule_landings(design, args.rule, args.tolerance)
+            landings += rule_landings(design, args.rule, args.tolerance, args.rows)
         unique = {}
         for orient, ox, oy, what in landings:
             key = (orient, ox, oy)
