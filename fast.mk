@@ -106,15 +106,19 @@ fast-trial:
 # The grade's landing sweep and rule (integration notes, section Release 1.3): release 1.2's method on
 # the grade's routed layout, with the grade's power at 1.3 GHz and 2.71 mW a macro. The rule is judged
 # at 55 values of y across the placement step, 0.01 um apart.
-FAST_GRID_RULE = 6.5 36.965
+FAST_GRID_RULE = 12 29.25
+FAST_GRID_RULE_MX = 12 47.11
 FAST_GRID_RULE_ROWS = 55
 FAST_GRID_VARS = GRID_BUILD=$(FAST_BUILD)/grid GRID_LAYOUT=$(FAST_BUILD)/eco GRID_VCD=$(FAST_BUILD)/checks/power/workload.vcd \
 	GRID_VCD_VARS='$$(FAST_VARS)' GRID_VCD_NETLIST=$(FAST_BUILD)/eco.v GRID_POWER_CONFIG=signoff/ncal_fast.toml \
 	GRID_POWER_FILES="$(FAST_BUILD)/eco.def $(FAST_BUILD)/eco.gds $(FAST_BUILD)/synth.v signoff/ncal_fast.toml \
 	signoff/ncal_fast.limits.toml signoff/ncal.block.toml signoff/ncal.modes.toml" GRID_CONFIG=signoff/ncal_fast.toml \
-	GRID_MACRO_MW=2.71 GRID_RULE="$(FAST_GRID_RULE)" GRID_RULE_ROWS=$(FAST_GRID_RULE_ROWS)
-.PHONY: fast-grid-sweep fast-grid-sweep-own fast-grid-rule fast-grid-sources fast-grid-sweep-failure fast-grid-sources-failure
-fast-grid-sweep fast-grid-sweep-own fast-grid-rule fast-grid-sources fast-grid-sweep-failure: fast-grid-%: fast-gds
+	GRID_MACRO_MW=2.71 GRID_RULE="$(FAST_GRID_RULE)" GRID_RULE_MX="$(FAST_GRID_RULE_MX)" GRID_RULE_ROWS=$(FAST_GRID_RULE_ROWS) \
+	GRID_FAILURE_RULE="6.5 36.965"
+.PHONY: fast-grid-sweep fast-grid-sweep-own fast-grid-rule fast-grid-rule-own fast-grid-rule-failure fast-grid-sources \
+	fast-grid-sweep-failure fast-grid-sources-failure
+fast-grid-sweep fast-grid-sweep-own fast-grid-rule fast-grid-rule-own fast-grid-rule-failure fast-grid-sources \
+	fast-grid-sweep-failure: fast-grid-%: fast-gds
 	$(MAKE) --no-print-directory $(FAST_GRID_VARS) grid-$*
 
 # the comparison of points must fail on a configuration that feeds another landing (release 1.2's)

@@ -21,9 +21,15 @@ GRID_WORKERS ?= 12
 # The rule: offset (x, y) in um of the chip's VDD bump grid from the copy's lower left corner, modulo 50 um,
 # and the chip's placement step in x and y within which a copy meets it.
 GRID_RULE ?= 6.5 36.965
+# the offset for MX copies, where it differs from R0's
+GRID_RULE_MX ?=
+# a rule that reads above the share on the layout, on which the rule's check must fail
+GRID_FAILURE_RULE ?= 25 25
 GRID_PLACEMENT_STEP = 0.054 0.27
 # values of y at which the rule is judged across the placement step
 GRID_RULE_ROWS ?= 11
+# the block's share of the drop on each rail, in %, that every landing of the rule must keep
+GRID_SHARE ?= 2.0
 GRID_SWEEP = python3 scripts/ir_sweep.py --setrc $(FLOW_HOME)/platforms/asap7/setRC.tcl --tech-lef $(TECH_LEF) \
 	--workers $(GRID_WORKERS) --macro-mw $(GRID_MACRO_MW)
 
@@ -31,7 +37,7 @@ GRID_STAGES = $(addprefix $(GRID_BUILD)/,instances.tsv sweep/landings.csv rule/l
 	own/sweep/landings.csv)
 $(shell $(CONTENT) settle $(GRID_BUILD) $(GRID_STAGES))
 
-.PHONY: grid-sweep grid-rule grid-sources grid-sweep-failure grid-sources-failure grid-goal-failure
+.PHONY: grid-sweep grid-rule grid-rule-own grid-rule-failure grid-sources grid-sweep-failure grid-sources-failure grid-goal-failure
 
 # Each instance's power as sign-off's power check gives it (workload at TT, sign-off's parasitics), with
 # its own output folder. The sweep adds the macros' power itself.
@@ -77,10 +83,28 @@ $(GRID_BUILD)/sweep/landings.csv: $(GRID_BUILD)/instances.tsv $(GRID_LAYOUT).def
 grid-rule: $(GRID_BUILD)/rule/landings.csv
 $(GRID_BUILD)/rule/landings.csv: $(GRID_BUILD)/instances.tsv $(GRID_LAYOUT).def scripts/ir_sweep.py scripts/ir_landing.tcl grid.mk
 	@mkdir -p $(@D)
-	$(GRID_SWEEP) --def $(GRID_LAYOUT).def --power $< --no-sweep --rule $(GRID_RULE) \
-	    --tolerance $(GRID_PLACEMENT_STEP) --rows $(GRID_RULE_ROWS) --out $(@D) > $(GRID_BUILD)/rule.log 2>&1; status=$$?; \
-	    grep '^ir_sweep:' $(GRID_BUILD)/rule.log; exit $$status
+	$(GRID_SWEEP) --def $(GRID_LAYOUT).def --power $< --no-sweep --rule $(GRID_RULE) $(if $(GRID_RULE_MX),--rule-mx $(GRID_RULE_MX)) \
+	    --tolerance $(GRID_PLACEMENT_STEP) --rows $(GRID_RULE_ROWS) --limit $(GRID_SHARE) --out $(@D) > $(GRID_BUILD)/rule.log 2>&1; \
+	    status=$$?; grep '^ir_sweep:' $(GRID_BUILD)/rule.log; exit $$status
 	$(CONTENT) record $(GRID_BUILD) $@ $^
+
+# the same landings with the project's own power check (its workload window and the layout's parasitics)
+grid-rule-own: $(GRID_BUILD)/own/rule/landings.csv
+$(GRID_BUILD)/own/rule/landings.csv: $(GRID_BUILD)/own/instances.tsv $(GRID_LAYOUT).def scripts/ir_sweep.py scripts/ir_landing.tcl grid.mk
+	@mkdir -p $(@D)
+	$(GRID_SWEEP) --def $(GRID_LAYOUT).def --power $< --no-sweep --rule $(GRID_RULE) $(if $(GRID_RULE_MX),--rule-mx $(GRID_RULE_MX)) \
+	    --tolerance $(GRID_PLACEMENT_STEP) --rows $(GRID_RULE_ROWS) --limit $(GRID_SHARE) --out $(@D) > $(GRID_BUILD)/own/rule.log 2>&1; \
+	    status=$$?; grep '^ir_sweep:' $(GRID_BUILD)/own/rule.log; exit $$status
+	$(CONTENT) record $(GRID_BUILD) $@ $^
+
+# The rule's check must fail where a landing of the rule reads above the share: release 1.2's rule on the
+# layout, judged at the present 11 values of y.
+grid-rule-failure: $(GRID_BUILD)/instances.tsv
+	@mkdir -p $(GRID_BUILD)/failures
+	! $(GRID_SWEEP) --def $(GRID_LAYOUT).def --power $< --no-sweep --rule $(GRID_FAILURE_RULE) \
+	    --tolerance $(GRID_PLACEMENT_STEP) --limit $(GRID_SHARE) --out $(GRID_BUILD)/failures/rule \
+	    > $(GRID_BUILD)/failures/rule.log 2>&1
+	grep 'ir_sweep: FAIL rule: .* above the share of $(GRID_SHARE)%' $(GRID_BUILD)/failures/rule.log
 
 # The configuration of release 1.2 must feed each rail at the points of its worst landing under the rule.
 grid-sources: $(GRID_BUILD)/rule/landings.csv

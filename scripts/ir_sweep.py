@@ -186,18 +186,18 @@ def edge_landings(design, orient, step):
     return found
 
 
-def rule_landings(design, offset, tolerance, rows):
-    """Landings within the placement step of the stated offset: one for each distinct point set in x,
-    against ROWS values of y across the band."""
+def rule_landings(design, offsets, tolerance, rows):
+    """Landings within the placement step of the stated offset of each orientation: one for each distinct
+    point set in x, against ROWS values of y across the band."""
     if rows < 2:
         raise Fail(f"--rows {rows}: the band needs at least its two ends")
-    ox0, oy0 = offset
     tx, ty = tolerance
-    xs = [ox0 - tx + 2 * tx * i / 36 for i in range(37)]
-    # Rows are not moved onto straps, so the drop changes with every y: ROWS - 1 steps across the band.
-    ys = [oy0 - ty + 2 * ty * i / (rows - 1) for i in range(rows)]
     found = []
     for orient in ("R0", "MX"):
+        ox0, oy0 = offsets[orient]
+        xs = [ox0 - tx + 2 * tx * i / 36 for i in range(37)]
+        # Rows are not moved onto straps, so the drop changes with every y: ROWS - 1 steps across the band.
+        ys = [oy0 - ty + 2 * ty * i / (rows - 1) for i in range(rows)]
         seen = set()
         for ox in xs:
             for oy in ys:
@@ -272,7 +272,12 @@ def main():
     parser.add_argument("--rule", type=float, nargs=2, metavar=("OX", "OY"), help="landing rule's offset, um")
     parser.add_argument("--tolerance", type=float, nargs=2, default=(0.054, 0.27), metavar=("TX", "TY"),
                         help="the chip's placement step, um")
+    parser.add_argument("--rule-mx", type=float, nargs=2, metavar=("OX", "OY"),
+                        help="the rule's offset for MX copies, if it differs from R0's")
+    parser.add_argument("--limit", type=float, help="fail if a landing of the rule reads above this share, %%")
     parser.add_argument("--rows", type=int, default=11, help="values of y across the rule's band")
+    parser.add_argument("--landing", nargs=3, action="append", default=[], metavar=("ORIENT", "OX", "OY"),
+                        help="a further landing to judge, R0 or MX")
     parser.add_argument("--no-sweep", action="store_true", help="only the present landing and the rule")
     parser.add_argument("--ohms", nargs="*", default=[], metavar="LAYER=OHMS",
                         help="replaces the kit's resistance of a layer or via, for a split of the drop by layer group")
@@ -308,7 +313,12 @@ def main():
                 landings += [(orient, ox, oy, "grid") for ox in grid(args.step) for oy in grid(args.step)]
                 landings += edge_landings(design, orient, args.step)
         if args.rule:
-            landings += rule_landings(design, args.rule, args.tolerance, args.rows)
+            offsets = {"R0": tuple(args.rule), "MX": tuple(args.rule_mx or args.rule)}
+            landings += rule_landings(design, offsets, args.tolerance, args.rows)
+        for orient, ox, oy in args.landing:
+            if orient not in ("R0", "MX"):
+                raise Fail(f"--landing {orient} {ox} {oy}: the orientation is R0 or MX")
+            landings.append((orient, round(float(ox), 4), round(float(oy), 4), "listed"))
         unique = {}
         for orient, ox, oy, what in landings:
             key = (orient, ox, oy)
@@ -355,6 +365,16 @@ def main():
             writer.writeheader()
             writer.writerows(out_rows)
         summary(out_rows, args)
+        if args.limit is not None:
+            rule = [r for r in out_rows if "rule" in r["what"].split("; ")]
+            if not rule:
+                raise Fail("--limit needs the landings of a rule")
+            for rail in SHIFT:
+                worst = max(rule, key=lambda r: r[rail + "_pct"])
+                if worst[rail + "_pct"] > args.limit:
+                    raise Fail(f"rule: {rail} reads {worst[rail + '_pct']:.3f}% at {worst['orient']} "
+                               f"({worst['ox']}, {worst['oy']}), above the share of {args.limit}%")
+            print(f"ir_sweep: rule: both rails at most {args.limit}% at every landing of the rule")
     except Fail as error:
         print(f"ir_sweep: FAIL {error}")
         return 1
@@ -392,7 +412,7 @@ def summary(rows, args):
     for r in present:
         print(f"ir_sweep: present landing R0 ({r['ox']}, {r['oy']}): VDD {r['VDD_pct']:.3f}% ({r['VDD_mv']:.2f} mV), "
               f"VSS {r['VSS_pct']:.3f}% ({r['VSS_mv']:.2f} mV)")
-    swept = [r for r in rows if r["what"] != "rule" and r["what"] != "present"]
+    swept = [r for r in rows if set(r["what"].split("; ")) - {"rule", "present", "listed"}]
     for orient in ("R0", "MX"):
         mine = [r for r in swept if r["orient"] == orient]
         if not mine:
@@ -402,11 +422,15 @@ def summary(rows, args):
         above3 = sum(r["larger_pct"] > 3.0 for r in mine)
         print(f"ir_sweep: {orient}: {len(mine)} landings, {above2} above 2.0%, {above3} above 3.0%, worst "
               f"({worst['ox']}, {worst['oy']}) {worst['larger']} {worst['larger_pct']:.3f}% at {worst[worst['larger'] + '_place']}")
+    for r in rows:
+        if "listed" in r["what"].split("; "):
+            print(f"ir_sweep: listed {r['orient']} ({r['ox']}, {r['oy']}): VDD {r['VDD_pct']:.3f}%, VSS {r['VSS_pct']:.3f}%")
     rule = [r for r in rows if "rule" in r["what"]]
     if rule:
         for rail in SHIFT:
             worst = max(rule, key=lambda r: r[rail + "_pct"])
-            print(f"ir_sweep: rule ({args.rule[0]}, {args.rule[1]}) +- ({args.tolerance[0]}, {args.tolerance[1]}): "
+            mx = f", MX ({args.rule_mx[0]}, {args.rule_mx[1]})" if args.rule_mx else ""
+            print(f"ir_sweep: rule ({args.rule[0]}, {args.rule[1]}){mx} +- ({args.tolerance[0]}, {args.tolerance[1]}): "
                   f"{len(rule)} landings, worst {rail} {worst[rail + '_pct']:.3f}% ({worst[rail + '_mv']:.2f} mV) at "
                   f"{worst['orient']} ({worst['ox']}, {worst['oy']}), points {worst[rail + '_sources']}")
 
