@@ -313,7 +313,9 @@ signoff-1.3: fast-gds
 	$(MAKE) --no-print-directory fast-handoff || status=1; \
 	$(MAKE) --no-print-directory fast-handoff-failures || status=1; \
 	$(MAKE) --no-print-directory fast-grid-rule || status=1; \
+	$(MAKE) --no-print-directory fast-grid-rule-own || status=1; \
 	$(MAKE) --no-print-directory fast-grid-sources || status=1; \
+	$(MAKE) --no-print-directory fast-grid-rule-failure || status=1; \
 	$(MAKE) --no-print-directory fast-grid-sweep-failure || status=1; \
 	$(MAKE) --no-print-directory fast-grid-sources-failure || status=1; \
 	exit $$status

@@ -121,6 +121,21 @@ fast-grid-sweep fast-grid-sweep-own fast-grid-rule fast-grid-rule-own fast-grid-
 	fast-grid-sweep-failure: fast-grid-%: fast-gds
 	$(MAKE) --no-print-directory $(FAST_GRID_VARS) grid-$*
 
+# A scan across the rows of the chip's placement: R0 and MX at one x, every 0.5 um in y over the offsets at which
+# VDD has two rows and VSS three, with sign-off's power. It shows how steeply the drop moves with y.
+FAST_GRID_SCAN_X = 6.5
+FAST_GRID_SCAN_Y = $(shell seq 27.25 0.5 49.25)
+.PHONY: fast-grid-scan
+fast-grid-scan: fast-gds
+	$(MAKE) --no-print-directory $(FAST_GRID_VARS) $(FAST_BUILD)/grid/instances.tsv
+	@mkdir -p $(FAST_BUILD)/grid/scan
+	python3 scripts/ir_sweep.py --setrc $(FLOW_HOME)/platforms/asap7/setRC.tcl --tech-lef $(TECH_LEF) \
+	    --workers $(GRID_WORKERS) --macro-mw 2.71 --def $(FAST_BUILD)/eco.def --power $(FAST_BUILD)/grid/instances.tsv \
+	    --no-sweep $(foreach y,$(FAST_GRID_SCAN_Y),--landing R0 $(FAST_GRID_SCAN_X) $(y) --landing MX $(FAST_GRID_SCAN_X) $(y)) \
+	    --out $(FAST_BUILD)/grid/scan > $(FAST_BUILD)/grid/scan.log 2>&1; status=$$?; grep -c '^ir_sweep: listed' $(FAST_BUILD)/grid/scan.log; \
+	    exit $$status
+	python3 scripts/ir_table.py $(FAST_BUILD)/grid/scan/landings.csv > $(FAST_BUILD)/grid/scan/table.rst
+
 # the comparison of points must fail on a configuration that feeds another landing (release 1.2's)
 fast-grid-sources-failure: fast-gds
 	$(MAKE) --no-print-directory $(FAST_GRID_VARS) GRID_OTHER_CONFIG=signoff/ncal_grid.toml grid-sources-failure

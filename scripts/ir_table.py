@@ -43,6 +43,19 @@ def main():
             for x in xs:
                 print(f"     - {cell(grid[(x, y)]) if (x, y) in grid else ''}")
         print()
+    listed = [r for r in rows if "listed" in r["what"].split("; ")]
+    if listed:
+        print("Listed landings, VDD/VSS drop in percent, in bold above 2.0%:\n")
+        print(".. list-table::")
+        print("   :header-rows: 1\n")
+        print("   * - ox (um)\n     - oy (um)\n     - R0 VDD/VSS (%)\n     - MX VDD/VSS (%)")
+        found = {(float(r["ox"]), float(r["oy"]), r["orient"]): r for r in listed}
+        for ox, oy in sorted({(k[0], k[1]) for k in found}):
+            print(f"   * - {ox:g}\n     - {oy:g}")
+            for orient in ("R0", "MX"):
+                print(f"     - {cell(found[(ox, oy, orient)]) if (ox, oy, orient) in found else ''}")
+        print()
+    rows = [r for r in rows if "listed" not in r["what"].split("; ")]
     edges = [r for r in rows if "grid" not in r["what"].split("; ") and r["what"] not in ("present", "rule")]
     if edges:
         print("Landings where a row or column crosses an edge, the worst of each crossing:\n")
@@ -58,6 +71,8 @@ def main():
             print(f"   * - {orient}\n     - {what}\n     - {len(mine)}\n     - ({float(worst['ox']):g}, {float(worst['oy']):g})"
                   f"\n     - {cell(worst)}\n     - {worst['larger']}: {short(worst[worst['larger'] + '_place'])}")
         print()
+    if not [r for r in rows if r["what"] not in ("present", "rule")]:
+        return 0
     print("Worst landings by orientation:\n")
     print(".. list-table::")
     print("   :header-rows: 1\n")

@@ -8,13 +8,12 @@ synth = "build/fast/synth.v"
 def = "build/fast/eco.def"
 gds = "build/fast/eco.gds"
 
-# Supply points: release 1.2's landing offset on the grade's outline, R0 (VDD bumps at x, y = 6.5,
-# 36.965 um + 50k from the copy's corner, VSS 25 um further in x and y, each moved in x onto the
-# nearest M9 strap of its rail; integration notes, section Landing rule). The grade gets its own
-# rule from a sweep of its layout.
+# Each rail is fed at the points of its worst landing under the grade's landing rule, R0 and MX alike
+# (integration notes, section Release 1.3; make fast-grid-rule writes them, make fast-grid-sources
+# compares them with these).
 [power]
-sources.VDD = [["M9", 6.16, 36.965], ["M9", 6.16, 86.965], ["M9", 54.16, 36.965], ["M9", 54.16, 86.965], ["M9", 108.16, 36.965], ["M9", 108.16, 86.965], ["M9", 156.16, 36.965], ["M9", 156.16, 86.965]]
-sources.VSS = [["M9", 33.16, 11.965], ["M9", 33.16, 61.965], ["M9", 33.16, 111.965], ["M9", 81.16, 11.965], ["M9", 81.16, 61.965], ["M9", 81.16, 111.965], ["M9", 129.16, 11.965], ["M9", 129.16, 61.965], ["M9", 129.16, 111.965], ["M9", 183.16, 11.965], ["M9", 183.16, 61.965], ["M9", 183.16, 111.965]]
+sources.VDD = [["M9", 12.16, 29.15], ["M9", 12.16, 79.15], ["M9", 60.16, 29.15], ["M9", 60.16, 79.15], ["M9", 114.16, 29.15], ["M9", 114.16, 79.15], ["M9", 162.16, 29.15], ["M9", 162.16, 79.15]]
+sources.VSS = [["M9", 39.16, 4.18], ["M9", 39.16, 54.18], ["M9", 39.16, 104.18], ["M9", 87.16, 4.18], ["M9", 87.16, 54.18], ["M9", 87.16, 104.18], ["M9", 135.16, 4.18], ["M9", 135.16, 54.18], ["M9", 135.16, 104.18], ["M9", 183.16, 4.18], ["M9", 183.16, 54.18], ["M9", 183.16, 104.18]]
 
 [[mode]]
 name = "func"
