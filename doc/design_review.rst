@@ -357,8 +357,12 @@ the bench by working concrete cases through it by reading and arithmetic.
        is run again on the grade's layout, and the grade gets its own landing
        rule.
      - the floorplan check on the grade at its first placement (``make
-       fast-check``). The grade's landing sweep and rule follow its first
-       sign-off and are not yet run
+       fast-check``). The grade's landing sweep under sign-off's window
+       (``make fast-grid-sweep``), its rule judged under both windows
+       (``make fast-grid-rule``, ``make fast-grid-rule-own``) and the third
+       whole ``ncal_fast`` sign-off run at the rule's worst landing (run
+       record *The 1.3 GHz grade*, sections *Landing sweep and rule* and
+       *Third whole sign-off run*)
    * - DR-32
      - serious
      - The grade's locked limits held no period for the fast clocks, no ADC
@@ -418,5 +422,10 @@ the bench by working concrete cases through it by reading and arithmetic.
      - The grade's landing rule is chosen from the sweep of its own layout so
        that the worst allowed landing stays within 2.0% under both windows.
        The grid below M9 may change where the sweep shows the need.
-     - the grade's landing sweep under both workload windows and its sign-off
-       at the worst allowed landing, neither run yet
+     - the grade's rule at 55 values of y across the placement step under
+       both windows (worst 1.665% and 1.669% under sign-off's, 1.765% and
+       1.740% under the project's; no grid change was needed), and the third
+       whole ``ncal_fast`` sign-off run at the rule's worst landing (run
+       record *The 1.3 GHz grade*, sections *Landing sweep and rule* and
+       *Third whole sign-off run*). The full sweep under the project's
+       window (``make fast-grid-sweep-own``) is reported there

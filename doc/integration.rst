@@ -18,15 +18,187 @@ Release 1.3
 Release 1.3 is a grade of the block for the 5.2 GS/s ADC, with ``core_clk``,
 ``stg1_fclk`` and ``stg2_fclk`` at 1.3 GHz (specification, section *The 1.3
 GHz grade*). Its function, registers and software are release 1.1's, and every
-output falls on the same ``core_clk`` edge as in release 1.1. The chip must
-hold the ADC buses valid for 267.9 ps either side of the forwarded edge at the
-pins, in place of 300 ps. The grade has its own layout and a larger outline,
-187.380 x 126.360 um against 183.654 x 123.930 um, with the same pin edges,
-pin order and memory arrangement, so its pin positions, supply straps and
-views are its own. They are not handed over yet. Release 1.2's landing rule
-does not hold the grade within its 2.0% share. At the rule's offset the
-grade's first sign-off runs read 2.08% on VDD (run record *The 1.3 GHz
-grade*), so the grade will get a landing rule of its own.
+output falls on the same ``core_clk`` edge as in release 1.1. The grade has
+its own synthesis, layout and views, built by ``make fast-gds`` and ``make
+fast-handoff`` into ``build/fast`` and ``build/fast/handoff``. Views of the
+grade and of releases 1.0 to 1.2 are never mixed. The figures below come from
+the grade's routed layout, ``build/fast/eco.def``, whose synthesis, layout and
+checks are recorded in the run record *The 1.3 GHz grade*.
+
+Slot and pins of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's slot is 187.380 x 126.360 um (23,677.3 um2), against 183.654 x
+123.930 um for releases 1.0 to 1.2. The core is 183.060 x 122.040 um, with
+the same 2.16 um margin on every side. A chip that changes grade therefore
+changes each copy's slot, its pin positions and its landing (below). The pins
+keep release 1.0's edges, layers, order and pitches, at the grade's
+coordinates (pin centres at R0, routed DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in release 1.0's order
+     - R0 (um)
+     - MX (um)
+   * - west, M4
+     - stage-1 bus, ``stg1_data[0]`` to ``stg1_rst_n``
+     - y 86.796 to 101.484, ``stg1_fclk`` at 93.708
+     - y 24.876 to 39.564, ``stg1_fclk`` at 32.652
+   * - west, M4
+     - stage-2 bus, ``stg2_data[0]`` to ``stg2_rst_n``
+     - y 25.740 to 40.428, ``stg2_fclk`` at 32.652
+     - y 85.932 to 100.620, ``stg2_fclk`` at 93.708
+   * - north (MX: south), M5
+     - ``rx_en`` to ``reg_rdata[0]``
+     - x 91.788 to 136.908, ``core_clk`` at 93.708
+     - same x
+   * - east, M4
+     - ``dec_valid``, ``dec_data[0]`` to ``dec_data[59]``
+     - y 34.140 to 106.140
+     - ``dec_valid`` at y 92.220, ``dec_data[59]`` at 20.220
+   * - south (MX: north), M5
+     - ``scan_en``, ``scan_mode``, ``scan_in[i]`` and ``scan_out[i]``
+     - x 4.140 to 40.140
+     - same x
+
+The pitches are 0.864 um on the west edge, 0.96 um on the north, 1.2 um on
+the east and 1.44 um on the south, as in release 1.0. In the grade the two
+forwarded clocks stand symmetrically about the die's centre line, so an MX
+copy's stage-1 clock lies exactly where an R0 copy's stage-2 clock lies. The
+supply pins are the M9 straps, 2 um wide: VSS at x = 3.16 + 6k um (k = 0 to
+30) and VDD at x = 6.16 + 6k um (k = 0 to 29), from y = 2.151 to 124.209 um.
+The keep-out is the outline, as in release 1.0.
+
+Timing and power at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The chip holds each ADC bus valid for 267.9 ps either side of its forwarded
+  edge at the pins, in place of release 1.0's 300 ps.
+- The block's constraints and views time every clock at 769.231 ps in
+  functional mode; shift mode keeps release 1.0's 5 ns clocks.
+- Each memory is counted at its Liberty power plus 2.71 mW, against release
+  1.0's 2.5 mW (specification, section *The 1.3 GHz grade*). Sign-off's power
+  check reads 88.65 mW for the block on its workload at TT.
+- Measured on the grade's layout (``make fast-checks``): lane skew 11.0 ps at
+  SS and 7.2 ps at FF (limit 30 ps); idle power 5.2% of workload power at
+  1.3 GHz (2.864 against 54.712 mW; limit 15%); ``core_clk`` skew 28.5 ps
+  and insertion 255.5 ps at SS; forwarded-clock insertion 64.6 and 65.3 ps at
+  SS.
+
+Landing rule of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's rule does not hold the grade: at its offset the grade reads
+2.08% on VDD. The grade's rule comes from the same sweep on the grade's
+routed layout, with the grade's power and 2.71 mW a macro, under sign-off's
+workload window and under the project's own (run record *The 1.3 GHz grade*,
+section *Landing sweep and rule*).
+
+**Rule.** In the chip's coordinates, measured from the lower left corner of
+the copy's outline, the chip's VDD bumps lie at
+
+- R0 copies: (12 + 50i, 29.25 + 50j) um,
+- MX copies: (12 + 50i, 47.11 + 50j) um,
+
+for every integer i and j, within one placement step of the chip (0.054 um in
+x, 0.27 um in y). The VSS bumps then lie at (37 + 50i, 4.25 + 50j) um for R0
+and (37 + 50i, 22.11 + 50j) um for MX. The two offsets differ so that both
+orientations see the same points in the block's own coordinates: 126.360 -
+47.11 = 79.25 um, which is a VDD row of the R0 copy. Unlike release 1.2's
+rule, one offset for both orientations does not serve the grade, because the
+grade's height maps no good row onto another good row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Columns, moved onto the rail's nearest M9 strap (um)
+     - Rows, block's own coordinates (um)
+     - Points
+   * - VDD
+     - 12, 62, 112, 162 onto 12.16, 60.16, 114.16, 162.16
+     - 29.25, 79.25
+     - 8
+   * - VSS
+     - 37, 87, 137, 187 onto 39.16, 87.16, 135.16, 183.16
+     - 4.25, 54.25, 104.25
+     - 12
+
+Rows are not moved onto straps, and the drop changes steeply with y: a scan
+in 0.5 um steps moved a rail by up to 1.06% between neighbouring values (run
+record, section *Landing sweep and rule*). The cause was not traced; the M8
+straps of each rail stand 6 um apart, and whether a point lies over one of
+its rail's may matter. So the rule was computed densely: at 55
+values of y across the placement step, 0.01 um apart, in each orientation
+(``make fast-grid-rule`` and ``make fast-grid-rule-own``). Every x within the
+step gives the same straps. The east VSS column then lies 0.33 to 0.43 um
+inside the east die edge. A copy placed 0.4 um or more east of the rule loses
+that column, and VSS then reads 2.56% to 2.58% near the rule's rows (sweep,
+R0 at (12.39, 30) and MX at (12.39, 45)).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop over every allowed landing, sign-off's window
+     - Same, the project's window
+     - Worst allowed landing (sign-off's window)
+     - Worst place
+     - Left for the chip at that landing
+   * - VDD
+     - 1.616% to 1.665%
+     - 1.712% to 1.765%
+     - 1.665% (11.66 mV), R0 at y = 29.15 um, MX at 47.21 um
+     - clock buffer in the channel of bank 2, (141.7, 27.3) um
+     - 1.335% (9.3 mV)
+   * - VSS
+     - 1.633% to 1.669%
+     - 1.701% to 1.740%
+     - 1.669% (11.68 mV), R0 at y = 29.18 um, MX at 47.18 um
+     - clock leaf buffer in the channel of bank 1, (109.2, 10.3) um
+     - 1.331% (9.3 mV)
+
+The worst places are sign-off's, from the third whole ``ncal_fast`` run,
+which read the same drop at these points (run record *The 1.3 GHz grade*). The
+block's share is 2.0%, so at every allowed landing the chip keeps at least its
+1.0%, with 0.33% to spare under sign-off's window and 0.24% under the
+project's. The configuration ``signoff/ncal_fast.toml`` feeds each rail
+at the points of its worst allowed landing, and ``make fast-grid-sources``
+checks that it does. Under the project's window the block draws 92.99 mW
+against sign-off's 88.65 mW, and reads up to 0.10% more. The memories' power
+is an estimate (section *Estimates*).
+
+Hand-off views of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make fast-handoff`` writes release 1.0's set of views from the grade's
+final layout into ``build/fast/handoff``: GDS, LEF, the scan-inserted
+netlist, SPEF for SS and FF, Liberty timing abstracts (func at SS, FF and
+TT, shift at SS and FF) and the SDC of both modes at each corner, all at
+769.231 ps, with the scan-chain table, the measured figures and a README.
+Each timing view and each SDC is written in a session of its own, with one
+corner loaded. The checks are release 1.0's (section *How the views were
+checked*), and ``make fast-handoff-failures`` shows each failing on its bad
+input. Results on the grade's layout:
+
+- constraints: the routed netlist gives the same worst slacks under the
+  handed SDC as under the project's, in all five sets;
+- Liberty abstracts: every port within 2 ps of the routed netlist, worst
+  difference 0.66 ps (SS), 0.43 ps (FF) and 0.53 ps (TT), at
+  ``dec_data`` ports; the reset ports are printed and not compared;
+- abstract LEF: 173 pins equal to the DEF's, no routed shape on M1 to M7
+  outside an obstruction or pin;
+- scan chains: 12 chains equal to the layout's chain report (nine of 1,141
+  flops on ``core_clk``, two of 154 on the forwarded clocks, one of 51 on
+  ``reg_clk``); chains 0 to 8 and 11 invert end to end;
+- measured figures: read from the logs of ``make fast-checks`` on this
+  layout.
+
+The properties of release 1.0's views hold for the grade's too: the abstracts
+carry no on-chip variation, so the top derates the ``ncal`` instances by 5%
+early and late, and the resets are not timed from the views.
 
 Release 1.2
 -----------

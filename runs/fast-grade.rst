@@ -395,20 +395,865 @@ CI (``.ci/run``, which runs ``make ci``) passed in a fresh clone of
 machine: ``ci: 12 passed, 0 failed``. The grade's five steps ran in their own
 lane beside the seven of releases 1.0 and 1.1.
 
-What next
----------
+Landing sweep and rule
+----------------------
 
-- The drop: the grade's landing sweep over both workload windows, its own
-  landing rule, and a grid change below M9 where the sweep calls for one
-  (DR-36).
-- Setup margin: +23.1 ps on the frame window at SS. The next paths to look at
-  are the twiddle product and the search controller's sums, which were within
-  2 ps of it at placement.
-- Hold: +4.2 ps at FF from ``scan_in[9]``, as in release 1.1. A chip that
-  drives ``scan_in`` with less delay than the tester would need more.
-- Routing demand is highest over the memories along the south edge (126% at
-  its tightest after global routing), where the worst drop also lies.
-- The hand-off views of the grade are not written yet.
+Release 1.2's method (run record *Static drop over the landings of the chip's
+bump grid*, section *Method*) ran on the grade's routed layout,
+``build/fast/eco.def``, with the same solver, resistances and 0.70 V. Only the
+inputs of the grade differ: its outline (187.380 x 126.360 um, M9 straps from
+y = 2.151 to 124.209 um), its power and 2.71 mW added to each memory.
 
-Not run: the grade's landing sweep, the hand-off views and their checks, and a
-release run from a clean clone.
+- Sign-off's window: ``make fast-grid-sweep`` takes each instance's power from
+  ``signoff run signoff/ncal_fast.toml --only power`` (its own output folder),
+  88.65 mW in all with the memories' addition.
+- The project's window: ``make fast-grid-sweep-own`` and ``make
+  fast-grid-rule-own`` take it from the workload window of ``make
+  fast-checks`` with the layout's own parasitics, 92.99 mW in all.
+
+The sweep with sign-off's window took about 55 minutes on 12 sessions. At release
+1.2's offset the grade reads 2.08% on VDD, as in the second sign-off run, and
+at release 1.1's (25, 25) 1.83% on VDD and 2.90% on VSS. The tables below are
+written by ``scripts/ir_table.py`` from ``build/fast/grid/sweep/landings.csv``
+of that run:
+
+R0, VDD/VSS drop in percent, in bold above 2.0%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - oy \\ ox
+     - 0
+     - 5
+     - 10
+     - 15
+     - 20
+     - 25
+     - 30
+     - 35
+     - 40
+     - 45
+   * - 0
+     - **2.63/1.86**
+     - **2.53/1.87**
+     - **2.48/1.89**
+     - **2.44/2.52**
+     - **2.44/2.12**
+     - **2.50/2.07**
+     - **2.53/1.86**
+     - **2.45/1.83**
+     - **3.10/1.84**
+     - **2.85/1.81**
+   * - 5
+     - **1.74/2.66**
+     - **1.70/2.65**
+     - **1.74/2.67**
+     - **1.55/3.29**
+     - **1.57/3.02**
+     - **1.68/2.92**
+     - **1.71/2.68**
+     - **1.58/2.69**
+     - **2.42/2.68**
+     - **2.01/2.65**
+   * - 10
+     - **1.89/2.19**
+     - **1.84/2.18**
+     - **1.84/2.18**
+     - **1.70/2.73**
+     - **1.71/2.48**
+     - **1.80/2.40**
+     - **1.82/2.15**
+     - **1.71/2.20**
+     - **2.46/2.20**
+     - **2.11/2.17**
+   * - 15
+     - **2.24/2.40**
+     - **2.17/2.38**
+     - **2.15/2.40**
+     - **2.02/2.97**
+     - **2.03/2.69**
+     - **2.11/2.61**
+     - **2.12/2.40**
+     - **2.03/2.41**
+     - **2.78/2.42**
+     - **2.47/2.39**
+   * - 20
+     - **1.74/2.53**
+     - **1.69/2.51**
+     - **1.71/2.53**
+     - **1.54/2.97**
+     - **1.54/2.73**
+     - **1.64/2.67**
+     - **1.67/2.54**
+     - **1.55/2.54**
+     - **2.38/2.55**
+     - **2.00/2.53**
+   * - 25
+     - **2.01/2.78**
+     - **1.91/2.77**
+     - **1.94/2.78**
+     - **1.74/3.19**
+     - **1.75/2.98**
+     - **1.83/2.90**
+     - **1.87/2.81**
+     - **1.77/2.80**
+     - **2.80/2.80**
+     - **2.34/2.78**
+   * - 30
+     - 1.86/1.65
+     - 1.76/1.67
+     - 1.81/1.66
+     - **1.63/2.29**
+     - 1.72/1.89
+     - 1.78/1.85
+     - 1.83/1.65
+     - 1.71/1.61
+     - **2.52/1.62**
+     - **2.16/1.66**
+   * - 35
+     - **2.10/1.58**
+     - 2.00/1.60
+     - 2.00/1.59
+     - **1.92/2.21**
+     - 1.94/1.81
+     - **2.03/1.78**
+     - **2.06/1.58**
+     - 1.94/1.55
+     - **2.67/1.55**
+     - **2.36/1.59**
+   * - 40
+     - **2.44/1.53**
+     - **2.33/1.54**
+     - **2.29/1.54**
+     - **2.25/2.11**
+     - **2.25/1.72**
+     - **2.32/1.69**
+     - **2.34/1.50**
+     - **2.25/1.45**
+     - **2.96/1.47**
+     - **2.68/1.50**
+   * - 45
+     - **3.30/1.59**
+     - **3.16/1.61**
+     - **3.10/1.62**
+     - **3.04/2.18**
+     - **3.02/1.78**
+     - **3.06/1.75**
+     - **3.09/1.57**
+     - **3.02/1.50**
+     - **3.81/1.55**
+     - **3.55/1.55**
+
+MX, VDD/VSS drop in percent, in bold above 2.0%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - oy \\ ox
+     - 0
+     - 5
+     - 10
+     - 15
+     - 20
+     - 25
+     - 30
+     - 35
+     - 40
+     - 45
+   * - 0
+     - **2.61/2.93**
+     - **2.48/2.90**
+     - **2.47/2.93**
+     - **2.31/3.50**
+     - **2.34/3.25**
+     - **2.41/3.14**
+     - **2.44/2.97**
+     - **2.33/2.95**
+     - **3.26/2.95**
+     - **2.90/2.93**
+   * - 5
+     - **2.36/2.59**
+     - **2.27/2.57**
+     - **2.26/2.59**
+     - **2.12/3.09**
+     - **2.14/2.84**
+     - **2.21/2.76**
+     - **2.23/2.61**
+     - **2.13/2.61**
+     - **2.92/2.61**
+     - **2.59/2.59**
+   * - 10
+     - **1.74/3.42**
+     - **1.69/3.41**
+     - **1.71/3.43**
+     - **1.54/4.05**
+     - **1.55/3.82**
+     - **1.65/3.68**
+     - **1.68/3.50**
+     - **1.56/3.47**
+     - **2.38/3.45**
+     - **1.99/3.42**
+   * - 15
+     - **1.65/2.70**
+     - **1.62/2.68**
+     - **1.64/2.70**
+     - **1.47/3.25**
+     - **1.47/3.00**
+     - **1.59/2.91**
+     - **1.62/2.73**
+     - **1.49/2.73**
+     - **2.29/2.72**
+     - **1.90/2.69**
+   * - 20
+     - **1.93/2.12**
+     - **1.88/2.12**
+     - **1.94/2.12**
+     - **1.73/2.63**
+     - **1.74/2.37**
+     - **1.81/2.31**
+     - **1.85/2.09**
+     - **1.71/2.12**
+     - **2.64/2.12**
+     - **2.21/2.09**
+   * - 25
+     - **3.37/1.70**
+     - **3.24/1.72**
+     - **3.17/1.74**
+     - **3.12/2.35**
+     - **3.10/1.91**
+     - **3.14/1.88**
+     - **3.17/1.70**
+     - **3.10/1.67**
+     - **3.83/1.67**
+     - **3.60/1.64**
+   * - 30
+     - **2.62/1.59**
+     - **2.51/1.60**
+     - **2.47/1.61**
+     - **2.44/2.17**
+     - **2.43/1.77**
+     - **2.48/1.74**
+     - **2.52/1.56**
+     - **2.44/1.50**
+     - **3.10/1.54**
+     - **2.83/1.54**
+   * - 35
+     - **2.28/1.56**
+     - **2.19/1.58**
+     - **2.16/1.57**
+     - **2.13/2.17**
+     - **2.13/1.79**
+     - **2.20/1.76**
+     - **2.23/1.55**
+     - **2.13/1.51**
+     - **2.79/1.51**
+     - **2.52/1.56**
+   * - 40
+     - **2.29/1.53**
+     - **2.16/1.54**
+     - **2.15/1.53**
+     - **2.03/2.08**
+     - **2.06/1.72**
+     - **2.16/1.70**
+     - **2.19/1.49**
+     - **2.06/1.46**
+     - **2.94/1.47**
+     - **2.60/1.51**
+   * - 45
+     - **2.09/1.78**
+     - 1.95/1.78
+     - 2.00/1.78
+     - **1.80/2.30**
+     - 1.86/1.98
+     - 1.94/1.94
+     - 1.99/1.73
+     - 1.86/1.68
+     - **2.86/1.74**
+     - **2.46/1.71**
+
+Landings where a row or column crosses an edge, the worst of each crossing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Crossing
+     - Landings
+     - Worst (ox, oy)
+     - VDD/VSS (%)
+     - Worst place
+   * - MX
+     - VDD column off the east die edge (x = 187.390)
+     - 10
+     - (37.39, 25)
+     - **3.84/1.72**
+     - VDD: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - MX
+     - VDD column off the west die edge (x = -0.010)
+     - 10
+     - (49.99, 10)
+     - **1.75/3.42**
+     - VSS: filler (109.08, 10.26)
+   * - MX
+     - VDD column on the east die edge (x = 187.380)
+     - 10
+     - (37.38, 10)
+     - **1.46/3.43**
+     - VSS: filler (109.08, 10.26)
+   * - MX
+     - VDD row off the north strap end (y = 124.219)
+     - 10
+     - (15, 2.141)
+     - **1.88/3.33**
+     - VSS: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - MX
+     - VDD row off the south strap end (y = 2.141)
+     - 10
+     - (40, 24.219)
+     - **3.40/1.66**
+     - VDD: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - MX
+     - VDD row on the north strap end (y = 124.209)
+     - 10
+     - (15, 2.151)
+     - **1.70/3.32**
+     - VSS: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - MX
+     - VDD row on the south strap end (y = 2.151)
+     - 10
+     - (40, 24.209)
+     - **2.73/1.66**
+     - VDD: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - MX
+     - VSS column off the east die edge (x = 187.390)
+     - 10
+     - (12.39, 10)
+     - **1.55/4.24**
+     - VSS: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - MX
+     - VSS column off the west die edge (x = -0.010)
+     - 10
+     - (24.99, 10)
+     - **1.65/3.76**
+     - VSS: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - MX
+     - VSS column on the east die edge (x = 187.380)
+     - 10
+     - (12.38, 10)
+     - **1.55/3.42**
+     - VSS: filler (109.08, 10.26)
+   * - MX
+     - VSS row off the north strap end (y = 124.219)
+     - 10
+     - (40, 27.141)
+     - **3.18/2.14**
+     - VDD: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - MX
+     - VSS row off the south strap end (y = 2.141)
+     - 10
+     - (15, 49.219)
+     - **2.35/3.37**
+     - VSS: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - MX
+     - VSS row on the north strap end (y = 124.209)
+     - 10
+     - (40, 27.151)
+     - **3.18/2.05**
+     - VDD: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - MX
+     - VSS row on the south strap end (y = 2.151)
+     - 10
+     - (40, 49.209)
+     - **3.00/1.56**
+     - VDD: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - R0
+     - VDD column off the east die edge (x = 187.390)
+     - 10
+     - (37.39, 45)
+     - **3.82/1.61**
+     - VDD: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - R0
+     - VDD column off the west die edge (x = -0.010)
+     - 10
+     - (49.99, 45)
+     - **3.35/1.59**
+     - VDD: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - R0
+     - VDD column on the east die edge (x = 187.380)
+     - 10
+     - (37.38, 45)
+     - **3.02/1.61**
+     - VDD: filler (109.11, 9.99)
+   * - R0
+     - VDD row off the north strap end (y = 124.219)
+     - 10
+     - (15, 24.219)
+     - **1.88/3.33**
+     - VSS: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - R0
+     - VDD row off the south strap end (y = 2.141)
+     - 10
+     - (40, 2.141)
+     - **3.40/1.66**
+     - VDD: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - R0
+     - VDD row on the north strap end (y = 124.209)
+     - 10
+     - (15, 24.209)
+     - **1.70/3.32**
+     - VSS: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - R0
+     - VDD row on the south strap end (y = 2.151)
+     - 10
+     - (40, 2.151)
+     - **2.73/1.66**
+     - VDD: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - R0
+     - VSS column off the east die edge (x = 187.390)
+     - 10
+     - (12.39, 5)
+     - **1.56/3.51**
+     - VSS: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - R0
+     - VSS column off the west die edge (x = -0.010)
+     - 10
+     - (24.99, 45)
+     - **3.06/1.76**
+     - VDD: filler (109.11, 9.99)
+   * - R0
+     - VSS column on the east die edge (x = 187.380)
+     - 10
+     - (12.38, 45)
+     - **3.08/1.61**
+     - VDD: filler (109.11, 9.99)
+   * - R0
+     - VSS row off the north strap end (y = 124.219)
+     - 10
+     - (40, 49.219)
+     - **3.18/2.14**
+     - VDD: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - R0
+     - VSS row off the south strap end (y = 2.141)
+     - 10
+     - (15, 27.141)
+     - **2.35/3.37**
+     - VSS: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - R0
+     - VSS row on the north strap end (y = 124.209)
+     - 10
+     - (40, 49.209)
+     - **3.18/2.05**
+     - VDD: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - R0
+     - VSS row on the south strap end (y = 2.151)
+     - 10
+     - (40, 27.151)
+     - **3.00/1.56**
+     - VDD: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+
+Worst landings by orientation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Landings
+     - Above 2.0%
+     - Above 3.0%
+     - Worst (ox, oy)
+     - VDD/VSS (%)
+     - Worst place
+   * - R0
+     - 240
+     - 221
+     - 39
+     - (37.39, 45)
+     - **3.82/1.61**
+     - VDD: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+   * - MX
+     - 240
+     - 229
+     - 59
+     - (12.39, 10)
+     - **1.55/4.24**
+     - VSS: u_energy.g_bank[3].u_copy_b.u_macro (181.03, 16.08)
+
+Only 19 of the 240 R0 landings and 11 of the 240 MX landings stay within the
+share on both rails (11 and 6 of the 100 on the 5 um grid), and the worst read 3.82% (R0) and 4.24%
+(MX), both at copy B of bank 3 on the east edge, where a column of a rail
+falls off the die.
+
+**How steeply the drop moves with y.** The 5 um grid hides a fine structure,
+so ``make fast-grid-scan`` judged R0 and MX at ox = 6.5 um every 0.5 um of y,
+over the offsets at which VDD has two rows and VSS three (sign-off's window,
+table written by ``scripts/ir_table.py``):
+
+Listed landings, VDD/VSS drop in percent, in bold above 2.0%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ox (um)
+     - oy (um)
+     - R0 VDD/VSS (%)
+     - MX VDD/VSS (%)
+   * - 6.5
+     - 27.25
+     - **2.13/1.62**
+     - **2.57/2.07**
+   * - 6.5
+     - 27.75
+     - **2.13/1.61**
+     - **2.61/2.27**
+   * - 6.5
+     - 28.25
+     - 1.75/1.79
+     - **2.61/2.52**
+   * - 6.5
+     - 28.75
+     - 1.73/1.75
+     - **2.46/1.64**
+   * - 6.5
+     - 29.25
+     - 1.71/1.69
+     - **2.48/1.67**
+   * - 6.5
+     - 29.75
+     - 1.70/1.74
+     - **2.50/1.69**
+   * - 6.5
+     - 30.25
+     - **1.72/2.08**
+     - **2.86/1.70**
+   * - 6.5
+     - 30.75
+     - 1.91/1.95
+     - **2.86/1.60**
+   * - 6.5
+     - 31.25
+     - 1.83/1.99
+     - **3.11/1.61**
+   * - 6.5
+     - 31.75
+     - 1.83/1.79
+     - **3.41/1.65**
+   * - 6.5
+     - 32.25
+     - 1.75/1.58
+     - **2.33/2.02**
+   * - 6.5
+     - 32.75
+     - **2.83/1.57**
+     - **2.29/1.92**
+   * - 6.5
+     - 33.25
+     - **2.59/1.55**
+     - **2.37/2.11**
+   * - 6.5
+     - 33.75
+     - **2.35/1.53**
+     - **2.39/2.12**
+   * - 6.5
+     - 34.25
+     - 2.00/1.63
+     - **2.20/1.60**
+   * - 6.5
+     - 34.75
+     - 1.99/1.64
+     - **2.21/1.65**
+   * - 6.5
+     - 35.25
+     - 1.96/1.62
+     - **2.23/1.59**
+   * - 6.5
+     - 35.75
+     - 1.96/1.58
+     - **2.31/1.63**
+   * - 6.5
+     - 36.25
+     - **2.13/2.04**
+     - **2.31/1.55**
+   * - 6.5
+     - 36.75
+     - **2.12/2.03**
+     - **2.68/1.55**
+   * - 6.5
+     - 37.25
+     - **2.05/1.86**
+     - **2.92/1.57**
+   * - 6.5
+     - 37.75
+     - **2.07/1.90**
+     - **2.96/1.58**
+   * - 6.5
+     - 38.25
+     - **3.13/1.61**
+     - **3.11/1.64**
+   * - 6.5
+     - 38.75
+     - **2.92/1.58**
+     - **2.04/1.94**
+   * - 6.5
+     - 39.25
+     - **2.62/1.56**
+     - **2.08/1.86**
+   * - 6.5
+     - 39.75
+     - **2.62/1.56**
+     - **2.11/2.03**
+   * - 6.5
+     - 40.25
+     - **2.25/1.66**
+     - **2.12/2.23**
+   * - 6.5
+     - 40.75
+     - **2.24/1.65**
+     - 1.96/1.57
+   * - 6.5
+     - 41.25
+     - **2.21/1.61**
+     - 1.98/1.61
+   * - 6.5
+     - 41.75
+     - **2.21/1.68**
+     - **2.00/1.64**
+   * - 6.5
+     - 42.25
+     - **2.23/2.27**
+     - **2.35/1.65**
+   * - 6.5
+     - 42.75
+     - **2.39/2.11**
+     - **2.35/1.54**
+   * - 6.5
+     - 43.25
+     - **2.33/2.17**
+     - **2.60/1.55**
+   * - 6.5
+     - 43.75
+     - **2.33/1.92**
+     - **2.87/1.59**
+   * - 6.5
+     - 44.25
+     - **2.27/1.64**
+     - 1.82/1.89
+   * - 6.5
+     - 44.75
+     - **3.36/1.63**
+     - 1.79/1.79
+   * - 6.5
+     - 45.25
+     - **3.10/1.61**
+     - 1.88/1.94
+   * - 6.5
+     - 45.75
+     - **2.86/1.60**
+     - 1.92/1.96
+   * - 6.5
+     - 46.25
+     - **2.49/1.68**
+     - 1.70/1.67
+   * - 6.5
+     - 46.75
+     - **2.49/1.69**
+     - 1.70/1.72
+   * - 6.5
+     - 47.25
+     - **2.47/1.69**
+     - 1.72/1.68
+   * - 6.5
+     - 47.75
+     - **2.46/1.64**
+     - 1.84/1.75
+   * - 6.5
+     - 48.25
+     - **2.62/2.30**
+     - 1.81/1.61
+   * - 6.5
+     - 48.75
+     - **2.62/2.27**
+     - **2.13/1.62**
+   * - 6.5
+     - 49.25
+     - **2.54/2.16**
+     - **2.44/2.87**
+
+
+Neighbouring values 0.5 um apart differ by up to 1.06% (VDD, R0 from 37.75 to
+38.25 um). The M8 straps of each rail stand 6 um apart, 2 um wide, and the
+points are 2 x 2 um, so a point lies over an M8 strap of its rail at some
+values of y and not at others; that this sets the steps is likely, but it
+was not traced. R0 is good from 28.25 to 29.75 um, and MX from 46.25 to
+47.25 um. These are the same rows in the block's own coordinates, since MX
+maps oy onto 126.36 - oy modulo 50. One offset for both orientations cannot
+hit both bands: the offsets that MX maps onto themselves, 13.18 and 38.18
+um, read up to 3.19% on VDD (VDD with two rows) and 2.35% on VSS (VSS with
+two rows) in a first trial of each.
+
+**Candidates.** The rule therefore gives MX copies an offset of their own,
+chosen so that both orientations see the same points. Four candidates were
+judged at 11 values of y across the placement step, under both windows
+(one-off runs of ``scripts/ir_sweep.py --rule --rule-mx``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset (ox, oy), R0; MX at (ox, 126.36 - oy - 50)
+     - Sign-off's window, worst VDD/VSS (%)
+     - Project's window, worst VDD/VSS (%)
+   * - (6.5, 29.0)
+     - 1.737/1.751
+     - 1.814/1.826
+   * - (6.5, 29.25)
+     - 1.724/1.693
+     - 1.804/1.768
+   * - (12, 29.0)
+     - 1.676/1.727
+     - 1.775/1.798
+   * - (12, 29.25), chosen
+     - 1.665/1.668
+     - 1.765/1.739
+
+At ox = 12 the columns of VDD fall on the straps at 12.16, 60.16, 114.16 and
+162.16 um and those of VSS at 39.16, 87.16, 135.16 and 183.16 um, closer to
+the channels of banks 1 and 2 where both worst places lie. The price is the
+east VSS column, which stands 0.33 to 0.43 um inside the die edge over the
+placement step. One step further east it falls off, and VSS reads 2.56 to
+2.58% near these rows (sweep, R0 at (12.39, 30) and MX at (12.39, 45)).
+
+**The rule, judged densely.** ``make fast-grid-rule`` and ``make
+fast-grid-rule-own`` judged the chosen offsets at 55 values of y across the
+placement step, 0.01 um apart, in both orientations, with ``--limit 2.0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - oy of R0 (um)
+     - Sign-off's window, VDD/VSS (%)
+     - Project's window, VDD/VSS (%)
+   * - 28.98
+     - 1.665/1.656
+     - 1.765/1.726
+   * - 29.10
+     - 1.665/1.655
+     - 1.765/1.725
+   * - 29.16
+     - 1.642/1.667
+     - 1.740/1.738
+   * - 29.28
+     - 1.645/1.666
+     - 1.743/1.736
+   * - 29.40
+     - 1.616/1.633
+     - 1.712/1.701
+   * - 29.52
+     - 1.641/1.633
+     - 1.739/1.701
+
+MX at 126.36 - oy - 50 gives the same points and the same figures. The worst
+allowed landing reads 1.665% on VDD (R0 at 29.15 um, MX at 47.21 um) and
+1.669% on VSS (R0 at 29.18 um, MX at 47.18 um) under sign-off's window, and
+1.765% and 1.740% under the project's. Neighbouring values 0.01 um apart
+differ by at most 0.033%, and every x within the step gives the same straps.
+So the drop was computed densely across the step, and the worst figure keeps
+0.235% to the share under the project's window, more than release 1.2's
+largest step of 0.17% as well. The worst places are M1 rails among the cells
+in the channels of bank 2 ((141.6, 27.3) um, VDD) and bank 1 ((109.1, 10.3)
+um, VSS), between each bank's two memories.
+
+No grid change was needed, so the grid and the layout stay those of the
+second sign-off run, and releases 1.0 to 1.2 keep theirs. The split of the
+drop by layer group was not made.
+
+``signoff/ncal_fast.toml`` now feeds each rail at its worst allowed landing.
+``make fast-grid-sources`` checks that it does, and ``make
+fast-grid-sources-failure`` shows the check failing on release 1.2's points.
+``make fast-grid-rule-failure`` judges release 1.2's rule on the grade, and
+the rule's check fails as it must. ``make fast-grid-sweep-failure`` feeds the
+sweep a power table without one memory, and it fails with that message.
+
+Third whole sign-off run
+------------------------
+
+``signoff run signoff/ncal_fast.toml --record -j 7`` ran on the layout of the
+second run, fed at the rule's worst allowed landing, in 28 minutes beside the
+sweep of the project's window. It gave **SIGNOFF PASS** with 28 checks, and
+every recorded figure equalled the second run's, so ``runs/signoff.csv`` did
+not change. Excerpt (``build/fast/signoff3``):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 458 s
+   PASS  ir           2 of 2 items passed, 1108 s
+     drop/VDD 1.6654 % (at most 3), 11.7 mV at clkbuf_4_18__f__0059_ (141.696, 27.27)
+     drop/VSS 1.6686 % (at most 3), 11.7 mV at clkbuf_leaf_155__0059_ (109.188, 10.26)
+   PASS  goals        3 of 3 items passed, 0 s
+     bench_samples_per_cycle 4 (at least 4)
+     die_area_um2 23677 (at most 23678)
+     ir_drop_pct 1.6686 (at most 2)
+   SIGNOFF PASS ncal_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The drop equals the rule's worst figures of ``make fast-grid-rule`` (1.665%
+and 1.669%) at the same points. The worst places are clock buffers in the
+channels of bank 2 and bank 1, next to the cells that the sweep names. The
+pending row of the grade is removed.
+
+Worst paths by mode and corner (sign-off ``slack``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, SS
+     - +23.1 ps, ``u_filter_bank.word[48]`` to the frame window's
+       ``product[3][26]``
+     - +9.0 ps, ``scan_in[9]`` to ``u_stg1_reset.release_q[1]``
+   * - func, TT
+     - +208.2 ps, ``scan_in[4]`` to ``u_energy.p2_entry[0][7]``
+     - +7.4 ps, the same
+   * - func, FF
+     - +229.8 ps, ``stg1_data[8]`` to ``u_stg1_capture.q[8]``
+     - +4.2 ps, the same
+   * - shift, SS
+     - +2,683.5 ps, ``reg_req`` to ``u_reg_port.req_toggle``
+     - +9.0 ps, the same
+   * - shift, TT
+     - +2,769.8 ps, the same
+     - +7.4 ps, the same
+   * - shift, FF
+     - +2,817.2 ps, ``reg_req`` to ``u_reg_port.req_address[1]``
+     - +4.2 ps, the same
+
+Hand-off views
+--------------
+
+``make fast-handoff`` wrote the grade's views from ``build/fast/eco`` in 4
+minutes, each timing view and SDC in a session of its own with one corner
+loaded, and every check passed:
+
+.. code-block:: text
+
+   func_SS sdc_compare: PASS worst difference +0.000 ps at setup to_ports (tolerance 0 ps, 6 figures)
+   func_FF sdc_compare: PASS worst difference +0.000 ps at setup to_ports (tolerance 0 ps, 6 figures)
+   func_SS boundary_compare: PASS worst difference -0.660 ps at dec_data[45] to setup (tolerance 2 ps, 326 figures)
+   func_FF boundary_compare: PASS worst difference -0.430 ps at dec_data[16] to setup (tolerance 2 ps, 326 figures)
+   func_TT boundary_compare: PASS worst difference -0.530 ps at dec_data[11] to setup (tolerance 2 ps, 326 figures)
+   shift_SS boundary_compare: PASS worst difference -0.660 ps at dec_data[45] to setup (tolerance 2 ps, 326 figures)
+   shift_FF boundary_compare: PASS worst difference -0.430 ps at dec_data[24] to setup (tolerance 2 ps, 326 figures)
+   lef_check: PASS 0 faults, pins and obstructions of build/fast/handoff/ncal.lef against build/fast/eco.def
+
+The constraints of func at TT and of shift at SS and FF compared equal as
+well. The SDC time the functional clocks at 769.231 ps and shift at 5 ns.
+``make fast-handoff-failures`` then showed each check failing on its bad
+input: the FF abstract timed at SS (boundary), the FF constraints timed at SS
+(``sdc_compare: FAIL worst difference +15.591 ps at hold to_ports``), a LEF
+with ``dec_valid`` moved by 1 um, a LEF without its M3 obstructions, a chain
+report with a wrong length and a folder without the checks' logs.
+
+Release run
+-----------
+
+The release run of all four configurations from a clean clone is not
+recorded yet.
