@@ -1100,7 +1100,10 @@ keep their edges and order, with each forwarded clock in the middle of its
 lanes, and the memories keep their arrangement along the south edge (section
 Floorplan). A new outline meets the chip's bump grid at new landings, so the
 grade takes a landing rule of its own, set from a landing sweep of its
-layout. The outline is frozen at the grade's RTL freeze.
+layout. The outline is frozen at the grade's RTL freeze. The grade's rule
+gives R0 and MX copies offsets of their own, so that both see the same supply
+points in the block's own coordinates (integration notes, section *Landing
+rule of the grade*).
 
 The grade's RTL is frozen as release 1.1's RTL, with no patch of the grade's
 own, since the trial met the period without one (run record *The 1.3 GHz

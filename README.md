@@ -54,11 +54,14 @@ rule with the configuration of `bcdc8ad` on the layout of `40f7c10` (`runs/fast-
 
 ## Status
 
-Closed: releases 1.0 and 1.2, and release 1.3, the 1.3 GHz grade, at its own
-landing rule with its views. Release 1.3's release run from a clean clone is not recorded yet. Release 1.1 signs off every
-check but stays open as a whole: its calibration target is a listed miss
-(`signoff/pending`, row `calibration_target`). The history of each release's
-status is in the release record (`runs/release-1.3.rst`).
+Signed off, each with SIGNOFF PASS: release 1.0 (`ncal`), 1.1
+(`ncal_basis`), 1.2 (`ncal_grid`) and 1.3 (`ncal_fast`, the 1.3 GHz grade at
+its own landing rule, with its views). Release 1.3's release run from a clean
+clone is not recorded yet. Releases 1.1 to 1.3 share release 1.1's
+calibration search, whose calibration target on the model is a listed miss
+(`signoff/pending`, row `calibration_target`), so they are not closed as a
+whole. The history of each release's status is in the release record
+(`runs/release-1.3.rst`).
 
 Open and listed:
 
