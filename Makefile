@@ -254,7 +254,10 @@ check-failures: $(CHECKS)/rtl_cells.f
 # the whole sign-off of every release: every result rebuilt, the sign-off command, then the project's checks
 # (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, --release applies the release bars).
 # Releases 1.1 and 1.2 start from release 1.0's layout, so they follow it in one lane; release 1.3 has its
-# own synthesis and runs in a second lane beside them. Each lane's output is printed when it ends.
+# own synthesis and runs in a second lane beside them. Each lane's output is printed when it ends. Two whole
+# sign-off runs side by side at -j 7 ran this 47 GB machine out of memory, so the lanes take turns for the
+# sign-off command and run their other steps side by side.
+SIGNOFF_ONE = mkdir -p build && flock build/.signoff.lock signoff run
 .PHONY: signoff signoff-lane-1.0 signoff-lane-1.3 signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 signoff:
 	@$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-lane-1.0 signoff-lane-1.3
@@ -275,7 +278,7 @@ signoff-lane-1.3:
 
 signoff-1.0: gds
 	@status=0; \
-	signoff run signoff/ncal.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_ONE) signoff/ncal.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory check-failures || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
@@ -284,7 +287,7 @@ signoff-1.0: gds
 
 signoff-1.1: basis
 	@status=0; \
-	signoff run signoff/ncal_basis.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_ONE) signoff/ncal_basis.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory basis-equivalence-final || status=1; \
 	$(MAKE) --no-print-directory basis-checks || status=1; \
 	$(MAKE) --no-print-directory basis-check-failures || status=1; \
@@ -296,7 +299,7 @@ signoff-1.1: basis
 # worst landing that the rule allows. The release 1.1 targets above build and check the layout.
 signoff-1.2: basis
 	@status=0; \
-	signoff run signoff/ncal_grid.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_ONE) signoff/ncal_grid.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory grid-rule || status=1; \
 	$(MAKE) --no-print-directory grid-sources || status=1; \
 	$(MAKE) --no-print-directory grid-sweep-failure || status=1; \
@@ -306,7 +309,7 @@ signoff-1.2: basis
 # Release 1.3, the 1.3 GHz grade, from its own synthesis, fed at the worst landing of its own rule.
 signoff-1.3: fast-gds
 	@status=0; \
-	signoff run signoff/ncal_fast.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_ONE) signoff/ncal_fast.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory fast-equivalence || status=1; \
 	$(MAKE) --no-print-directory fast-checks || status=1; \
 	$(MAKE) --no-print-directory fast-check-failures || status=1; \

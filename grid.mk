@@ -16,8 +16,9 @@ GRID_CONFIG ?= signoff/ncal_grid.toml
 GRID_OTHER_CONFIG ?= signoff/ncal_basis.toml
 # each macro's power added to the table, in mW (the specification's figure for the release)
 GRID_MACRO_MW ?= 2.5
-# Each analysis runs in one thread, so the figures do not depend on the number of sessions.
-GRID_WORKERS ?= 12
+# Each analysis runs in one thread, so the figures do not depend on the number of sessions. Each session
+# holds about 1.8 GB, and make signoff runs them beside a sign-off run.
+GRID_WORKERS ?= 6
 # The rule: offset (x, y) in um of the chip's VDD bump grid from the copy's lower left corner, modulo 50 um,
 # and the chip's placement step in x and y within which a copy meets it.
 GRID_RULE ?= 6.5 36.965

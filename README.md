@@ -112,7 +112,7 @@ The steps of release 1.3 run in a second lane beside the others.
 | `make basis-path-trace` | release 1.1: both releases' worst setup paths compared stage by stage |
 | `make basis-handoff`, `make basis-handoff-failures` | release 1.1: the views for chip integration in `build/basis/handoff`, and their failures |
 | `make basis-wires` | release 1.1: wire length by net against release 1.0's layout |
-| `make grid-sweep` | release 1.2: static drop of both rails at every landing of the chip's bump grid over one 50 um cell, R0 and MX, with sign-off's power and solver (about 50 minutes on 12 sessions) |
+| `make grid-sweep` | release 1.2: static drop of both rails at every landing of the chip's bump grid over one 50 um cell, R0 and MX, with sign-off's power and solver (about 50 minutes with `GRID_WORKERS=12`; the default is 6 sessions) |
 | `make grid-rule`, `make grid-sources` | release 1.2: the drop at every landing that the rule allows, and the check that `signoff/ncal_grid.toml` feeds each rail at its worst |
 | `make grid-sweep-failure`, `make grid-sources-failure`, `make grid-goal-failure` | release 1.2: the sweep on a power table without a macro, the point check on release 1.1's points, and the 2.0% goal at release 1.1's landing, each failing as it must |
 | `make grid-sweep-own` | release 1.2: the sweep with the project's own workload window, to show how far the figures move |
