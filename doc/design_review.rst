@@ -427,5 +427,7 @@ the bench by working concrete cases through it by reading and arithmetic.
        1.740% under the project's; no grid change was needed), and the third
        whole ``ncal_fast`` sign-off run at the rule's worst landing (run
        record *The 1.3 GHz grade*, sections *Landing sweep and rule* and
-       *Third whole sign-off run*). The full sweep under the project's
-       window (``make fast-grid-sweep-own``) is reported there
+       *Third whole sign-off run*), and the release run of ``1591a05``. The
+       full sweep under the project's window (``make fast-grid-sweep-own``)
+       did not finish: its rule was judged in full, but the sweep over the
+       whole 50 um cell stopped at 578 of 720 analyses

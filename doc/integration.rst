@@ -93,8 +93,9 @@ Landing rule of the grade
 Release 1.2's rule does not hold the grade: at its offset the grade reads
 2.08% on VDD. The grade's rule comes from the same sweep on the grade's
 routed layout, with the grade's power and 2.71 mW a macro, under sign-off's
-workload window and under the project's own (run record *The 1.3 GHz grade*,
-section *Landing sweep and rule*).
+workload window, and the rule is judged under that window and under the
+project's own (run record *The 1.3 GHz grade*, section *Landing sweep and
+rule*).
 
 **Rule.** In the chip's coordinates, measured from the lower left corner of
 the copy's outline, the chip's VDD bumps lie at

@@ -411,7 +411,15 @@ y = 2.151 to 124.209 um), its power and 2.71 mW added to each memory.
   fast-grid-rule-own`` take it from the workload window of ``make
   fast-checks`` with the layout's own parasitics, 92.99 mW in all.
 
-The sweep with sign-off's window took about 55 minutes on 12 sessions. At release
+The sweep with sign-off's window took about 55 minutes on 12 sessions. The
+same sweep under the project's window did not finish. A first run was ended
+by the machine running out of memory beside the first attempt of the release
+run, a second at 4 sessions was too slow and was stopped, and a third at 8
+sessions and low priority beside the release run reached 578 of its 720
+analyses before it was stopped to land the work. So under the project's
+window only the rule and its candidates were judged (below), and the
+sweep's other landings under that window are not known; release 1.2 found
+the two windows about 10% apart over its whole sweep. At release
 1.2's offset the grade reads 2.08% on VDD, as in the second sign-off run, and
 at release 1.1's (25, 25) 1.83% on VDD and 2.90% on VSS. The tables below are
 written by ``scripts/ir_table.py`` from ``build/fast/grid/sweep/landings.csv``
@@ -884,7 +892,8 @@ share on both rails (11 and 6 of the 100 on the 5 um grid), and the worst read 3
 falls off the die.
 
 **How steeply the drop moves with y.** The 5 um grid hides a fine structure,
-so ``make fast-grid-scan`` judged R0 and MX at ox = 6.5 um every 0.5 um of y,
+so a one-off run with the arguments that ``make fast-grid-scan`` now gives
+judged R0 and MX at ox = 6.5 um every 0.5 um of y,
 over the offsets at which VDD has two rows and VSS three (sign-off's window,
 table written by ``scripts/ir_table.py``):
 
@@ -1255,5 +1264,48 @@ report with a wrong length and a folder without the checks' logs.
 Release run
 -----------
 
-The release run of all four configurations from a clean clone is not
-recorded yet.
+``make signoff SIGNOFF_FLAGS="--release -j 7"`` ran in a clean clone of
+``1591a05`` with an empty build folder, an empty HOME and the specification's
+lock beside it, and ended with make exit 0 after 125 minutes. Releases 1.0 to
+1.2 ran in one lane and release 1.3 in a second, taking turns for the
+sign-off command. All four configurations gave **SIGNOFF PASS** under the
+release bars, each with ``record`` 20 of 20, so every recorded figure came out
+as before:
+
+.. code-block:: text
+
+   SIGNOFF PASS ncal: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ncal_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ncal_basis: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ncal_grid: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff: release 1.3 passed
+   signoff: releases 1.0 to 1.2 passed
+
+In ``ncal_fast`` the drop was 1.6654% on VDD and 1.6686% on VSS, setup +23.1
+ps and hold +4.2 ps, as in the third whole sign-off run. The grade's part of
+the target rebuilt its synthesis and layout from the RTL, proved the placed
+and routed netlists equal to the RTL, ran its checks (lane skew 11.0 and
+7.2 ps, idle 5.2%, 12 chains, latency 8 and four-state clean on RTL,
+synthesized and routed netlists), its failure checks, its hand-off views with
+their checks and failures, and its rule under both windows with the same
+figures as above (``ir_sweep: rule: both rails at most 2.0% at every landing
+of the rule``). The point check found ``ncal_fast`` fed at the rule's worst
+landing, and each failure check failed as it must, among them release 1.2's
+rule on the grade (``ir_sweep: FAIL rule: VDD reads 2.919% at MX (6.446,
+37.235), above the share of 2.0%``). Release 1.2's own rule, judged again with
+the new share check, passed at 1.711% and 1.575%.
+
+A first attempt of the same target, on ``bcdc8ad`` with both sign-off runs
+side by side, and with the project's sweep and a check of the rule running
+beside them, ran the machine's 47 GB out of memory. The kernel ended both
+sign-off runs, so that attempt was stopped and counts for nothing. From
+``1591a05`` the lanes take turns for the sign-off command, and the drop
+analyses default to six sessions. The release run above peaked at about
+34 GB in use.
+
+CI (``.ci/run``, which runs ``make ci``) passed in a fresh clone of
+``bcdc8ad`` with an empty HOME: ``ci: 12 passed, 0 failed`` in 27 minutes,
+with the first attempt of the release run sharing the machine. Later commits
+change only the ``signoff`` target, the default number of drop sessions and
+the docs, none of which CI runs. CI was not run again on a quiet machine, so
+its time alone, 15 minutes at ``e57d632``, was not measured again.

@@ -42,5 +42,48 @@ views were written and checked (run record *The 1.3 GHz grade*,
 Release run
 -----------
 
-The release run of all four configurations from a clean clone is not
-recorded yet.
+``make signoff SIGNOFF_FLAGS="--release -j 7"`` ran in a clean clone of
+``1591a05`` with an empty build folder, an empty HOME and the specification's
+lock beside it, and ended with make exit 0 after 125 minutes. Releases 1.0 to
+1.2 ran in one lane and release 1.3 in a second, taking turns for the
+sign-off command. All four configurations gave **SIGNOFF PASS** under the
+release bars, each with ``record`` 20 of 20, so every recorded figure came out
+as before:
+
+.. code-block:: text
+
+   SIGNOFF PASS ncal: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ncal_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ncal_basis: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ncal_grid: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff: release 1.3 passed
+   signoff: releases 1.0 to 1.2 passed
+
+In ``ncal_fast`` the drop was 1.6654% on VDD and 1.6686% on VSS, setup +23.1
+ps and hold +4.2 ps, as in the third whole sign-off run. The grade's part of
+the target rebuilt its synthesis and layout from the RTL, proved the placed
+and routed netlists equal to the RTL, ran its checks (lane skew 11.0 and
+7.2 ps, idle 5.2%, 12 chains, latency 8 and four-state clean on RTL,
+synthesized and routed netlists), its failure checks, its hand-off views with
+their checks and failures, and its rule under both windows with the same
+figures as above (``ir_sweep: rule: both rails at most 2.0% at every landing
+of the rule``). The point check found ``ncal_fast`` fed at the rule's worst
+landing, and each failure check failed as it must, among them release 1.2's
+rule on the grade (``ir_sweep: FAIL rule: VDD reads 2.919% at MX (6.446,
+37.235), above the share of 2.0%``). Release 1.2's own rule, judged again with
+the new share check, passed at 1.711% and 1.575%.
+
+A first attempt of the same target, on ``bcdc8ad`` with both sign-off runs
+side by side, and with the project's sweep and a check of the rule running
+beside them, ran the machine's 47 GB out of memory. The kernel ended both
+sign-off runs, so that attempt was stopped and counts for nothing. From
+``1591a05`` the lanes take turns for the sign-off command, and the drop
+analyses default to six sessions. The release run above peaked at about
+34 GB in use.
+
+CI (``.ci/run``, which runs ``make ci``) passed in a fresh clone of
+``bcdc8ad`` with an empty HOME: ``ci: 12 passed, 0 failed`` in 27 minutes,
+with the first attempt of the release run sharing the machine. Later commits
+change only the ``signoff`` target, the default number of drop sessions and
+the docs, none of which CI runs. CI was not run again on a quiet machine, so
+its time alone, 15 minutes at ``e57d632``, was not measured again.

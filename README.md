@@ -47,17 +47,19 @@ each release's views and landing rule, `doc/integration.rst`.
 | Coverage, lines and branches | 90% | 99.4%, 98.6% | 99.5%, 98.6% | 99.5%, 98.6% | sign-off `coverage` |
 | Calibration target on the model | below the nominal taps | missed | listed miss (gain errors up to +4.4 dB) | release 1.1's function | `runs/calibration-third.rst` |
 
-Releases 1.0 to 1.2: the release run of `e2a1b84` (`runs/landing-sweep.rst`,
-`runs/release-1.1.rst`). Release 1.3: the third whole `ncal_fast` sign-off
-run, `signoff run signoff/ncal_fast.toml --record`, and the grade's checks and
-rule with the configuration of `bcdc8ad` on the layout of `40f7c10` (`runs/fast-grade.rst`).
+Every figure but the calibration row comes from the release run of `1591a05` (`make signoff
+SIGNOFF_FLAGS="--release -j 7"` in a clean clone, `runs/release-1.3.rst`),
+which reproduced each configuration's recorded figures; release 1.3's equal
+those of its third whole sign-off run (`runs/fast-grade.rst`).
 
 ## Status
 
 Signed off, each with SIGNOFF PASS: release 1.0 (`ncal`), 1.1
 (`ncal_basis`), 1.2 (`ncal_grid`) and 1.3 (`ncal_fast`, the 1.3 GHz grade at
-its own landing rule, with its views). Release 1.3's release run from a clean
-clone is not recorded yet. Releases 1.1 to 1.3 share release 1.1's
+its own landing rule, with its views). The release run of `1591a05`, in a clean clone with an
+empty build folder and HOME, gave SIGNOFF PASS for all four with `record`
+matching, and every check, failure check, proof, hand-off and rule figure
+passed (make exit 0, 125 minutes). Releases 1.1 to 1.3 share release 1.1's
 calibration search, whose calibration target on the model is a listed miss
 (`signoff/pending`, row `calibration_target`), so they are not closed as a
 whole. The history of each release's status is in the release record
@@ -68,6 +70,7 @@ Open and listed:
 - Calibration target of release 1.1, missed after three attempts (run record *Calibration along three directions*).
 - Memory power, paths and drop are estimates on a typical-only view; the drop moves with the workload window (up to 0.10% at the grade's rule) and steeply with the landing in y, so a copy must keep to its release's rule (integration notes, *Landing rule*, *Landing rule of the grade*).
 - Thin margins: setup +23.1 ps and hold +4.2 ps (`scan_in[9]`, FF) in release 1.3; hold +3.6 ps in releases 1.0 to 1.2.
+- The grade's full landing sweep under the project's own workload window did not finish (578 of 720 analyses); its rule was judged in full under both windows (run record *The 1.3 GHz grade*).
 - The grade's east VSS bump column stands 0.33 to 0.43 um inside the die edge under its rule; a copy 0.4 um further east reads 2.56% on VSS.
 - DRC ran on 50 of the die's 247 windows; the views were not checked in a flat run of a real top (integration notes).
 - FIFO errors in steady state (DR-1) are checked by the bench only; mutant survivors are reasoned unobservable at the ports (run record *Mutants and coverage*).
