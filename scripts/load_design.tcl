@@ -40,7 +40,8 @@ if {[string match *.def $design]} {
 
 set clock_tree_built 1
 set constraint_dir [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
-read_sdc $constraint_dir/func.sdc
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+read_sdc $constraint_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # extracted parasitics of this corner where they exist, else the flow's placement estimate
