@@ -102,10 +102,11 @@ clean:
 # gates, equivalence, the early sign-off run and the floorplan and scan targets;
 # for release 1.1 the function checks of the patched copy and the equivalence of
 # its placed netlist, which starts from release 1.0's routed database; for the
-# 1.3 GHz grade, the same from its own synthesis. The grade's steps run beside
+# 1.3 GHz grade, the same from its own synthesis; for release 1.4 the function
+# checks of its patched copy. The grade's steps and release 1.4's run beside
 # the others, in a second lane, so that CI stays near 20 minutes.
 CI_STEPS = function place check equivalence early basis-function basis-equivalence
-CI_FAST_STEPS = fast-function fast-place fast-check fast-equivalence fast-early
+CI_FAST_STEPS = fast-function fast-place fast-check fast-equivalence fast-early metal-function
 .PHONY: ci ci-lane-main ci-lane-fast $(addprefix ci-,$(CI_STEPS) $(CI_FAST_STEPS))
 ci:
 	@mkdir -p build/ci
@@ -140,6 +141,8 @@ ci-fast-place: fast-place
 ci-fast-check: fast-check
 ci-fast-equivalence: fast-equivalence
 ci-fast-early: fast-early
+ci-metal-function: metal-src
+	signoff run signoff/ncal_metal.toml --only lock,design,bench,mutants,coverage --out build/ci/metal-function
 
 include tools/checks.mk
 include fast.mk
@@ -217,13 +220,14 @@ $(CHECKS)/power/%.power: $(CHECKS)/rtl_cells.f check-always
 # power windows. Run it after the checks.
 OUTLINE_FAULT = $(abspath $(CHECKS))/failures/outline
 PRE_TREE_DEF ?= $(BUILD)/place.def
+OUTLINE_SYNTH ?= $(BUILD)/synth.v
 check-failures: $(CHECKS)/rtl_cells.f
 	@mkdir -p $(CHECKS)/failures
 	rm -rf $(OUTLINE_FAULT) && mkdir -p $(OUTLINE_FAULT)/build
 	cp -r flow constraints $(OUTLINE_FAULT)/
 	sed -i 's/^set die_width .*/set die_width 195.0/' $(OUTLINE_FAULT)/flow/settings.tcl
 	$(if $(GRADE),sed -i 's/^set die_width .*/set die_width 195.0/' $(OUTLINE_FAULT)/flow/settings_$(GRADE).tcl)
-	ln -s $(abspath $(BUILD))/synth.v $(OUTLINE_FAULT)/build/synth.v
+	ln -s $(abspath $(OUTLINE_SYNTH)) $(OUTLINE_FAULT)/build/synth.v
 	cd $(OUTLINE_FAULT) && BUILD_DIR=build $(LAYOUT) -log floorplan.log flow/floorplan.tcl > /dev/null
 	! CHECK_DB=$(OUTLINE_FAULT)/build/floorplan.odb BUILD_DIR=$(OUTLINE_FAULT)/build \
 	    $(LAYOUT) -log $(CHECKS)/failures/outline.log flow/check.tcl > /dev/null
@@ -254,13 +258,22 @@ check-failures: $(CHECKS)/rtl_cells.f
 # the whole sign-off of every release: every result rebuilt, the sign-off command, then the project's checks
 # (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, --release applies the release bars).
 # Releases 1.1 and 1.2 start from release 1.0's layout, so they follow it in one lane; release 1.3 has its
-# own synthesis and runs in a second lane beside them. Each lane's output is printed when it ends. Two whole
-# sign-off runs side by side at -j 7 ran this 47 GB machine out of memory, so the lanes take turns for the
-# sign-off command and run their other steps side by side.
+# own synthesis and runs in a second lane beside them, followed by release 1.4. The layouts that more than
+# one lane reads (releases 1.0, 1.1 and 1.3, and release 1.0's abstract) are built first, in one make.
+# Each lane's output is printed when it ends. Two whole sign-off runs side by side at -j 7 ran this 47 GB
+# machine out of memory, so the lanes take turns for the sign-off command and run their other steps side
+# by side.
 SIGNOFF_ONE = mkdir -p build && flock build/.signoff.lock signoff run
-.PHONY: signoff signoff-lane-1.0 signoff-lane-1.3 signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+.PHONY: signoff signoff-layouts signoff-lane-1.0 signoff-lane-1.3 signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 \
+	signoff-1.4
 signoff:
-	@$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-lane-1.0 signoff-lane-1.3
+	@status=0; \
+	$(MAKE) --no-print-directory -k signoff-layouts || status=1; \
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-lane-1.0 signoff-lane-1.3 || status=1; \
+	exit $$status
+
+signoff-layouts:
+	$(MAKE) --no-print-directory -j2 $(BASIS_BUILD)/basis.gds fast-gds build/ncal/handoff/ncal.lef
 
 signoff-lane-1.0:
 	@status=0; \
@@ -273,7 +286,8 @@ signoff-lane-1.0:
 signoff-lane-1.3:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
-	echo "signoff: release 1.3 $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
+	$(MAKE) --no-print-directory signoff-1.4 || status=1; \
+	echo "signoff: releases 1.3 and 1.4 $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
 signoff-1.0: gds
@@ -323,6 +337,20 @@ signoff-1.3: fast-gds
 	$(MAKE) --no-print-directory fast-grid-sources-failure || status=1; \
 	exit $$status
 
+# Release 1.4, release 1.0's reply mended in metal on release 1.0's routed database, fed at the worst
+# landing of release 1.2's rule on its own layout.
+signoff-1.4: metal
+	@status=0; \
+	$(SIGNOFF_ONE) signoff/ncal_metal.toml $(SIGNOFF_FLAGS) || status=1; \
+	for step in metal-rewiring metal-stop-failure metal-synthesis-equivalence metal-synthesis-equivalence-failure \
+	        metal-reply metal-reply-failure metal-checks metal-check-failures metal-handoff metal-handoff-failures \
+	        metal-mask-layers metal-mask-layers-failure metal-lef-compare metal-lef-compare-failure metal-paths \
+	        metal-grid-rule metal-grid-rule-own metal-grid-sources metal-grid-rule-failure metal-grid-sweep-failure \
+	        metal-grid-sources-failure; do \
+	    $(MAKE) --no-print-directory $$step || status=1; \
+	done; exit $$status
+
 include handoff.mk
 include basis.mk
 include grid.mk
+include metal.mk
