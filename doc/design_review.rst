@@ -431,3 +431,77 @@ the bench by working concrete cases through it by reading and arithmetic.
        full sweep under the project's window (``make fast-grid-sweep-own``)
        did not finish: its rule was judged in full, but the sweep over the
        whole 50 um cell stopped at 578 of 720 analyses
+
+Review of the metal-only reply change
+-------------------------------------
+
+The plan for release 1.4, release 1.0's register reply mended by rewiring
+release 1.0's routed database, was reviewed against the requirements, the
+specification, release 1.0's netlists and the bench by working concrete cases
+through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-37
+     - serious
+     - The shared select ``u_regbank._0856_`` has a seventeenth load, the
+       AND-OR gate of ``ack_toggle``. With both inputs of its NOR2 tied to
+       the reset-gated read condition the select is 1 in reset, so the toggle
+       holds through every link reset. With an odd count of accesses (toggle
+       1), a ``core_rst_n`` pulse alone clears the request toggle, the core
+       half leaves reset first, sees a request and performs the held write
+       again (``WEIGHT5`` reads 0x1234 after the reset, which release 1.0's
+       ``cut_transfer`` case reports). At power-up the toggle stays unknown.
+     - Every load of each net whose function changes is listed, and the
+       change stage stops on any load it does not expect. The toggle's gate
+       trades its terms so that its three-input term takes the link reset
+       (specification, section *Release 1.4: the register reply in metal*),
+       and its next state stays release 1.0's. The change stage checks this by
+       simulation before it moves a pin.
+     - ``rtl`` and ``equiv`` of ``ncal_metal``, ``make
+       metal-synthesis-equivalence``, ``cut_transfer`` in the
+       ``reset_lengths`` run of sign-off's ``gatesim`` on both netlists, and
+       the four-state runs on both netlists in ``make metal-checks``
+   * - DR-38
+     - serious
+     - With release 1.0's supply points against the locked 3%, release 1.4
+       reads 2.62% on VSS and passes while leaving the chip 0.38% of its
+       1.0% share.
+     - Release 1.4 is fed at the worst landing that release 1.2's rule
+       allows, found on its own layout in R0 and MX, with a goal of 2.0% on
+       ``ir_drop_pct``. The integration notes give release 1.4 that rule.
+     - ``make metal-grid-rule`` and ``metal-grid-rule-own`` (both workload
+       windows), ``make metal-grid-sources`` and its failure check, and
+       ``ir`` and ``goals`` of ``ncal_metal``
+   * - DR-39
+     - minor
+     - The expected structure was read from the placed netlist. In the
+       routed database 15 of the 16 reply registers are SDFHx4, their
+       feedback comes through other repair nets and the reset gate is SLVT,
+       so a structure check written from placement stops on the start
+       database.
+     - The change stage reads release 1.0's routed database and matches
+       gates by function and pin, not by drive strength or repair net.
+     - ``make metal`` on release 1.0's database in the release run's clean
+       clone, and ``make metal-stop-failure``, in which the stage stops on
+       the grade's database, whose register bank is release 1.1's
+   * - DR-40
+     - minor
+     - A reply case that reads in any cycle after the reset pin falls tells
+       the releases apart only when the port's first ``reg_clk`` edge comes
+       after release 1.0 has cleared the reply (third ``core_clk`` edge).
+       With the fall at a falling ``reg_clk`` edge, release 1.0 passes such a
+       case in three or four of five phases.
+     - The reply cases place the fall 2.61 to 3.99 ns before the first
+       ``reg_clk`` edge at which the acknowledge is taken, for each reset
+       alone, and check that the acknowledge was taken at that edge.
+     - the reply cases at the end of the ``resets`` run, in sign-off's
+       ``bench`` and ``gatesim`` on both netlists, and ``make
+       metal-reply-failure``, in which they fail on release 1.0's RTL

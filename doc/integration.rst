@@ -12,6 +12,53 @@ Every measured figure below comes from the routed layout of commit
 ``116ae09``, which the fourth whole sign-off run passed, and names the run or
 the file of that layout that it was read from.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.0 with its register reply mended: a read acknowledged
+after ``reg_rst_n`` or ``core_rst_n`` fell returns the register's data where
+release 1.0 can return 0 (interface manual, section *Release 1.4*). Its
+registers, reset values, search and port timing are release 1.0's, so software
+written for release 1.0 runs unchanged and may use the data of a read that
+overlaps a reset of the register port. It is not release 1.1: it has no
+``BASIS`` register and searches as release 1.0 does.
+
+Its layout is release 1.0's routed database with seven pins of two gates
+moved to other nets and those nets routed again (specification, section
+*Release 1.4: the register reply in metal*). Every cell, tap, fill and decap
+cell keeps its master, place and orientation, so the base layers are release
+1.0's. ``make metal-mask-layers`` compares the two GDS files layer by layer.
+The shapes of six mask layers differ from release 1.0's, all within a 6 x 5 um
+area of the register bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks
+     - Release 1.4 against release 1.0
+   * - V1, M2, V2, M3, V3, M4
+     - changed
+   * - every layer below V1, M1, and V4 to M9
+     - unchanged
+
+Release 1.4 is placed under release 1.2's landing rule (section *Landing
+rule*), with the same offset for R0 and MX copies. Release 1.0's own landing
+reads 2.60% on VSS on release 1.4's layout, which would leave the chip 0.40% of
+its 1.0%, so release 1.4 may not be placed there. At the worst landing that the
+rule allows, release 1.4 reads 1.703% on VDD and 1.569% on VSS under
+sign-off's workload window, and 1.844% and 1.716% under the project's, within
+the block's share of 2.0% (run record *Metal-only change of the register
+reply*, section *Landing rule*). The configuration ``ncal_metal`` feeds each
+rail at those points, which are release 1.2's.
+
+``make metal-handoff`` builds release 1.4's views into ``build/metal/handoff``,
+with the same files, names and checks as release 1.0's. The abstract equals
+release 1.0's in outline and pins (``make metal-lef-compare``), and its
+obstructions differ only on the signal layers. The timing views differ along
+the rewired gates and the netlist and SPEF differ in seven nets, so a chip
+that integrates release 1.4 takes that folder whole and never mixes its views
+with release 1.0's.
+
 Release 1.3
 -----------
 

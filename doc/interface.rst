@@ -392,6 +392,36 @@ release 1.0 runs the search along the reset directions unless it first writes
      - (none)
      - 0x0005
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 has release 1.0's registers and reset values, without ``BASIS``,
+the direction registers and ``ERRORS.BASIS_IGNORED``. It changes one thing at
+the ports: the reply of a read acknowledged after a reset pin fell. The
+register-port half takes an acknowledge only at the first ``reg_clk`` edge
+after ``reg_rst_n`` or ``core_rst_n`` falls, since the reset masks ``reg_ack``
+from the second. Release 1.0 clears the reply at the third ``core_clk`` edge
+after the fall, so where that edge comes before the first ``reg_clk`` edge the
+read is acknowledged with 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read acknowledged at the first ``reg_clk`` edge after
+     - Release 1.0
+     - Releases 1.1 to 1.4
+   * - ``reg_rst_n`` alone fell
+     - 0 if the third ``core_clk`` edge after the fall came before that
+       ``reg_clk`` edge (certain when the pin fell 2.6 ns or more before
+       it), else the register's data
+     - the register's data
+   * - ``core_rst_n`` alone fell
+     - as for ``reg_rst_n``
+     - the register's data
+
+A write acknowledged there reads 0 in every release, as any write does. An
+access not acknowledged at that edge is dropped as in release 1.0.
+
 Requests that meet
 ------------------
 

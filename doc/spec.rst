@@ -1130,3 +1130,98 @@ frozen with it, and ``flow/settings_fast.tcl`` holds it:
 The starting utilization is 51.9% (8,938.7 um2 of cells, 774.8 um2 of scan
 growth and 1,872.6 um2 of memories). The sign-off configuration ``ncal_fast``
 holds the die to 23,678 um2 with a goal on ``die_area_um2``.
+
+Release 1.4: the register reply in metal
+----------------------------------------
+
+Release 1.4 is release 1.0 with one change of behaviour. The register reply
+(``ack_rdata`` in the register bank, the data that ``reg_rdata`` carries with
+``reg_ack``) is left out of the link reset, so a read acknowledged after
+``reg_rst_n`` or ``core_rst_n`` fell returns the register's data where release
+1.0 can return 0 (interface manual, section *Changes from release 1.0*). The
+register map, the reset values, the search and every other behaviour are
+release 1.0's. Release 1.1 makes the same change among its others.
+
+The change is made in metal on release 1.0's routed database. Every cell, tap,
+fill and decap cell keeps its master, place and orientation, so the base
+layers are release 1.0's and only wires and vias change. The block holds no
+spare cells, so the change must be found among the gates that release 1.0
+already has.
+
+In release 1.0's netlist each of the sixteen reply registers holds its value
+through one term of its input gate, the register's own output ANDed with a
+select that all sixteen share. The select is the NOR of the update condition
+and the inverted link reset, so it is 1 only with the link out of reset and no
+update. Beside it the netlist has the update condition ANDed with the link
+reset. Both inputs of the NOR are moved onto that net, and the select becomes
+its inverse, 1 in reset as well, so the reply holds through the link reset.
+The other terms of each reply gate already carry the link reset, so they stay
+0 in reset.
+
+The select has a seventeenth load, the gate of the acknowledge toggle
+(``ack_toggle``), which must keep its reset. Otherwise a toggle left at 1
+through a ``core_rst_n`` pulse would make the core perform the held request
+again, and at power-up the toggle would stay unknown. The toggle's gate is an
+AND-OR of a three-input term, which held the gated update and the synchronized
+request twice, and a two-input term, which held the toggle's own output and
+the select. The two terms trade places: the three-input term takes the
+toggle's own output, the select and the link reset, and the two-input term the
+gated update and the request. The toggle's next state is then release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Pin
+     - From
+     - To
+   * - select NOR2 (``u_regbank._1850_``)
+     - A
+     - update condition
+     - gated update
+   * - 
+     - B
+     - inverted link reset
+     - gated update
+   * - toggle AO32 (``u_regbank._1851_``)
+     - A1
+     - gated update
+     - toggle's own output
+   * - 
+     - A2
+     - synchronized request
+     - select
+   * - 
+     - A3
+     - synchronized request
+     - link reset
+   * - 
+     - B1
+     - toggle's own output
+     - gated update
+   * - 
+     - B2
+     - select
+     - synchronized request
+
+The change stage (``make metal``, ``flow/metal.tcl``) reads release 1.0's
+routed database and writes its netlist, and ``flow/metal_change.py`` finds the
+gates on it. It finds the reply registers and the toggle by name, and every
+gate by tracing their data inputs and matching its Liberty function and pins,
+never its drive strength or the name of a repair net. Where the structure
+differs from the one above it stops with a message. It checks the rewiring by
+simulating the whole netlist from random values before and after: the reply's
+next state must equal release 1.0's with the link out of reset and hold with
+it in reset, and no other net may change. The moved pins' nets lose their
+wires and are routed again on the signal layers by incremental global and
+detailed routing, while the grid, the fill and every other net keep theirs.
+
+The reference for equivalence is release 1.0's synthesis with the same
+rewiring, proved equal to the patched RTL. The patches are in ``eco/metal``,
+one line of the register bank and the reply cases of the testbench, and make
+applies them to a copy in ``build/metal``. The sign-off configuration is
+``ncal_metal``, which includes the locked limits of the change with goals of
+zero on added, removed, resized and moved cells. Release 1.4 is a copy of
+the chip's block like any other, so it keeps the block's share of the drop
+(section Power grid and drop share) at the worst landing that release 1.2's
+landing rule allows on its own layout, in R0 and MX.
