@@ -14,3 +14,4 @@ basis,26.2,0,3.6,0,0,9859,2026-12-23,6ac3859
 fast-trial-place,23.0,0,,,,,2026-12-24,2d2a842
 fast-final,17.8,0,4.8,0,0,9989,2026-12-24,2d2a842
 fast-eco,17.8,0,4.8,0,0,9989,2026-12-24,40f7c10
+metal,23.3,0,3.6,0,0,9570,2026-12-25,177c96a

@@ -71,3 +71,21 @@ ncal_grid,setup_slack_ns,0.026163
 ncal_grid,synth_cells,62586
 ncal_grid,timed_endpoints,43942
 ncal_grid,wire_length_um,309625
+ncal_metal,bench_idle_end_ns,2883
+ncal_metal,bench_idle_start_ns,1883
+ncal_metal,bench_samples_per_cycle,4
+ncal_metal,bench_window_end_ns,4678
+ncal_metal,bench_window_start_ns,1957
+ncal_metal,cell_area_um2,9569.99
+ncal_metal,core_area_um2,21450.1
+ncal_metal,die_area_um2,22760.2
+ncal_metal,excepted_endpoints,1160
+ncal_metal,exceptions,14
+ncal_metal,hold_slack_ns,0.003649
+ncal_metal,max_delays_ns,5.83333
+ncal_metal,period_ns,0.833333
+ncal_metal,power_mw,80.3632
+ncal_metal,setup_slack_ns,0.023252
+ncal_metal,synth_cells,60985
+ncal_metal,timed_endpoints,42446
+ncal_metal,wire_length_um,291781
