@@ -258,22 +258,24 @@ check-failures: $(CHECKS)/rtl_cells.f
 # the whole sign-off of every release: every result rebuilt, the sign-off command, then the project's checks
 # (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, --release applies the release bars).
 # Releases 1.1 and 1.2 start from release 1.0's layout, so they follow it in one lane; release 1.3 has its
-# own synthesis and runs in a second lane beside them, followed by release 1.4. The layouts that more than
-# one lane reads (releases 1.0, 1.1 and 1.3, and release 1.0's abstract) are built first, in one make.
-# Each lane's output is printed when it ends. Two whole sign-off runs side by side at -j 7 ran this 47 GB
-# machine out of memory, so the lanes take turns for the sign-off command and run their other steps side
-# by side.
+# own synthesis and runs in a second lane beside them, and release 1.4's sign-off follows it there. Release
+# 1.4's proofs, checks, views and landing rule need no sign-off run, and take longer than its sign-off, so
+# they run in a third lane from the start. The layouts that more than one lane reads (releases 1.0, 1.1,
+# 1.3 and 1.4, and release 1.0's abstract) are built first, in one make. Each lane's output is printed when
+# it ends. Two whole sign-off runs side by side at -j 7 ran this 47 GB machine out of memory, so the lanes
+# take turns for the sign-off command and run their other steps side by side.
 SIGNOFF_ONE = mkdir -p build && flock build/.signoff.lock signoff run
-.PHONY: signoff signoff-layouts signoff-lane-1.0 signoff-lane-1.3 signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 \
-	signoff-1.4
+.PHONY: signoff signoff-layouts signoff-lane-1.0 signoff-lane-1.3 signoff-lane-1.4 signoff-1.0 signoff-1.1 \
+	signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.4-steps
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k signoff-layouts || status=1; \
-	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-lane-1.0 signoff-lane-1.3 || status=1; \
+	$(MAKE) --no-print-directory -k -j3 --output-sync=target signoff-lane-1.0 signoff-lane-1.3 signoff-lane-1.4 \
+	    || status=1; \
 	exit $$status
 
 signoff-layouts:
-	$(MAKE) --no-print-directory -j2 $(BASIS_BUILD)/basis.gds fast-gds build/ncal/handoff/ncal.lef
+	$(MAKE) --no-print-directory -j2 $(BASIS_BUILD)/basis.gds fast-gds $(METAL_BUILD)/metal.gds build/ncal/handoff/ncal.lef
 
 signoff-lane-1.0:
 	@status=0; \
@@ -287,7 +289,13 @@ signoff-lane-1.3:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.4 || status=1; \
-	echo "signoff: releases 1.3 and 1.4 $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
+	echo "signoff: release 1.3 and release 1.4's sign-off $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
+	exit $$status
+
+signoff-lane-1.4:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.4-steps || status=1; \
+	echo "signoff: release 1.4's proofs, checks, views and rule $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
 signoff-1.0: gds
@@ -338,16 +346,20 @@ signoff-1.3: fast-gds
 	exit $$status
 
 # Release 1.4, release 1.0's reply mended in metal on release 1.0's routed database, fed at the worst
-# landing of release 1.2's rule on its own layout.
+# landing of release 1.2's rule on its own layout: its sign-off, and its other steps. The rule's sessions
+# are fewer here, since they run beside the other lanes.
 signoff-1.4: metal
+	$(SIGNOFF_ONE) signoff/ncal_metal.toml $(SIGNOFF_FLAGS)
+
+METAL_STEPS = metal-rewiring metal-stop-failure metal-synthesis-equivalence metal-synthesis-equivalence-failure \
+	metal-reply metal-reply-failure metal-checks metal-check-failures metal-handoff metal-handoff-failures \
+	metal-mask-layers metal-mask-layers-failure metal-lef-compare metal-lef-compare-failure metal-paths \
+	metal-grid-rule metal-grid-rule-own metal-grid-sources metal-grid-rule-failure metal-grid-sweep-failure \
+	metal-grid-sources-failure
+signoff-1.4-steps: metal
 	@status=0; \
-	$(SIGNOFF_ONE) signoff/ncal_metal.toml $(SIGNOFF_FLAGS) || status=1; \
-	for step in metal-rewiring metal-stop-failure metal-synthesis-equivalence metal-synthesis-equivalence-failure \
-	        metal-reply metal-reply-failure metal-checks metal-check-failures metal-handoff metal-handoff-failures \
-	        metal-mask-layers metal-mask-layers-failure metal-lef-compare metal-lef-compare-failure metal-paths \
-	        metal-grid-rule metal-grid-rule-own metal-grid-sources metal-grid-rule-failure metal-grid-sweep-failure \
-	        metal-grid-sources-failure; do \
-	    $(MAKE) --no-print-directory $$step || status=1; \
+	for step in $(METAL_STEPS); do \
+	    $(MAKE) --no-print-directory GRID_WORKERS=3 $$step || status=1; \
 	done; exit $$status
 
 include handoff.mk

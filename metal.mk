@@ -143,8 +143,8 @@ metal-stop-failure: fast-gds
 	grep 'metal change: STOP' $(METAL_BUILD)/failures/stop.log
 	test ! -e $(METAL_BUILD)/failures/stop/metal.odb
 
-# Release 1.4's reply case: the patched bench's test reply (eco/metal/tb.patch) on the patched RTL, where it
-# passes, and the same bench on release 1.0's RTL in rtl/, where it must fail with its own message. The runs
+# Release 1.4's reply cases (eco/metal/tb.patch) on the patched RTL, where they pass, and the same bench on
+# release 1.0's RTL in rtl/, where they must fail with their own message. The runs
 # take the bench's files and defines from eco/metal/design.json and the clock period that sign-off adds.
 # Logs are in $(METAL_BUILD)/bench.
 METAL_BENCH_OUT = $(METAL_BUILD)/bench
