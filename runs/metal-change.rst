@@ -270,6 +270,44 @@ landings read up to 1.844% on VDD and 1.716% on VSS, still within 2.0%, with
     ir_sweep: rule (6.5, 36.965) +- (0.054, 0.27): 22 landings, worst VDD 1.844% (12.90 mV) at MX (6.446, 37.181), ...
     ir_sweep: rule (6.5, 36.965) +- (0.054, 0.27): 22 landings, worst VSS 1.716% (12.01 mV) at MX (6.446, 37.127), ...
 
+Checks and their failure cases
+------------------------------
+
+Each check that release 1.4 adds was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - the stage's structure (``make metal``)
+     - the grade's routed database (``make metal-stop-failure``)
+     - ``metal change: STOP ... has 0 terms of the own Q and one select``
+   * - ``make metal-rewiring``
+     - ``eco/metal/rewiring.txt`` with pin A3 left on ``u_regbank._0291_``
+     - ``metal-rewiring: FAIL eco/metal/rewiring.txt differs from the stage's rewiring``
+   * - ``make metal-synthesis-equivalence``
+     - release 1.0's synthesis
+     - NOT-EQUIVALENT (exit 1) at ``reg_rdata[0]``
+   * - the reply cases
+     - release 1.0's RTL, each reset alone (``make metal-reply-failure``)
+     - ``BENCH FAIL register 0x13 reads 0x0000 in a read acknowledged at the first reg_clk edge after reg_rst_n fell``, and the same for ``core_rst_n``
+   * - ``make metal-mask-layers``
+     - release 1.1's GDS (``make metal-mask-layers-failure``)
+     - ``mask_layers: FAIL base layers differ: Gate GCut Active LIG LISD V0 SDT SLVT LVT``
+   * - ``make metal-lef-compare``
+     - release 1.0's abstract with ``dec_valid`` moved 1 um
+     - ``lef_compare: FAIL pin dec_valid moved``
+   * - ``scripts/metal_paths.py``
+     - a folder without logs
+     - ``metal_paths: FAIL no logs in ...``
+   * - the rule and the point check
+     - release 1.0's landing, release 1.0's points, a power table without a
+       macro (``make metal-grid-rule-failure``, ``metal-grid-sources-failure``,
+       ``metal-grid-sweep-failure``)
+     - each fails, as for release 1.2
+
 What failed or went unchecked
 -----------------------------
 
