@@ -52,28 +52,27 @@ each release's views and landing rule, `doc/integration.rst`.
 | Coverage, lines and branches | 90% | 99.4%, 98.6% | 99.5%, 98.6% | 99.5%, 98.6% | 99.4%, 98.6% | sign-off `coverage` |
 | Calibration target on the model | below the nominal taps | missed | listed miss (gain errors up to +4.4 dB) | release 1.1's function | release 1.0's function | `runs/calibration-third.rst` |
 
-Every figure of releases 1.0 to 1.3 but the calibration row comes from the
-release run of `1591a05` (`make signoff SIGNOFF_FLAGS="--release -j 7"` in a
-clean clone, `runs/release-1.3.rst`), which reproduced each configuration's
-recorded figures; release 1.3's equal those of its third whole sign-off run
-(`runs/fast-grade.rst`). Release 1.4's come from its recorded whole sign-off
-run and its make targets on the layout of `177c96a` (`runs/metal-change.rst`).
+Every figure but the calibration row comes from the release run of
+`a900a7c` (`make signoff SIGNOFF_FLAGS="--release -j 7"` in a clean clone,
+`runs/release-1.4.rst`), which reproduced each configuration's recorded
+figures; release 1.3's equal those of its third whole sign-off run
+(`runs/fast-grade.rst`), and release 1.4's those of its recorded run
+(`runs/metal-change.rst`).
 
 ## Status
 
 Signed off, each with SIGNOFF PASS: release 1.0 (`ncal`), 1.1
-(`ncal_basis`), 1.2 (`ncal_grid`) and 1.3 (`ncal_fast`, the 1.3 GHz grade at
-its own landing rule, with its views). The release run of `1591a05`, in a clean clone with an
-empty build folder and HOME, gave SIGNOFF PASS for all four with `record`
-matching, and every check, failure check, proof, hand-off and rule figure
-passed (make exit 0, 125 minutes). Release 1.4 (`ncal_metal`) gave SIGNOFF
-PASS in its recorded whole run, with nothing pending for it, and every one of
-its make targets passed; it has not yet been through a release run of all
-five configurations. Releases 1.1 to 1.3 share release 1.1's
-calibration search, whose calibration target on the model is a listed miss
-(`signoff/pending`, row `calibration_target`), so they are not closed as a
-whole. The history of each release's status is in the release record
-(`runs/release-1.3.rst`).
+(`ncal_basis`), 1.2 (`ncal_grid`), 1.3 (`ncal_fast`, the 1.3 GHz grade at its
+own landing rule, with its views) and 1.4 (`ncal_metal`, release 1.0's reply
+mended in metal, with no cell changed and nothing pending for it). The release
+run of `a900a7c`, in a clean clone with an empty build folder and HOME, gave
+SIGNOFF PASS for all five with `record` matching, and every check, failure
+check, proof, hand-off and rule figure passed (make exit 0, 163 minutes).
+Releases 1.1 to 1.3 share release 1.1's calibration search, whose calibration
+target on the model is a listed miss (`signoff/pending`, row
+`calibration_target`), so they are not closed as a whole. The history of each
+release's status is in the release records (`runs/release-1.3.rst`,
+`runs/release-1.4.rst`).
 
 Open and listed:
 
@@ -85,7 +84,7 @@ Open and listed:
 - DRC ran on 50 of the die's 247 windows; the views were not checked in a flat run of a real top (integration notes).
 - FIFO errors in steady state (DR-1) are checked by the bench only; mutant survivors are reasoned unobservable at the ports (run record *Mutants and coverage*).
 - Release 1.0 can return 0 for a read acknowledged after a register-port reset (integration notes, *Release 1.1*). Release 1.4 mends it in metal on release 1.0's layout; release 1.0 itself is unchanged.
-- Release 1.4's proof of its reference against the patched RTL takes 47 minutes, against about one for release 1.1's, for a cause not traced; the block holds no spare cells, so a later metal-only change that needs new logic is not possible (run record *Metal-only change of the register reply*).
+- Release 1.4's proof of its reference against the patched RTL takes 45 to 47 minutes, against about one for release 1.1's, for a cause not traced; the block holds no spare cells, so a later metal-only change that needs new logic is not possible (run record *Metal-only change of the register reply*).
 
 ## Building and testing
 
