@@ -197,10 +197,9 @@ with release 1.0's hints, whose netlist is the reference's but for seven pins,
 had not ended after 20 minutes and was stopped. The failure case,
 release 1.0's own synthesis against the patched RTL
 (``make metal-synthesis-equivalence-failure``), ended NOT-EQUIVALENT (exit 1)
-in 11 minutes with a difference at ``reg_rdata[0]``::
+in 11 minutes with a difference at the output ``reg_rdata[0]`` (the prover's
+lines are in the tools notes)::
 
-    [info] [eqcheck] Found difference for PO: reg_rdata[0] (index 0)
-    [info] [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
     equivalence: FAIL as expected, the netlist differs from the RTL (/var/cache/ncal-build/ncal/synth.v)
 
 Whole sign-off runs
