@@ -60,8 +60,9 @@ machine's 47 GB, and the kernel ended no process for lack of memory.
 CI
 --
 
-CI (``.ci/run``, which runs ``make ci``) passed in a fresh clone of ``a900a7c``
-with an empty HOME on a quiet machine, after the release run had ended: 13
+CI (``.ci/run``, which runs ``make ci``) passed in a fresh clone of ``1335ef5``
+(``a900a7c`` and a commit of the run record alone) with an empty HOME on a
+quiet machine, after the release run had ended: 13
 steps passed, none failed, in 12 minutes 37 seconds, within the 20-minute aim.
 Release 1.4's step (``ci-metal-function``: lock, design, bench, mutants and
 coverage of ``ncal_metal``) runs in the second lane after the grade's steps.
