@@ -1,7 +1,7 @@
 # the limits of ncal for its 1.3 GHz grade (5.2 GS/s ADC)
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3.0
