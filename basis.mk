@@ -46,6 +46,7 @@ basis-checks: $(BASIS_LAST).gds
 
 basis-check-failures: $(BASIS_LAST).gds
 	$(MAKE) --no-print-directory $(BASIS_CHECK_VARS) PRE_TREE_DEF=$(RELEASE_BUILD)/place.def check-failures
+	$(MAKE) --no-print-directory basis-unit-failure
 	$(MAKE) --no-print-directory basis-synthesis-equivalence-failure
 
 basis-handoff: $(BASIS_LAST).gds
@@ -94,6 +95,21 @@ basis-unit: $(BASIS_SRC)/applied
 	    grep -E "^$${bench}_tb: (PASS|FAIL)" $(BASIS_BUILD)/checks/$$bench.log || echo "$$bench: FAIL no verdict"; \
 	    grep -q "^$${bench}_tb: PASS" $(BASIS_BUILD)/checks/$$bench.log || status=1; \
 	done; exit $$status
+
+# The trial-end case must fail on the search controller without the abandon term that register_request
+# holds for a write meeting FINISH or SWAP. The term is taken out of the patched copy with sed, and the
+# copy must differ in that one line.
+BASIS_UNMENDED = $(BASIS_BUILD)/failures/search_unmended
+.PHONY: basis-unit-failure
+basis-unit-failure: $(BASIS_SRC)/applied
+	@rm -rf $(BASIS_UNMENDED) && mkdir -p $(BASIS_UNMENDED)
+	sed 's/ || slip_commit || register_request;/ || slip_commit;/' $(BASIS_SRC)/rtl/search.sv > $(BASIS_UNMENDED)/search.sv
+	@test "$$(diff $(BASIS_SRC)/rtl/search.sv $(BASIS_UNMENDED)/search.sv | grep -c '^>')" = 1 \
+	    || (echo "basis-unit-failure: FAIL the abandon term was not found"; false)
+	@$(CHECK_SIMULATE) +incdir+tests/unit $(BASIS_SRC)/rtl/ncal_pkg.sv $(BASIS_UNMENDED)/search.sv tests/unit/basis_search_tb.sv \
+	    --top basis_search_tb > $(BASIS_UNMENDED)/basis_search.log 2>&1; \
+	    grep -E '^basis_search_tb: (trial end )?(PASS|FAIL)' $(BASIS_UNMENDED)/basis_search.log || echo "basis_search: FAIL no verdict"; \
+	    grep -q '^basis_search_tb: trial end FAIL' $(BASIS_UNMENDED)/basis_search.log
 
 # equivalence of the change's routed netlist with the patched RTL
 .PHONY: basis-equivalence-final

@@ -274,7 +274,16 @@ diff -ruN a/rtl/search.sv b/rtl/search.sv
  
      input  logic                tap_write,
      input  logic [3:0]          tap_index,
-@@ -99,14 +103,27 @@
+@@ -93,20 +97,35 @@
+             if (mode == ROUND_MODE) begin
+                 abandon = !round_want;
+             end else if (mode == TRIAL_MODE) begin
+-                abandon = !trial_want || tap_write || slip_commit;
++                // a TAP or SLIP write that meets FINISH or SWAP waits in
++                // register_request and abandons the trial once the copies swap
++                abandon = !trial_want || tap_write || slip_commit || register_request;
+             end
+         end
      end
  
      // saturating tap arithmetic
@@ -308,7 +317,7 @@ diff -ruN a/rtl/search.sv b/rtl/search.sv
              return 12'h800;
          end else begin
              return sum[11:0];
-@@ -117,9 +134,47 @@
+@@ -117,9 +136,47 @@
          return index >= 5'(NTAPS) ? 4'(index - 5'(NTAPS)) : index[3:0];
      endfunction
  
@@ -357,7 +366,7 @@ diff -ruN a/rtl/search.sv b/rtl/search.sv
      logic                perturb;
      logic [12*NTAPS-1:0] prepared_taps;
      logic [1:0]          prepared_slip;
-@@ -127,12 +182,82 @@
+@@ -127,12 +184,82 @@
  
      assign next_state = phase == RUN ? state + 3'd1 : state;
      assign perturb = mode == ROUND_MODE && !base_commit;
@@ -443,7 +452,7 @@ diff -ruN a/rtl/search.sv b/rtl/search.sv
              end else begin
                  prepared_taps[12*k+:12] <= base[k];
              end
-@@ -154,16 +279,22 @@
+@@ -154,16 +281,22 @@
      logic [3:0] eval_pointer;
      logic       moves_valid;
      logic [1:0] moves [4];
@@ -471,7 +480,7 @@ diff -ruN a/rtl/search.sv b/rtl/search.sv
      assign state_commit = commit_now && !base_commit;
  
      always_ff @(posedge clk) begin
-@@ -183,6 +314,7 @@
+@@ -183,6 +316,7 @@
              trial_done <= 1'b0;
              round_done <= 1'b0;
              chosen_slip <= SLIP_RESET;
@@ -479,7 +488,7 @@ diff -ruN a/rtl/search.sv b/rtl/search.sv
          end else begin
              swap <= 1'b0;
              eval_start <= 1'b0;
-@@ -190,6 +322,11 @@
+@@ -190,6 +324,11 @@
              trial_done <= 1'b0;
              round_done <= 1'b0;
              prepared_once <= phase == PREPARE && !(tap_write || slip_commit);
@@ -491,7 +500,7 @@ diff -ruN a/rtl/search.sv b/rtl/search.sv
  
              if (abandon) begin
                  mode <= NONE;
-@@ -230,18 +367,17 @@
+@@ -230,18 +369,17 @@
                      end
  
                      RUN: begin
@@ -517,7 +526,7 @@ diff -ruN a/rtl/search.sv b/rtl/search.sv
                              swap <= 1'b1;
                              round_done <= mode == ROUND_MODE;
                              phase <= SWAP;
-@@ -256,7 +392,10 @@
+@@ -256,7 +394,10 @@
                              if (mode == TRIAL_MODE) begin
                                  phase <= TRIAL_EVAL;
                              end else begin
@@ -529,7 +538,7 @@ diff -ruN a/rtl/search.sv b/rtl/search.sv
                                  state <= '0;
                                  phase <= APPLY;
                              end
-@@ -295,17 +434,16 @@
+@@ -295,17 +436,16 @@
          end
      end
  
@@ -551,7 +560,7 @@ diff -ruN a/rtl/search.sv b/rtl/search.sv
              end
          end
      end
-@@ -493,12 +631,107 @@
+@@ -493,12 +633,107 @@
              end
              if (final_done) begin
                  moves_valid <= 1'b1;

@@ -455,6 +455,8 @@ module basis_search_tb;
         end
     endtask
 
+    `include "search_trial_end.svh"
+
     initial begin
         int signs [4];
         int spacing_tap [8];
@@ -731,6 +733,9 @@ module basis_search_tb;
         stop_search("states of 2 cycles with moves");
         expect_base_taps("states of 2 cycles with moves");
         state_cycles = 40;
+
+        // TAP and SLIP writes at the end of a trial, from a reset of the controller
+        trial_end_case("basis_search_tb");
 
         repeat (4) @(negedge clk);
         if (errors == 0) begin

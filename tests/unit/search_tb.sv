@@ -4,13 +4,13 @@ module search_tb;
 
     localparam int PERIOD = 833;
     localparam int NTAPS = 12;
-    localparam int STATE_CYCLES = 40;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
     int   errors = 0;
     int   compared = 0;
     int   cycle = 0;
+    int   state_cycles = 40;
 
     always #(PERIOD / 2) clk = !clk;
 
@@ -116,7 +116,7 @@ module search_tb;
     always @(posedge clk) begin
         state_done <= 1'b0;
         if (state_start) begin
-            done_timer <= STATE_CYCLES;
+            done_timer <= state_cycles;
         end else if (done_timer > 0) begin
             done_timer <= done_timer - 1;
             if (done_timer == 1 && state_active) begin
@@ -242,6 +242,8 @@ module search_tb;
         return total;
     endfunction
 
+    `include "search_trial_end.svh"
+
     initial begin
         int moves [4];
         int round_pointer;
@@ -357,7 +359,7 @@ module search_tb;
         repeat (2) @(negedge clk);
         log.delete();
         expect_base_commit(2, "SEARCH_EN cleared");
-        repeat (STATE_CYCLES * 2) @(negedge clk);
+        repeat (state_cycles * 2) @(negedge clk);
         check(log.size() == 0 && !active, "no rounds with SEARCH_EN clear");
 
         repeat (4) @(negedge clk);
@@ -366,6 +368,10 @@ module search_tb;
         end else begin
             $display("search_tb: FAIL, %0d errors", errors);
         end
+
+        // Release 1.0 keeps the lost write at the trial's end, so the case has its own verdict
+        // line and the one above covers the other cases.
+        trial_end_case("search_tb");
         $finish;
     end
 
