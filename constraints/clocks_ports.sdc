@@ -17,9 +17,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the register file has a typical view only, so it takes 10% either way
+# The register file has a typical view only, so it takes 10% either way. Its delays take 0.90
+# early and 1.10 late, and its setup and hold checks 1.10 in both, because a cell-delay derate
+# leaves a macro's checks at the typical view.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # drivers and loads
 # A timing view for the radio top is written without the drivers, because the
