@@ -132,6 +132,7 @@ if {[info exists ::env(BASIS_GLOBAL_ONLY)]} { exit }
 
 detailed_route -output_drc $build/basis.drc.rpt -bottom_routing_layer $signal_layer_min \
     -top_routing_layer $signal_layer_max -verbose 1
+if {[file size $build/basis.drc.rpt] > 0} { error "change stage: the router left violations, see $build/basis.drc.rpt" }
 
 filler_placement $fill_cells
 global_connect

@@ -62,38 +62,97 @@ foreach bterm [$block getBTerms] {
     puts "change stage: port [$bterm getName] buffered again by [get_full_name $buffer]"
 }
 
-if {[cell_list $block] eq $cells_before} {
-    puts "change stage: no cell changed, so the routed database passes through with its wires"
-    set changed 0
-} else {
-    set changed 1
-    remove_fillers
-    puts "repair cells joined to the receiver fences: [adopt_fence_cells $block $fences]"
-    detailed_placement
+# Nets that the router left with a rule violation in the routed database are routed again, with
+# every net whose pins span the violation within 1 um, since the router repeats its choice when
+# only the violating net is free.
+set violating {}
+set windows {}
+set units [$block getDbUnitsPerMicron]
+set report [open $build/final.drc.rpt]
+foreach line [split [read $report] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni $violating} { lappend violating $name }
+        }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        lappend windows [lmap value [list [expr {$x0 - 1}] [expr {$y0 - 1}] [expr {$x1 + 1}] [expr {$y1 + 1}]] \
+            { expr {round($value * $units)} }]
+    }
+}
+close $report
+if {[llength $windows] > 0} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [is_null [$net getWire]] || [$net getName] in $violating} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} { lappend xs $x; lappend ys $y }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+        }
+        if {[llength $xs] < 2} continue
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        foreach window $windows {
+            lassign $window wx0 wy0 wx1 wy1
+            if {[lindex $xs end] >= $wx0 && [lindex $xs 0] <= $wx1 && [lindex $ys end] >= $wy0 && [lindex $ys 0] <= $wy1} {
+                lappend violating [$net getName]
+                break
+            }
+        }
+    }
+}
 
-    # Nets whose pins were added, removed or moved lose their wires and are routed again.
-    set touched 0
-    dict for {name pins} [net_pins $block] {
-        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+set changed [expr {[cell_list $block] ne $cells_before}]
+set rerouted [expr {$changed || [llength $violating] > 0}]
+if {!$rerouted} {
+    puts "change stage: no cell changed, so the routed database passes through with its wires"
+} else {
+    if {$changed} {
+        remove_fillers
+        puts "repair cells joined to the receiver fences: [adopt_fence_cells $block $fences]"
+        detailed_placement
+    }
+
+    # Nets whose pins were added, removed or moved lose their wires and are routed again, and so do
+    # the nets of the routed database's violations.
+    set touched {}
+    if {$changed} {
+        dict for {name pins} [net_pins $block] {
+            if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+            lappend touched $name
+        }
+    }
+    foreach name $violating {
+        if {$name ni $touched} { lappend touched $name }
+    }
+    foreach name $touched {
         set net [$block findNet $name]
         if {![is_null [$net getWire]]} { odb::dbWire_destroy [$net getWire] }
-        incr touched
     }
-    puts "change stage: [llength [cell_list $block]] cells against [llength $cells_before], $touched nets routed again"
+    puts "change stage: [llength [cell_list $block]] cells against [llength $cells_before],\
+        [llength $touched] nets routed again, [llength $violating] of them at violations"
     global_route -end_incremental
     detailed_route -output_drc $build/eco.drc.rpt -bottom_routing_layer $signal_layer_min \
         -top_routing_layer $signal_layer_max -verbose 1
+    if {[file size $build/eco.drc.rpt] > 0} { error "change stage: the router left violations, see $build/eco.drc.rpt" }
 
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
+    if {$changed} {
+        filler_placement $fill_cells
+        global_connect
+        check_placement -verbose
+    }
 }
 
 write_db $build/eco.odb
 write_def $build/eco.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fill_cells] $build/eco.v
 
-if {$changed} {
+if {$rerouted} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/eco.spef
     read_spef $build/eco.spef

@@ -69,6 +69,7 @@ report_timing_summary $build/metal_global_route
 
 detailed_route -output_drc $build/metal.drc.rpt -bottom_routing_layer $signal_layer_min \
     -top_routing_layer $signal_layer_max -verbose 1
+if {[file size $build/metal.drc.rpt] > 0} { error "metal change: the router left violations, see $build/metal.drc.rpt" }
 
 # every cell, fill included, keeps its master, place and orientation
 set cells_after [cell_list $block]
