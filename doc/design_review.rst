@@ -451,7 +451,7 @@ through it.
      - Covered by
    * - DR-37
      - serious
-     - The shared select ``u_regbank._0856_`` has a seventeenth load, the
+     - The shared select ``u_regbank._0875_`` has a seventeenth load, the
        AND-OR gate of ``ack_toggle``. With both inputs of its NOR2 tied to
        the reset-gated read condition the select is 1 in reset, so the toggle
        holds through every link reset. With an odd count of accesses (toggle

@@ -281,6 +281,19 @@ leaves ``ENTRY1`` to ``ENTRY3`` as release 1.1 does after ``reg_rst_n`` cuts an
 basis-unit`` shows this on release 1.0's register bank. Release 1.0's own
 bench does not cut an ``ENTRY0`` read after the holding register is loaded.
 
+Releases 1.0 and 1.4 lose a ``TAP`` or ``SLIP`` write made with ``SEARCH_EN``
+at 0 when its request reaches the search controller between a trial's last
+state_done and the start of the trial's evaluation. The write is acknowledged, but its tap set is not
+committed within the access, the trial's chosen slip overwrites a written
+``SLIP``, and no trial follows until the next start of the stream (interface
+manual, *Changes from release 1.0*). Release 1.1 and the releases built on it
+abandon the trial and commit the written set. ``make search-unit`` runs the
+case on release 1.0's search controller, where it fails, and ``make
+basis-unit`` on release 1.1's, where it passes. Release 1.4 keeps the defect
+because a metal-only change can add no cell. Software for releases 1.0 and 1.4
+that writes ``TAP`` or ``SLIP`` while a trial may run can clear ``TRIAL_EN``
+first, an order reasoned from the design and not run in a bench.
+
 The layout of release 1.1 is made from the routed database of release 1.0 by a
 change stage, so die, core, ports, pins, pin order, supply straps and every
 cell outside the search controller and the register bank keep their places.
@@ -602,8 +615,9 @@ table, and the time column gives them at the functional clock rates.
      - clears the stage-1 capture and FIFO write side. Both read sides
        restart, the round in progress is abandoned, ``ERRORS.STG1_RESET`` is
        set, and an alignment trial follows the restart. ``dec_valid`` is low
-       from the 16th ``core_clk`` edge after assertion until the stream
-       restarts
+       at the latest from the 16th ``core_clk`` edge after assertion until
+       the stream restarts. A start that the reset meets before it reaches
+       ``core_clk`` may still run for a few words before the restart
    * - ``stg2_rst_n``
      - 4 ``stg2_fclk`` and 6 ``core_clk`` cycles
      - 5.0 ns
@@ -773,7 +787,8 @@ them is an estimate.
      - Run
    * - setup and hold of paths to and from the memories, in both modes at
        every corner
-     - the typical view, derated by 10% both ways (0.90 early, 1.10 late)
+     - the typical view, its delays derated by 10% both ways (0.90 early, 1.10
+       late) and its setup and hold checks by 1.10
      - included in the block's worst slack, +23.3 ps setup and +3.6 ps hold
      - fourth sign-off run, ``slack``
    * - memory power

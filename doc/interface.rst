@@ -211,9 +211,11 @@ alone changes no register.
      - 
      - [0] ``STREAM_RUN``: both read sides run. [1] ``RX_EN``: registered
        ``rx_en``. [2] ``TRIAL_PENDING``. [3] ``ACTIVE``: a trial or round is
-       in progress. [6:4] ``STATE``: current state. [7] ``TRIAL``: the state
-       belongs to a trial. [8] ``EVAL``: the frozen copy is being evaluated.
-       [9] ``LIVE_B``: copy B is live
+       in progress. [6:4] ``STATE``: current state. After a round's last
+       state_done it reads 7 until the next round's evaluation starts, then
+       0. [7] ``TRIAL``: the state belongs to a trial. [8] ``EVAL``: the
+       frozen copy is being evaluated. [9] ``LIVE_B``: copy B is live, 0
+       after ``core_rst_n``
    * - 0x03
      - ``ERRORS``
      - RW1C
@@ -364,8 +366,15 @@ Changes from release 1.0
 Release 1.1 adds ``BASIS``, the direction registers and
 ``ERRORS.BASIS_IGNORED``, and changes four reset values. Release 1.0 can
 return 0 in ``reg_rdata`` for a read acknowledged after ``reg_rst_n`` or
-``core_rst_n`` fell, and release 1.1 returns the data. Nothing else at the
-ports or in the timing of the register port changes. Software written for
+``core_rst_n`` fell, and release 1.1 returns the data. Release 1.0 also loses
+a ``TAP`` or ``SLIP`` write made with ``SEARCH_EN`` at 0 when its request
+reaches the search controller after a trial's last state_done and before the
+trial's evaluation starts. The write is acknowledged and stored, but the trial
+is not abandoned, its chosen slip overwrites a written ``SLIP``, a written tap
+reaches ``dec_data`` only with the trial's base set, and no trial follows until
+the next start of the stream. Release 1.1 abandons the trial there and commits
+the written set. Nothing else at the ports or in the timing of the register
+port changes. Software written for
 release 1.0 runs the search along the reset directions unless it first writes
 ``BASIS`` with ``BASIS_EN`` clear, after which the block behaves as release
 1.0 with the settings written.
@@ -422,6 +431,12 @@ read is acknowledged with 0.
 A write acknowledged there reads 0 in every release, as any write does. An
 access not acknowledged at that edge is dropped as in release 1.0.
 
+Release 1.4 keeps release 1.0's loss of a ``TAP`` or ``SLIP`` write that meets
+a trial's end (*Changes from release 1.0*), because a metal-only change can
+add no cell. Software that must not lose such a write can clear ``TRIAL_EN``
+before it and set it again after its ``reg_ack``. That order was reasoned from
+the design and was not run in a bench.
+
 Requests that meet
 ------------------
 
@@ -441,7 +456,10 @@ Requests that meet
        trial that ends later overwrites it
    * - ``ENTRY0`` read while the controller evaluates the frozen copy
      - the controller has the read port first. The register read waits until
-       the evaluation ends, then reads the same copy, which is still frozen
+       the evaluation ends, then reads the same copy, which is still frozen.
+       When the read reaches the frozen copy as the copies swap, the next
+       evaluation and the next round's first commit come one or two edges
+       later
    * - copies swap during a read of ``ENTRY0`` to ``ENTRY3``
      - the four words come from the holding register, loaded at the ``ENTRY0``
        read, so they always belong to one entry of one copy
@@ -462,8 +480,15 @@ Requests that meet
      - applies from the next word. The output is not re-timed, so up to one
        word may hold repeated or skipped stage-1 samples
    * - ``TAP`` or ``SLIP`` write while ``SEARCH_EN`` is 0 during a trial
-     - the new set is committed and the trial restarts from its first state
-       with it
+     - the trial is abandoned, in its evaluation too. The written set, with
+       the stored ``SLIP``, commits within the access, and the trial's first
+       state commits three edges after it. Releases 1.0 and 1.4 lose a write
+       that reaches the search controller from the trial's last state_done
+       until its evaluation starts (*Changes from release 1.0*)
+   * - ``CTRL`` write that abandons the search, or ``TAP`` or ``SLIP`` write
+       with ``SEARCH_EN`` 0, meeting a state_done
+     - the order is free, and a state that the write pre-empts is not
+       committed
    * - ``CTRL.TRIAL_EN`` cleared during a trial
      - the trial is abandoned and ``TRIAL_PENDING`` stays set until a trial
        completes

@@ -453,25 +453,40 @@ one in which they were computed, so every state of a round sees the same base
 taps. In per-tap mode ``n[k]`` is -1, 0 or +1, as in release 1.0. ``ROUNDS``
 counts completed rounds.
 
-A round in progress is abandoned when ``rx_en`` falls, a read side restarts,
-``SEARCH_EN`` is cleared or ``core_rst_n`` is asserted. An abandoned round or
-trial leaves no moves, does not swap the copies and commits the base taps with
-the stored slip. The next round starts at state 0 with the same ``r``.
+A round or trial in progress is abandoned when ``rx_en`` falls, a read side
+restarts, ``SEARCH_EN`` is cleared or ``core_rst_n`` is asserted. A trial is in
+progress until it completes, and whether an ``rx_en`` gap that ends before its
+evaluation starts abandons it is free. An abandoned round or trial leaves no
+moves, does not swap the copies and commits the base taps with the stored
+slip, on the third edge after the edge that registers ``rx_en`` low or stores
+the ``CTRL`` write, and on the second after the read sides leave run. The next
+round starts at state 0 with the same ``r``, at the edges given in *Products
+and next base taps*. An abandoned trial runs again from its first state, on
+the third edge after the edge that loads the first valid word, and at the
+earliest five edges after the abandon.
 
-A round counts as complete, and swaps, once its last state ends. Its
-evaluation runs during the next round and is lost if that round is abandoned,
-whether or not the evaluation has finished.
+A round counts as complete, and swaps, once its last state ends. An
+``rx_en`` gap that lasts until the next round's first commit abandons that
+round, and whether a shorter gap after the last ``state_done`` does is free.
+A round's evaluation runs during the next round and is lost if that round is
+abandoned, whether or not the evaluation has finished. ``EVAL`` then falls on
+the edge after the abandon, and a waiting ``ENTRY0`` read goes ahead.
 Inside a round or trial the next state commits on the edge after
 ``state_done``. At a round boundary the first state of the next round commits
 seven edges after the last ``state_done`` (swap, start of the evaluation,
-moves applied, two cycles to prepare the set). A round's evaluation reads 64
-entries and ends 71 cycles after it starts. A trial's reads 24 and ends after
-31 cycles. The first state of a trial commits on the third edge
-after the edge that loads the first valid word. After the trial's last
-``state_done`` the copies swap two edges later and the evaluation starts two
-edges after that. The base set with the chosen slip commits two edges after
-the trial completes, and the first state of round 0 commits 42 edges after the
-trial's last ``state_done``.
+moves applied, two cycles to prepare the set), or one or two edges later when
+an ``ENTRY0`` read reaches the frozen copy as the copies swap. A round's
+evaluation reads 64 entries and ends 71 cycles after it starts. A trial's
+reads 24 and ends after 31 cycles. The first state of a trial commits on the
+third edge after the edge that loads the first valid word. After the trial's
+last ``state_done`` the copies swap two edges later and the evaluation starts
+two edges after that. The trial completes 36 edges after its last
+``state_done``, on the edge after its evaluation ends. ``ACTIVE`` and
+``TRIAL`` fall on that edge, and ``TRIAL_PENDING`` clears and ``SLIP`` takes
+the chosen slip on the next. The base set with the chosen slip commits two
+edges after the trial completes, and the first state of round 0 commits 42
+edges after the trial's last ``state_done``. A trial's end shifts by one or
+two edges, as a round boundary does, when an ``ENTRY0`` read meets the swap.
 
 Search along directions
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -564,16 +579,21 @@ tap.
 
 After a pair change at commit edge ``C`` the products are complete for a
 commit at ``C + NTAPS + 3`` (11 edges at 8 taps, 19 at 16). The next commit
-comes at least 54 edges after ``C`` (a state at ``DWELL`` 1), which leaves 43
-edges at 8 taps and 35 at 16, so in a running search no commit ever waits.
+comes at least 53 edges after ``C`` (a state at ``DWELL`` 1), which leaves 42
+edges at 8 taps and 34 at 16, so in a running search no commit ever waits.
+A round starts at state 0 once ``SEARCH_EN`` is set, ``rx_en`` is registered
+high, the stream runs and no trial is due. Its first state commits four edges
+after the edge that stores the ``CTRL`` write or loads the first valid word,
+whichever comes last, and at the earliest six edges after an abandon.
+
 A commit waits in three cases only. A write that changes ``STEP`` at edge
 ``W`` moves any commit that would fall from ``W + 1`` to ``W + NTAPS + 1`` to
 ``W + NTAPS + 2``, and that commit uses the new ``STEP``. After an abandon the
-first perturbed commit comes ``NTAPS + 4`` edges after it, in place of 8, when
-the abandoned round's next pair differed from the round's pair 0. After
-``core_rst_n`` one pass of ``NTAPS`` cycles precedes the first perturbed
-commit. A write that leaves ``STEP`` unchanged starts no pass and delays
-nothing.
+first state of the next round commits at the earliest ``NTAPS + 4`` edges
+after it, in place of six, when the
+abandoned round's next pair differed from its pair 0. After ``core_rst_n`` one
+pass of ``NTAPS`` cycles precedes the first perturbed commit. A write that
+leaves ``STEP`` unchanged starts no pass and delays nothing.
 
 The net moves are formed one tap a cycle once a round's evaluation ends,
 over two register stages, and are complete ``NTAPS + 2`` edges later. The
@@ -642,8 +662,10 @@ The combiner's history is on the gated branch, so after a gap longer than the
 drain count, or after a start of the stream, the first
 ``max(SLIP + ceil((NTAPS - 1)/4), ceil(DELAY/4))`` valid words still hold
 samples from before it. After a stage reset is asserted, ``dec_valid`` is low
-from the 16th ``core_clk`` edge until the stream restarts, and the reset may
-also set that stage's FIFO error bits.
+at the latest from the 16th ``core_clk`` edge until the stream restarts, and
+the reset may also set that stage's FIFO error bits. A start that the stage
+reset meets before it reaches ``core_clk`` may still run for a few words
+before the restart.
 
 Word lengths
 ------------
@@ -1140,7 +1162,9 @@ Release 1.4 is release 1.0 with one change of behaviour. The register reply
 ``reg_rst_n`` or ``core_rst_n`` fell returns the register's data where release
 1.0 can return 0 (interface manual, section *Changes from release 1.0*). The
 register map, the reset values, the search and every other behaviour are
-release 1.0's. Release 1.1 makes the same change among its others.
+release 1.0's, so release 1.4 also keeps release 1.0's loss of a ``TAP`` or
+``SLIP`` write that meets a trial's end (interface manual, section *Changes
+from release 1.0*). Release 1.1 makes the same change among its others.
 
 The change is made in metal on release 1.0's routed database. Every cell, tap,
 fill and decap cell keeps its master, place and orientation, so the base
@@ -1175,7 +1199,7 @@ gated update and the request. The toggle's next state is then release 1.0's.
      - Pin
      - From
      - To
-   * - select NOR2 (``u_regbank._1850_``)
+   * - select NOR2 (``u_regbank._1871_``)
      - A
      - update condition
      - gated update
@@ -1183,7 +1207,7 @@ gated update and the request. The toggle's next state is then release 1.0's.
      - B
      - inverted link reset
      - gated update
-   * - toggle AO32 (``u_regbank._1851_``)
+   * - toggle AO32 (``u_regbank._1890_``)
      - A1
      - gated update
      - toggle's own output
