@@ -375,3 +375,22 @@ include handoff.mk
 include basis.mk
 include grid.mk
 include metal.mk
+
+# Worst setup and hold slack at the register files' inputs in every release's routed layout, both modes,
+# SS and FF, with the checks derated as the constraints give and at the typical view. The flow's
+# extraction serves both corners here, so sign-off's slack stays the verdict.
+MACRO_LAYOUTS = 1.0:build/ncal/eco:constraints 1.1:$(BASIS_LAST):constraints 1.3:$(FAST_BUILD)/eco:constraints/fast \
+	1.4:$(METAL_BUILD)/metal:constraints
+.PHONY: macro-paths
+macro-paths: gds $(BASIS_LAST).gds fast-gds $(METAL_BUILD)/metal.gds
+	@mkdir -p build/macro_paths
+	@status=0; for entry in $(MACRO_LAYOUTS); do \
+	    release=$${entry%%:*}; rest=$${entry#*:}; layout=$${rest%%:*}; constraints=$${rest#*:}; \
+	    for mode in func shift; do for corner in SS FF; do \
+	        CHECK_DESIGN=$$layout.def CHECK_SPEF=$$layout.spef CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	            CONSTRAINTS=$$constraints $(CHECK_TIMING) scripts/macro_checks.tcl \
+	            > build/macro_paths/$$release.$$mode.$$corner.log 2>&1 || status=1; \
+	        grep -h '^macro_checks:' build/macro_paths/$$release.$$mode.$$corner.log | sed "s/^/$$release /" \
+	            || { echo "$$release macro_checks: FAIL no result"; status=1; }; \
+	    done; done; \
+	done; exit $$status

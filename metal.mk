@@ -129,7 +129,7 @@ METAL_GRID_VARS = GRID_BUILD=$(METAL_BUILD)/grid GRID_LAYOUT=$(METAL_BUILD)/meta
 .PHONY: metal-grid-rule metal-grid-rule-own metal-grid-rule-failure metal-grid-sources metal-grid-sources-failure \
 	metal-grid-sweep-failure
 metal-grid-rule metal-grid-rule-own metal-grid-rule-failure metal-grid-sources metal-grid-sources-failure \
-	metal-grid-sweep-failure: metal-grid-%: $(METAL_BUILD)/metal.gds $(METAL_BUILD)/scan_chains.txt
+	metal-grid-sweep-failure: metal-grid-%: $(METAL_BUILD)/metal.gds $(METAL_BUILD)/scan_chains.txt $(METAL_SRC)/applied
 	$(MAKE) --no-print-directory $(METAL_GRID_VARS) grid-$*
 
 # The stage must stop where the start's structure differs: on the grade's routed database, whose register
