@@ -13,7 +13,7 @@ gds = "build/fast/eco.gds"
 # compares them with these).
 [power]
 sources.VDD = [["M9", 12.16, 29.15], ["M9", 12.16, 79.15], ["M9", 60.16, 29.15], ["M9", 60.16, 79.15], ["M9", 114.16, 29.15], ["M9", 114.16, 79.15], ["M9", 162.16, 29.15], ["M9", 162.16, 79.15]]
-sources.VSS = [["M9", 39.16, 4.18], ["M9", 39.16, 54.18], ["M9", 39.16, 104.18], ["M9", 87.16, 4.18], ["M9", 87.16, 54.18], ["M9", 87.16, 104.18], ["M9", 135.16, 4.18], ["M9", 135.16, 54.18], ["M9", 135.16, 104.18], ["M9", 183.16, 4.18], ["M9", 183.16, 54.18], ["M9", 183.16, 104.18]]
+sources.VSS = [["M9", 39.16, 4.19], ["M9", 39.16, 54.19], ["M9", 39.16, 104.19], ["M9", 87.16, 4.19], ["M9", 87.16, 54.19], ["M9", 87.16, 104.19], ["M9", 135.16, 4.19], ["M9", 135.16, 54.19], ["M9", 135.16, 104.19], ["M9", 183.16, 4.19], ["M9", 183.16, 54.19], ["M9", 183.16, 104.19]]
 
 [[mode]]
 name = "func"
