@@ -190,9 +190,9 @@ metal-reply-failure: $(METAL_BENCH_OUT)/rtl_cells.f $(METAL_SRC)/applied
 	done; exit $$status
 
 # The worst setup and hold paths through the rewired gates' outputs and on every net whose wires
-# changed, in release 1.0 and in release 1.4, by mode and corner, with each layout's own parasitics.
-METAL_THROUGH = u_regbank._1850_/Y u_regbank._1851_/Y u_regbank._0818_ u_regbank._0819_ u_regbank._0545_ net313 \
-	u_regbank._0291_ u_regbank._0856_ _0870_ u_regbank._0823_
+# changed, in release 1.0 and in release 1.4, by mode and corner, with each layout's own parasitics. The
+# gates and nets are those of the committed rewiring.
+METAL_THROUGH = $(sort $(shell awk '!/^\#/ { print $$1 "/Y"; print $$3; print $$4 }' eco/metal/rewiring.txt))
 .PHONY: metal-paths
 metal-paths: $(METAL_BUILD)/metal.odb
 	@mkdir -p $(METAL_BUILD)/paths

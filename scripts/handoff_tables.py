@@ -62,6 +62,8 @@ def same_file(first, second):
 
 # Follows each chain from scan_in through buffers, inverters and flops to the scan_out port,
 # and counts the inversions on the way. Every scan flop shifts through its inverting output.
+# Hold repair puts up to a dozen inverters between two flops, and synthesis may drive a flop's
+# functional loads through a clock inverter (CKINVDC) that the chain then passes.
 def trace_chains(netlist, chains):
     loads = {}
     for match in INSTANCE.finditer(open(netlist).read()):
@@ -71,13 +73,13 @@ def trace_chains(netlist, chains):
             loads.setdefault(net, []).append((master, name.lstrip("\\"), pin, pins))
 
     def forward(front):
-        return [(pins["Y"], inversions + master.startswith("INV")) for net, inversions in front
+        return [(pins["Y"], inversions + master.startswith(("INV", "CKINV"))) for net, inversions in front
                 for master, name, pin, pins in loads.get(net, [])
-                if master.startswith(("BUF", "HB", "INV")) and pin == "A"]
+                if master.startswith(("BUF", "HB", "INV", "CKINV")) and pin == "A"]
 
     def next_flop(net):
         front = [(net, 0)]
-        for _ in range(8):
+        for _ in range(32):
             for current, inversions in front:
                 for master, name, pin, pins in loads.get(current, []):
                     if pin == "SI":
@@ -87,7 +89,7 @@ def trace_chains(netlist, chains):
 
     def port_inversions(net, port):
         front = [(net, 0)]
-        for _ in range(8):
+        for _ in range(32):
             for current, inversions in front:
                 if current == port:
                     return inversions

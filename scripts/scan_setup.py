@@ -24,7 +24,8 @@ def chain_lengths(path):
 
 
 # Follows a chain from its scan_in port through buffers and inverters to the flop at the given depth, and returns
-# the netlist text with that flop's SI tied low.
+# the netlist text with that flop's SI tied low. Hold repair puts up to a dozen inverters between two flops, and
+# a chain may pass a clock inverter (CKINVDC) that drives a flop's functional loads.
 def break_chain(text, chain, depth):
     loads = {}
     for match in INSTANCE.finditer(text):
@@ -37,13 +38,13 @@ def break_chain(text, chain, depth):
     while True:
         front = [net]
         flop = None
-        for _ in range(8):
+        for _ in range(32):
             found = [load for current in front for load in loads.get(current, []) if load[2] == "SI"]
             if found:
                 flop = found[0]
                 break
             front = [load[3]["Y"] for current in front for load in loads.get(current, [])
-                     if load[0].startswith(("BUF", "HB", "INV")) and load[2] == "A"]
+                     if load[0].startswith(("BUF", "HB", "INV", "CKINV")) and load[2] == "A"]
         if flop is None:
             break
         master, name, pin, pins, match = flop
