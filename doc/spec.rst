@@ -719,10 +719,11 @@ Size
 
 The tap count ``NTAPS`` is 8. At the planned 12 taps the first synthesis gave
 63,895 cells, and each tap costs about 1,060 cells, so no count in the accepted
-range of 8 to 16 reaches the planned 50,000. Eight taps come nearest. The
-planned size is corrected to about 62,000 placed cells before the clock tree,
-of which the filter bank is about 39,000. The run record of the first
-synthesis gives the counts by unit.
+range of 8 to 16 reaches the requirements' planned size of about 50,000 placed
+cells. Eight taps come nearest, and the filter bank alone then takes about
+39,000 cells. The releases place 63,591 (1.0 and 1.4), 65,306 (1.1 and 1.2)
+and 66,007 cells (1.3), 27% to 32% above the plan, which stands as a listed
+miss. The run record of the first synthesis gives the counts by unit.
 
 Floorplan
 ---------
@@ -788,7 +789,7 @@ shared out between them.
      - 7 mV
 
 The split follows from what each part carries and what sets its resistance.
-A copy draws about 116 mA a rail on the workload at TT (81.25 mW, release 1.1
+A copy draws about 116 mA a rail on the workload at TT (81.41 mW, release 1.1
 sign-off), and the chip's part carries it through each rail's bumps on the
 copy: under the landing rule of the integration notes (section Landing rule)
 eight points on VDD, about 14.5 mA each, and twelve on VSS. Its resistance a point is that of a
