@@ -8,9 +8,15 @@ nothing inside. The ports and registers are specified in the interface manual
 (sections Ports and Register map), and function, clocking and resets in the
 specification.
 
-Every measured figure below comes from the routed layout of commit
-``116ae09``, which the fourth whole sign-off run passed, and names the run or
-the file of that layout that it was read from.
+The landing rules, the figures of releases 1.2 to 1.4 and the grade's
+figures below come from the present layouts, made in commit ``346b888`` and
+signed off in its recorded run (run record *Lost write at a trial's end, and
+the register files' check derate*). The sections on release 1.0 from
+*Outline* on keep the figures measured on the routed layout of commit
+``116ae09``, which the fourth whole sign-off run passed, and name the run or
+file that each was read from. They were not measured again on the present
+layout, whose figures are in the README and in each release's hand-off
+folder (``measured.txt``).
 
 Release 1.4
 -----------
@@ -28,7 +34,7 @@ moved to other nets and those nets routed again (specification, section
 *Release 1.4: the register reply in metal*). Every cell, tap, fill and decap
 cell keeps its master, place and orientation, so the base layers are release
 1.0's. ``make metal-mask-layers`` compares the two GDS files layer by layer.
-The shapes of six mask layers differ from release 1.0's, all within a 6 x 5 um
+The shapes of six mask layers differ from release 1.0's, all within a 19 x 4 um
 area of the register bank:
 
 .. list-table::
@@ -43,12 +49,12 @@ area of the register bank:
 
 Release 1.4 is placed under release 1.2's landing rule (section *Landing
 rule*), with the same offset for R0 and MX copies. Release 1.0's own landing
-reads 2.60% on VSS on release 1.4's layout, which would leave the chip 0.40% of
+reads 2.62% on VSS on release 1.4's layout, which would leave the chip 0.38% of
 its 1.0%, so release 1.4 may not be placed there. At the worst landing that the
-rule allows, release 1.4 reads 1.703% on VDD and 1.569% on VSS under
-sign-off's workload window, and 1.844% and 1.716% under the project's, within
-the block's share of 2.0% (run record *Metal-only change of the register
-reply*, section *Landing rule*). The configuration ``ncal_metal`` feeds each
+rule allows, release 1.4 reads 1.714% on VDD and 1.499% on VSS under
+sign-off's workload window, and 1.726% and 1.549% under the project's, within
+the block's share of 2.0% (run record *Lost write at a trial's end, and the
+register files' check derate*). The configuration ``ncal_metal`` feeds each
 rail at those points, which are release 1.2's.
 
 ``make metal-handoff`` builds release 1.4's views into ``build/metal/handoff``,
@@ -127,11 +133,11 @@ Timing and power at the pins
   functional mode; shift mode keeps release 1.0's 5 ns clocks.
 - Each memory is counted at its Liberty power plus 2.71 mW, against release
   1.0's 2.5 mW (specification, section *The 1.3 GHz grade*). Sign-off's power
-  check reads 88.65 mW for the block on its workload at TT.
-- Measured on the grade's layout (``make fast-checks``): lane skew 11.0 ps at
-  SS and 7.2 ps at FF (limit 30 ps); idle power 5.2% of workload power at
-  1.3 GHz (2.864 against 54.712 mW; limit 15%); ``core_clk`` skew 28.5 ps
-  and insertion 255.5 ps at SS; forwarded-clock insertion 64.6 and 65.3 ps at
+  check reads 88.92 mW for the block on its workload at TT.
+- Measured on the grade's layout (``make fast-checks``): lane skew 11.3 ps at
+  SS and 7.3 ps at FF (limit 30 ps); idle power 5.2% of workload power at
+  1.3 GHz (2.860 against 55.039 mW; limit 15%); ``core_clk`` skew 40.2 ps
+  and insertion 266.0 ps at SS; forwarded-clock insertion 65.1 and 65.2 ps at
   SS.
 
 Landing rule of the grade
@@ -196,26 +202,27 @@ R0 at (12.39, 30) and MX at (12.39, 45)).
      - Worst place
      - Left for the chip at that landing
    * - VDD
-     - 1.616% to 1.665%
-     - 1.712% to 1.765%
-     - 1.665% (11.66 mV), R0 at y = 29.15 um, MX at 47.21 um
-     - clock buffer in the channel of bank 2, (141.7, 27.3) um
-     - 1.335% (9.3 mV)
+     - 1.568% to 1.610%
+     - up to 1.725%
+     - 1.610% (11.27 mV), R0 at y = 29.15 um, MX at 47.21 um
+     - clock buffer ``clkbuf_4_11__f__0059_``, (108.7, 21.9) um
+     - 1.390% (9.7 mV)
    * - VSS
-     - 1.633% to 1.669%
-     - 1.701% to 1.740%
-     - 1.669% (11.68 mV), R0 at y = 29.18 um, MX at 47.18 um
-     - clock leaf buffer in the channel of bank 1, (109.2, 10.3) um
-     - 1.331% (9.3 mV)
+     - 1.847% to 1.893%
+     - up to 2.055%
+     - 1.893% (13.25 mV), R0 at y = 29.19 um, MX at 47.17 um
+     - clock buffer ``clkbuf_4_11__f__0059_``, (108.7, 22.1) um
+     - 1.107% (7.7 mV)
 
-The worst places are sign-off's, from the third whole ``ncal_fast`` run,
-which read the same drop at these points (run record *The 1.3 GHz grade*). The
-block's share is 2.0%, so at every allowed landing the chip keeps at least its
-1.0%, with 0.33% to spare under sign-off's window and 0.24% under the
-project's. The configuration ``signoff/ncal_fast.toml`` feeds each rail
-at the points of its worst allowed landing, and ``make fast-grid-sources``
-checks that it does. Under the project's window the block draws 92.99 mW
-against sign-off's 88.65 mW, and reads up to 0.10% more. The memories' power
+The worst places are those of the rule's analysis with sign-off's power and
+solver (``make fast-grid-rule``). Under sign-off's window the block keeps its
+share of 2.0% at every allowed landing, with 0.11% to spare on VSS. Under the
+project's window the block draws 93.32 mW against sign-off's 88.92 mW, and VSS
+reads up to 2.055% at MX (11.946, 47.18) um, above the share. That is a listed
+miss of the grade's rule on its present layout: a chip that places the grade
+keeps 0.95% of its 1.0% there. The configuration ``signoff/ncal_fast.toml``
+feeds each rail at the points of its worst allowed landing under sign-off's
+window, and ``make fast-grid-sources`` checks that it does. The memories' power
 is an estimate (section *Estimates*).
 
 Hand-off views of the grade
@@ -751,18 +758,19 @@ orientation (``make grid-rule``).
      - Worst place
      - Left for the chip at that landing
    * - VDD
-     - 1.650% to 1.711%
-     - 1.711% (11.98 mV), R0 at y = 36.749 um, MX at 37.181 um
-     - cells in the channel of bank 0, (59.5, 16.5) um
-     - 1.289% (9.0 mV)
+     - 1.633% to 1.717%
+     - 1.717% (12.02 mV), R0 at y = 36.749 um, MX at 37.181 um
+     - bank 3's copy B memory, (177.3, 16.1) um
+     - 1.283% (9.0 mV)
    * - VSS
-     - 1.382% to 1.575%
-     - 1.575% (11.02 mV), R0 at y = 36.803 um, MX at 37.127 um
-     - cells in the channel of bank 0, (59.5, 16.2) um
-     - 1.425% (10.0 mV)
+     - 1.296% to 1.507%
+     - 1.507% (10.55 mV), R0 at y = 36.803 um, MX at 37.127 um
+     - clock buffer ``clkbuf_5_5__f__0059_``, (93.2, 18.4) um
+     - 1.493% (10.5 mV)
 
-The block's share is 2.0%, so the chip keeps at least its 1.0% at every
-allowed landing, with 0.29% to spare on VDD. The configuration
+These are release 1.1's present layout (``make grid-rule``). The block's
+share is 2.0%, so the chip keeps at least its 1.0% at every allowed landing,
+with 0.28% to spare on VDD. The configuration
 ``signoff/ncal_grid.toml`` feeds each rail at the points of its worst
 allowed landing, and ``make grid-sources`` checks that it does. Within one
 placement step the drop changes in steps of up to 0.17% (run record, section

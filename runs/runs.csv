@@ -15,3 +15,7 @@ fast-trial-place,23.0,0,,,,,2026-12-24,2d2a842
 fast-final,17.8,0,4.8,0,0,9989,2026-12-24,2d2a842
 fast-eco,17.8,0,4.8,0,0,9989,2026-12-24,40f7c10
 metal,23.3,0,3.6,0,0,9570,2026-12-25,177c96a
+eco,23.8,0,3.7,0,0,9571,2026-12-25,346b888
+basis,25.6,0,3.7,0,0,9854,2026-12-25,346b888
+fast-eco,24.7,0,7.9,0,0,9966,2026-12-25,346b888
+metal,23.8,0,3.7,0,0,9571,2026-12-25,346b888
