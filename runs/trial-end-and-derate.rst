@@ -120,8 +120,9 @@ for VSS on both layouts. Release 1.3's worst VSS landing moved to MX (11.946,
 Sign-off
 --------
 
-The recorded run gave SIGNOFF PASS for all five configurations, 22:48 to
-about 02:10 on 15 cores (``record`` writes the figures and compares none):
+The recorded run took 191 minutes on 15 cores and gave SIGNOFF PASS for all
+five configurations (``record`` writes the figures and compares none). Its
+make exited 2 on the project's targets listed below:
 
 .. code-block:: text
 
