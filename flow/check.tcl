@@ -152,7 +152,7 @@ judge layers [expr {$signal_layer_max eq "M7" && $supply_pin_layer eq "M9" && ![
 # scan chains, traced from each scan_in through buffers and inverters
 proc chain_step {net port} {
     set front [list $net]
-    for {set level 0} {$level < 12 && [llength $front]} {incr level} {
+    for {set level 0} {$level < 32 && [llength $front]} {incr level} {
         set next {}
         foreach net $front {
             foreach bterm [$net getBTerms] {
@@ -162,7 +162,7 @@ proc chain_step {net port} {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
                 if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
-                if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+                if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && ![is_null [$output getNet]]} { lappend next [$output getNet] }
                 }
