@@ -195,3 +195,18 @@ Before and after, from ``runs/signoff.csv``:
      - 60,985 to 60,796
      - 291,781 to 299,068
      - 80.36 to 80.52
+
+CI
+--
+
+CI (``.ci/run``) on a fresh clone of ``3f2bb49`` with an empty HOME failed one
+step of 13: the placement check's chain tracer, twelve levels deep through BUF,
+INV and HB only, lost release 1.0's chain 8 (``chain 8 does not reach
+scan_out[8]``). ``db08d71`` lets it look 32 levels deep and through clock
+inverters, as the other tracers now do, and CI on a fresh clone of that commit
+passed on a quiet machine:
+
+.. code-block:: text
+
+   ci: 13 passed, 0 failed
+   real	12m43.286s
