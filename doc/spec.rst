@@ -463,7 +463,7 @@ the ``CTRL`` write, and on the second after the read sides leave run. The next
 round starts at state 0 with the same ``r``, at the edges given in *Products
 and next base taps*. An abandoned trial runs again from its first state, on
 the third edge after the edge that loads the first valid word, and at the
-earliest five edges after the abandon.
+earliest three edges after the base set that the abandon commits.
 
 A round counts as complete, and swaps, once its last state ends. An
 ``rx_en`` gap that lasts until the next round's first commit abandons that
@@ -577,21 +577,23 @@ started after the last change has ended, so no set mixes two products. The
 prepared set is ``sat12(base[k] +/- product[k])`` in one 13-bit adder for each
 tap.
 
-After a pair change at commit edge ``C`` the products are complete for a
+After a change to a pair of another direction (another tap in per-tap mode)
+at commit edge ``C`` the products are complete for a
 commit at ``C + NTAPS + 3`` (11 edges at 8 taps, 19 at 16). The next commit
 comes at least 53 edges after ``C`` (a state at ``DWELL`` 1), which leaves 42
 edges at 8 taps and 34 at 16, so in a running search no commit ever waits.
 A round starts at state 0 once ``SEARCH_EN`` is set, ``rx_en`` is registered
 high, the stream runs and no trial is due. Its first state commits four edges
 after the edge that stores the ``CTRL`` write or loads the first valid word,
-whichever comes last, and at the earliest six edges after an abandon.
+whichever comes last, and at the earliest four edges after the base set that
+an abandon commits.
 
 A commit waits in three cases only. A write that changes ``STEP`` at edge
 ``W`` moves any commit that would fall from ``W + 1`` to ``W + NTAPS + 1`` to
 ``W + NTAPS + 2``, and that commit uses the new ``STEP``. After an abandon the
-first state of the next round commits at the earliest ``NTAPS + 4`` edges
-after it, in place of six, when the
-abandoned round's next pair differed from its pair 0. After ``core_rst_n`` one
+first state of the next round commits at the earliest ``NTAPS + 1`` edges
+after the base set, in place of four, when the abandoned round's next pair
+has another direction (another tap in per-tap mode) than its pair 0. After ``core_rst_n`` one
 pass of ``NTAPS`` cycles precedes the first perturbed commit. A write that
 leaves ``STEP`` unchanged starts no pass and delays nothing.
 
