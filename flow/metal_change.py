@@ -8,6 +8,8 @@ from basis_change import MASK, Netlist, leaf_values, read_liberty
 REPLY = re.compile(r"^u_regbank\.ack_rdata\\?\[(\d+)\\?\]")
 TOGGLE = re.compile(r"^u_regbank\.ack_toggle\b")
 REPLY_BITS = 16
+HELD = re.compile(r"^u_search\.register_request\b")
+PULSES = (re.compile(r"^u_regbank\.tap_write\b"), re.compile(r"^u_regbank\.slip_commit\b"))
 
 
 def stop(message):
@@ -248,6 +250,122 @@ def prove(design, found, moves, seed):
     return len(changed)
 
 
+def one_register(netlist, pattern, what):
+    found = [name for name in netlist.instances if pattern.match(name) and netlist.is_state(name)]
+    if len(found) != 1:
+        stop(f"found {len(found)} {what} registers, expected 1")
+    return found[0]
+
+
+def find_abandon(design):
+    """The trial's abandon term that reads the write pulses, and the held request's Q."""
+    netlist = design.netlist
+    held = one_register(netlist, HELD, "register_request")
+    pulses = [one_register(netlist, pattern, pattern.pattern.split(".")[1].rstrip("\\b")) for pattern in PULSES]
+
+    # the write: an OR of both pulses' Q, one gate
+    pulse_q = [design.feedback(register) for register in pulses]
+    writes = []
+    for net in pulse_q[0]:
+        for load, _ in netlist.loads.get(net, []):
+            if netlist.is_state(load):
+                continue
+            inputs = set(netlist.input_pins(load).values())
+            if len(inputs) == 2 and inputs & pulse_q[1]:
+                for pin, output in netlist.output_pins(load).items():
+                    terms = sum_of_products(design.library, design.cell(load), pin)
+                    if terms is not None and all(len(term) == 1 for term in terms) and len(terms) == 2:
+                        writes.append((output, load))
+    if len(writes) != 1:
+        stop(f"found {len(writes)} two-input ORs of tap_write and slip_commit, expected 1")
+    write, write_gate = writes[0]
+
+    # its loads: the held request's D gate, ORs, and one AND-OR term of the write with other signals
+    held_data = design.pins(held).get("D")
+    held_gate = design.gate(held_data)[0]
+    terms_found = []
+    for load, pin in netlist.loads.get(write, []):
+        if netlist.is_state(load) or load == held_gate:
+            continue
+        for output_pin, output in netlist.output_pins(load).items():
+            terms = sum_of_products(design.library, design.cell(load), output_pin)
+            if terms is None:
+                stop(f"the write {write} enters {load} ({design.cell(load)}), which is no AND-OR gate")
+            pins = design.pins(load)
+            for term in terms:
+                if pin in term and len({pins[other] for other in term}) > 1:
+                    terms_found.append((load, output, tuple(term)))
+    terms_found = sorted(set(terms_found))
+    if len(terms_found) != 1:
+        stop(f"the write {write} meets other signals in {len(terms_found)} AND terms outside register_request's D, "
+             f"expected 1 (the trial's abandon)")
+    gate, output, term = terms_found[0]
+    pins = design.pins(gate)
+    others = [pin for pin in term if pins[pin] != write]
+    if len(others) != 1:
+        stop(f"the abandon term {term} of {gate} has {len(others)} pins besides the write, expected 1 (trial mode)")
+    held_q = sorted(design.feedback(held))
+    if not held_q:
+        stop(f"no net carries {held}'s Q")
+    return {"held": held, "held_q": held_q[0], "write": write, "write_gate": write_gate, "gate": gate,
+            "output": output, "term": term, "mode_pin": others[0]}
+
+
+def abandon_rewiring(design, found):
+    """Every pin of the abandon term on the write moves to the held request's Q."""
+    pins = design.pins(found["gate"])
+    return [(found["gate"], pin, pins[pin], found["held_q"]) for pin in sorted(found["term"])
+            if pins[pin] == found["write"]]
+
+
+def cone(netlist, start):
+    """Nets reached from a net through combinational gates, up to the registers."""
+    reached = {start}
+    stack = [start]
+    while stack:
+        net = stack.pop()
+        for load, _ in netlist.loads.get(net, []):
+            if netlist.is_state(load):
+                continue
+            for output in netlist.output_pins(load).values():
+                if output not in reached:
+                    reached.add(output)
+                    stack.append(output)
+    return reached
+
+
+def prove_abandon(design, found, moves, seed):
+    """Random leaves: nothing changes where the held request equals the write, and elsewhere only the
+    abandon's fan-out, up to the registers, changes."""
+    netlist = design.netlist
+    value = leaf_values(seed)
+    before = netlist.simulate(value)
+    for instance, pin, old, new in moves:
+        netlist.instances[instance][1][pin] = new
+    left = [pin for pin in found["term"] if design.pins(found["gate"])[pin] == found["write"]]
+    after = netlist.simulate(value)
+    for instance, pin, old, new in moves:
+        netlist.instances[instance][1][pin] = old
+    if left or not moves:
+        stop(f"the rewiring leaves pins {left} of the abandon term on the write")
+    differ = before[found["write"]] ^ before[found["held_q"]]
+    if not differ:
+        stop("the random leaves never set the write and the held request apart")
+    allowed = cone(netlist, found["output"])
+    changed = set()
+    for net in before:
+        delta = before[net] ^ after.get(net, before[net])
+        if delta & ~differ & MASK:
+            stop(f"{net} changes where the held request equals the write")
+        if delta:
+            changed.add(net)
+    if changed - allowed:
+        stop(f"the rewiring changes nets outside the abandon's fan-out: {sorted(changed - allowed)[:8]}")
+    if found["output"] not in changed:
+        stop(f"the abandon {found['output']} never changes under random leaves")
+    return len(changed)
+
+
 def verilog_name(name):
     name = name.replace("\\[", "[").replace("\\]", "]")
     if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", name):
@@ -289,6 +407,9 @@ def main():
     found = find_change(design)
     moves = rewiring(design, found)
     changed = prove(design, found, moves, args.seed)
+    trial = find_abandon(design)
+    trial_moves = abandon_rewiring(design, trial)
+    trial_changed = prove_abandon(design, trial, trial_moves, args.seed)
 
     print(f"metal change: {args.netlist}")
     print(f"metal change: reply bits hold through {found['select']} ({found['select_gate']}, "
@@ -301,14 +422,20 @@ def main():
           f"{found['toggle_gate']} ({design.cell(found['toggle_gate'])}) pin "
           f"{next(pin for gate, pin in loads if gate == found['toggle_gate'])}")
     print(f"metal change: toggle {found['toggle']}: own Q {found['toggle_q']}, request seen {found['request_seen']}")
+    print(f"metal change: the write {trial['write']} ({trial['write_gate']}) = OR(tap_write, slip_commit) enters the "
+          f"trial's abandon term {'&'.join(trial['term'])} of {trial['gate']} ({design.cell(trial['gate'])}) "
+          f"beside {design.pins(trial['gate'])[trial['mode_pin']]}; register_request's Q is {trial['held_q']}")
+    print(f"metal change: abandon: {len(trial_moves)} pins move, {trial_changed} nets change value under random "
+          f"leaves, none where register_request equals the write, none outside the abandon's fan-out")
+    moves = moves + trial_moves
     with open(args.edits, "w") as stream:
         stream.write("# generated by flow/metal_change.py: instance, pin, net it leaves, net it joins\n")
         for instance, pin, old, new in moves:
             line = f"{instance} {pin} {old} {new}"
             stream.write(line + "\n")
             print(f"metal change: move {design.cell(instance)} {instance} pin {pin} from {old} to {new}")
-    print(f"metal change: {len(moves)} pins move, {changed} nets change value under random leaves, "
-          f"the toggle's next state and every other net keep theirs")
+    print(f"metal change: reply: {len(moves) - len(trial_moves)} pins move, {changed} nets change value under random "
+          f"leaves, the toggle's next state and every other net keep theirs")
     if args.out:
         rewrite(args.netlist, moves, args.out)
 
