@@ -221,8 +221,9 @@ $(CHECKS)/power/%.power: $(CHECKS)/rtl_cells.f check-always
 search-unit:
 	@mkdir -p $(CHECKS)
 	@$(CHECK_SIMULATE) -f tests/unit/search.f --top search_tb > $(CHECKS)/search_unit.log 2>&1; \
-	    grep -E '^search_tb: (trial end )?(PASS|FAIL)' $(CHECKS)/search_unit.log || echo "search_tb: FAIL no verdict"; \
-	    grep -q '^search_tb: PASS' $(CHECKS)/search_unit.log && grep -q '^search_tb: trial end PASS' $(CHECKS)/search_unit.log
+	    grep -E '^search_tb: (trial (end|start) )?(PASS|FAIL)' $(CHECKS)/search_unit.log || echo "search_tb: FAIL no verdict"; \
+	    grep -q '^search_tb: PASS' $(CHECKS)/search_unit.log && grep -q '^search_tb: trial end PASS' $(CHECKS)/search_unit.log \
+	    && grep -q '^search_tb: trial start PASS' $(CHECKS)/search_unit.log
 
 # Each check must fail on a bad input: an outline wider than the settings, two SLVT cells of three, a missing
 # file, the layout before its clock tree, a tighter latency limit, a floating input, a broken chain and swapped

@@ -243,6 +243,7 @@ module search_tb;
     endfunction
 
     `include "search_trial_end.svh"
+    `include "search_trial_start.svh"
 
     initial begin
         int moves [4];
@@ -369,9 +370,10 @@ module search_tb;
             $display("search_tb: FAIL, %0d errors", errors);
         end
 
-        // Release 1.0 keeps the lost write at the trial's end, so the case has its own verdict
-        // line and the one above covers the other cases.
+        // Release 1.0 keeps the lost writes at a trial's end and start, so these cases have their
+        // own verdict lines and the one above covers the other cases.
         trial_end_case("search_tb");
+        trial_start_case("search_tb");
         $finish;
     end
 

@@ -163,17 +163,8 @@ task automatic trial_end_write(input bit slip_write, input int offset, output bi
     failed = errors != first_errors;
 endtask
 
-task automatic trial_end_case(input string bench);
-    int first_errors;
-    int first_compared;
-    int saved_cycles;
-    int last_offset;
-    bit failed;
-    string failures [2];
-
-    first_errors = errors;
-    first_compared = compared;
-    saved_cycles = state_cycles;
+// short states, and slip 2 of least energy
+task automatic trial_end_tables();
     state_cycles = 8;
     weights = '0;
     for (int b = 0; b < 32; b++) begin
@@ -185,6 +176,20 @@ task automatic trial_end_case(input string bench);
             table_sum[s][b] = 48'(30000 - 10000 * s);
         end
     end
+endtask
+
+task automatic trial_end_case(input string bench);
+    int first_errors;
+    int first_compared;
+    int saved_cycles;
+    int last_offset;
+    bit failed;
+    string failures [2];
+
+    first_errors = errors;
+    first_compared = compared;
+    saved_cycles = state_cycles;
+    trial_end_tables();
 
     trial_end_window(last_offset);
     failures = '{"", ""};
