@@ -221,9 +221,10 @@ $(CHECKS)/power/%.power: $(CHECKS)/rtl_cells.f check-always
 search-unit:
 	@mkdir -p $(CHECKS)
 	@$(CHECK_SIMULATE) -f tests/unit/search.f --top search_tb > $(CHECKS)/search_unit.log 2>&1; \
-	    grep -E '^search_tb: (trial (end|start) )?(PASS|FAIL)' $(CHECKS)/search_unit.log || echo "search_tb: FAIL no verdict"; \
+	    grep -E '^search_tb: (trial (end|start|evaluation) )?(PASS|FAIL)' $(CHECKS)/search_unit.log || echo "search_tb: FAIL no verdict"; \
 	    grep -q '^search_tb: PASS' $(CHECKS)/search_unit.log && grep -q '^search_tb: trial end PASS' $(CHECKS)/search_unit.log \
-	    && grep -q '^search_tb: trial start PASS' $(CHECKS)/search_unit.log
+	    && grep -q '^search_tb: trial start PASS' $(CHECKS)/search_unit.log \
+	    && grep -q '^search_tb: trial evaluation PASS' $(CHECKS)/search_unit.log
 
 # Each check must fail on a bad input: an outline wider than the settings, two SLVT cells of three, a missing
 # file, the layout before its clock tree, a tighter latency limit, a floating input, a broken chain and swapped
@@ -362,7 +363,7 @@ signoff-1.4: metal
 	$(SIGNOFF_ONE) signoff/ncal_metal.toml $(SIGNOFF_FLAGS)
 
 METAL_STEPS = metal-rewiring metal-stop-failure metal-synthesis-equivalence metal-synthesis-equivalence-failure \
-	metal-reply metal-reply-failure metal-checks metal-check-failures metal-handoff metal-handoff-failures \
+	metal-reply metal-reply-failure metal-unit metal-checks metal-check-failures metal-handoff metal-handoff-failures \
 	metal-mask-layers metal-mask-layers-failure metal-lef-compare metal-lef-compare-failure metal-paths \
 	metal-grid-rule metal-grid-rule-own metal-grid-sources metal-grid-rule-failure metal-grid-sweep-failure \
 	metal-grid-sources-failure

@@ -189,16 +189,17 @@ metal-reply-failure: $(METAL_BENCH_OUT)/rtl_cells.f $(METAL_SRC)/applied
 	    fi; \
 	done; exit $$status
 
-# release 1.4's search controller in search_tb, the trial-end and trial-start cases included
+# release 1.4's search controller in search_tb, the trial-end, trial-start and trial-evaluation cases included
 .PHONY: metal-unit
 metal-unit: $(METAL_SRC)/applied
 	@mkdir -p $(METAL_BUILD)/checks
 	@$(CHECK_SIMULATE) +incdir+tests/unit $(METAL_SRC)/rtl/ncal_pkg.sv $(METAL_SRC)/rtl/search.sv tests/unit/search_tb.sv \
 	    --top search_tb > $(METAL_BUILD)/checks/search_unit.log 2>&1; status=$$?; \
-	    grep -E '^search_tb: (trial (end|start) )?(PASS|FAIL)' $(METAL_BUILD)/checks/search_unit.log || echo "search_tb: FAIL no verdict"; \
+	    grep -E '^search_tb: (trial (end|start|evaluation) )?(PASS|FAIL)' $(METAL_BUILD)/checks/search_unit.log || echo "search_tb: FAIL no verdict"; \
 	    [ $$status -eq 0 ] && grep -q '^search_tb: PASS' $(METAL_BUILD)/checks/search_unit.log \
 	    && grep -q '^search_tb: trial end PASS' $(METAL_BUILD)/checks/search_unit.log \
-	    && grep -q '^search_tb: trial start PASS' $(METAL_BUILD)/checks/search_unit.log
+	    && grep -q '^search_tb: trial start PASS' $(METAL_BUILD)/checks/search_unit.log \
+	    && grep -q '^search_tb: trial evaluation PASS' $(METAL_BUILD)/checks/search_unit.log
 
 # The worst setup and hold paths through the rewired gates' outputs and on every net whose wires
 # changed, in release 1.0 and in release 1.4, by mode and corner, with each layout's own parasitics. The

@@ -457,6 +457,7 @@ module basis_search_tb;
 
     `include "search_trial_end.svh"
     `include "search_trial_start.svh"
+    `include "search_trial_eval.svh"
 
     initial begin
         int signs [4];
@@ -735,9 +736,10 @@ module basis_search_tb;
         expect_base_taps("states of 2 cycles with moves");
         state_cycles = 40;
 
-        // TAP and SLIP writes at the end and at the start of a trial, from a reset of the controller
+        // TAP and SLIP writes at a trial's end, at its start and as its evaluation ends, from a reset of the controller
         trial_end_case("basis_search_tb");
         trial_start_case("basis_search_tb");
+        trial_eval_case("basis_search_tb");
 
         repeat (4) @(negedge clk);
         if (errors == 0) begin

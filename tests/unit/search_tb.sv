@@ -244,6 +244,7 @@ module search_tb;
 
     `include "search_trial_end.svh"
     `include "search_trial_start.svh"
+    `include "search_trial_eval.svh"
 
     initial begin
         int moves [4];
@@ -370,10 +371,11 @@ module search_tb;
             $display("search_tb: FAIL, %0d errors", errors);
         end
 
-        // Release 1.0 keeps the lost writes at a trial's end and start, so these cases have their
+        // Release 1.0 keeps the lost writes at a trial's end and start, so the trial cases have their
         // own verdict lines and the one above covers the other cases.
         trial_end_case("search_tb");
         trial_start_case("search_tb");
+        trial_eval_case("search_tb");
         $finish;
     end
 
