@@ -462,7 +462,7 @@ through it.
      - Every load of each net whose function changes is listed, and the
        change stage stops on any load it does not expect. The toggle's gate
        trades its terms so that its three-input term takes the link reset
-       (specification, section *Release 1.4: the register reply in metal*),
+       (specification, section *Release 1.4: the register reply and the trial's abandon in metal*),
        and its next state stays release 1.0's. The change stage checks this by
        simulation before it moves a pin.
      - ``rtl`` and ``equiv`` of ``ncal_metal``, ``make
@@ -505,3 +505,16 @@ through it.
      - the reply cases at the end of the ``resets`` run, in sign-off's
        ``bench`` and ``gatesim`` on both netlists, and ``make
        metal-reply-failure``, in which they fail on release 1.0's RTL
+   * - DR-41
+     - minor
+     - Release 1.4's abandon reads ``register_request`` in place of the write
+       pulses, so it comes one edge after the pulse. A trial state that
+       commits on the pulse's edge still commits, and a pulse on the edge on
+       which the trial's evaluation ends finds the trial complete, so its
+       chosen slip replaces a written ``SLIP``.
+     - The interface manual (section *Release 1.4*) states both outcomes. The
+       second is the outcome of every release for a request one edge later.
+     - the trial-end, trial-start and trial-evaluation cases of
+       ``search_tb`` in ``make metal-unit``. The trial-start case accepts a
+       state 0 commit on the pulse's own edge, and the trial-evaluation case
+       shows the trial complete for a pulse on the edge on which it ends

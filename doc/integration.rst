@@ -21,17 +21,20 @@ folder (``measured.txt``).
 Release 1.4
 -----------
 
-Release 1.4 is release 1.0 with its register reply mended: a read acknowledged
-after ``reg_rst_n`` or ``core_rst_n`` fell returns the register's data where
-release 1.0 can return 0 (interface manual, section *Release 1.4*). Its
-registers, reset values, search and port timing are release 1.0's, so software
-written for release 1.0 runs unchanged and may use the data of a read that
-overlaps a reset of the register port. It is not release 1.1: it has no
-``BASIS`` register and searches as release 1.0 does.
+Release 1.4 is release 1.0 with two defects mended. A read acknowledged after
+``reg_rst_n`` or ``core_rst_n`` fell returns the register's data where release
+1.0 can return 0, and a ``TAP`` or ``SLIP`` write that meets a trial's end or
+start abandons the trial and commits within the access where release 1.0 loses
+it (interface manual, section *Release 1.4*). Its registers, reset values and
+port timing are release 1.0's, so software written for release 1.0 runs
+unchanged, may use the data of a read that overlaps a reset of the register
+port, and may write ``TAP`` or ``SLIP`` while a trial runs. It is not release
+1.1: it has no ``BASIS`` register and searches as release 1.0 does, except
+that a write abandons a trial one edge after it reaches the search controller.
 
-Its layout is release 1.0's routed database with seven pins of two gates
+Its layout is release 1.0's routed database with nine pins of three gates
 moved to other nets and those nets routed again (specification, section
-*Release 1.4: the register reply in metal*). Every cell, tap, fill and decap
+*Release 1.4: the register reply and the trial's abandon in metal*). Every cell, tap, fill and decap
 cell keeps its master, place and orientation, so the base layers are release
 1.0's. ``make metal-mask-layers`` compares the two GDS files layer by layer.
 The shapes of six mask layers differ from release 1.0's, all within a 19 x 4 um
@@ -288,16 +291,16 @@ leaves ``ENTRY1`` to ``ENTRY3`` as release 1.1 does after ``reg_rst_n`` cuts an
 basis-unit`` shows this on release 1.0's register bank. Release 1.0's own
 bench does not cut an ``ENTRY0`` read after the holding register is loaded.
 
-Releases 1.0 and 1.4 lose a ``TAP`` or ``SLIP`` write made with ``SEARCH_EN``
-at 0 when its request reaches the search controller between a trial's last
-state_done and the start of the trial's evaluation. The write is acknowledged, but its tap set is not
+Release 1.0 loses a ``TAP`` or ``SLIP`` write made with ``SEARCH_EN`` at 0
+when its request reaches the search controller between a trial's last
+state_done and the start of the trial's evaluation, or on the edge on which a
+waiting trial starts. The write is acknowledged, but its tap set is not
 committed within the access, the trial's chosen slip overwrites a written
 ``SLIP``, and no trial follows until the next start of the stream (interface
-manual, *Changes from release 1.0*). Release 1.1 and the releases built on it
-abandon the trial and commit the written set. ``make search-unit`` runs the
-case on release 1.0's search controller, where it fails, and ``make
-basis-unit`` on release 1.1's, where it passes. Release 1.4 keeps the defect
-because a metal-only change can add no cell. Software for releases 1.0 and 1.4
+manual, *Changes from release 1.0*). Releases 1.1 to 1.4 abandon the trial and
+commit the written set. ``make search-unit`` runs both cases on release 1.0's
+search controller, where they fail, ``make basis-unit`` on release 1.1's and
+``make metal-unit`` on release 1.4's, where they pass. Software for release 1.0
 that writes ``TAP`` or ``SLIP`` while a trial may run can clear ``TRIAL_EN``
 first, an order reasoned from the design and not run in a bench.
 

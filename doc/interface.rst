@@ -369,11 +369,12 @@ return 0 in ``reg_rdata`` for a read acknowledged after ``reg_rst_n`` or
 ``core_rst_n`` fell, and release 1.1 returns the data. Release 1.0 also loses
 a ``TAP`` or ``SLIP`` write made with ``SEARCH_EN`` at 0 when its request
 reaches the search controller after a trial's last state_done and before the
-trial's evaluation starts. The write is acknowledged and stored, but the trial
-is not abandoned, its chosen slip overwrites a written ``SLIP``, a written tap
-reaches ``dec_data`` only with the trial's base set, and no trial follows until
-the next start of the stream. Release 1.1 abandons the trial there and commits
-the written set. Nothing else at the ports or in the timing of the register
+trial's evaluation starts, or on the edge on which a waiting trial starts. The
+write is acknowledged and stored, but the trial is not abandoned, its chosen
+slip overwrites a written ``SLIP``, a written tap reaches ``dec_data`` only
+with the trial's states or its base set, and no trial follows until the next
+start of the stream. Release 1.1 abandons the trial there and commits the
+written set. Nothing else at the ports or in the timing of the register
 port changes. Software written for
 release 1.0 runs the search along the reset directions unless it first writes
 ``BASIS`` with ``BASIS_EN`` clear, after which the block behaves as release
@@ -405,8 +406,9 @@ Release 1.4
 ~~~~~~~~~~~
 
 Release 1.4 has release 1.0's registers and reset values, without ``BASIS``,
-the direction registers and ``ERRORS.BASIS_IGNORED``. It changes one thing at
-the ports: the reply of a read acknowledged after a reset pin fell. The
+the direction registers and ``ERRORS.BASIS_IGNORED``. It changes two things:
+the reply of a read acknowledged after a reset pin fell, and the trial's
+abandon on a ``TAP`` or ``SLIP`` write (below). The
 register-port half takes an acknowledge only at the first ``reg_clk`` edge
 after ``reg_rst_n`` or ``core_rst_n`` falls, since the reset masks ``reg_ack``
 from the second. Release 1.0 clears the reply at the third ``core_clk`` edge
@@ -431,11 +433,15 @@ read is acknowledged with 0.
 A write acknowledged there reads 0 in every release, as any write does. An
 access not acknowledged at that edge is dropped as in release 1.0.
 
-Release 1.4 keeps release 1.0's loss of a ``TAP`` or ``SLIP`` write that meets
-a trial's end (*Changes from release 1.0*), because a metal-only change can
-add no cell. Software that must not lose such a write can clear ``TRIAL_EN``
-before it and set it again after its ``reg_ack``. That order was reasoned from
-the design and was not run in a bench.
+Release 1.4 also commits a ``TAP`` or ``SLIP`` write that meets a trial's end
+or start, which release 1.0 loses (*Changes from release 1.0*). Its trial is
+abandoned one edge after the write's request reaches the search controller,
+where releases 1.0 and 1.1 abandon it on that edge. A trial state that commits
+on that edge therefore still commits, before the written set. A request that
+meets the edge on which the trial's evaluation ends finds the trial complete,
+so the written set commits with the trial's chosen slip, which also replaces a
+written ``SLIP``, and no trial follows. Every release does the same for a
+request one edge later.
 
 Requests that meet
 ------------------
@@ -482,9 +488,10 @@ Requests that meet
    * - ``TAP`` or ``SLIP`` write while ``SEARCH_EN`` is 0 during a trial
      - the trial is abandoned, in its evaluation too. The written set, with
        the stored ``SLIP``, commits within the access, and the trial's first
-       state commits three edges after it. Releases 1.0 and 1.4 lose a write
-       that reaches the search controller from the trial's last state_done
-       until its evaluation starts (*Changes from release 1.0*)
+       state commits three edges after it. Release 1.0 loses a write that
+       reaches the search controller from the trial's last state_done until
+       its evaluation starts, or as the trial starts (*Changes from release
+       1.0*). Release 1.4 abandons the trial one edge later (*Release 1.4*)
    * - ``CTRL`` write that abandons the search, or ``TAP`` or ``SLIP`` write
        with ``SEARCH_EN`` 0, meeting a state_done
      - the order is free, and a state that the write pre-empts is not

@@ -1156,18 +1156,26 @@ The starting utilization is 51.9% (8,938.7 um2 of cells, 774.8 um2 of scan
 growth and 1,872.6 um2 of memories). The sign-off configuration ``ncal_fast``
 holds the die to 23,678 um2 with a goal on ``die_area_um2``.
 
-Release 1.4: the register reply in metal
-----------------------------------------
+Release 1.4: the register reply and the trial's abandon in metal
+----------------------------------------------------------------
 
-Release 1.4 is release 1.0 with one change of behaviour. The register reply
-(``ack_rdata`` in the register bank, the data that ``reg_rdata`` carries with
-``reg_ack``) is left out of the link reset, so a read acknowledged after
-``reg_rst_n`` or ``core_rst_n`` fell returns the register's data where release
-1.0 can return 0 (interface manual, section *Changes from release 1.0*). The
-register map, the reset values, the search and every other behaviour are
-release 1.0's, so release 1.4 also keeps release 1.0's loss of a ``TAP`` or
-``SLIP`` write that meets a trial's end (interface manual, section *Changes
-from release 1.0*). Release 1.1 makes the same change among its others.
+Release 1.4 is release 1.0 with two changes of behaviour, both of which
+release 1.1 makes among its others (interface manual, section *Changes from
+release 1.0*).
+
+- The register reply (``ack_rdata`` in the register bank, the data that
+  ``reg_rdata`` carries with ``reg_ack``) is left out of the link reset, so a
+  read acknowledged after ``reg_rst_n`` or ``core_rst_n`` fell returns the
+  register's data where release 1.0 can return 0.
+- A ``TAP`` or ``SLIP`` write with ``SEARCH_EN`` at 0 that reaches the search
+  controller between a trial's last ``state_done`` and its evaluation start, or
+  on the edge on which a waiting trial leaves IDLE, abandons the trial, and the
+  written set commits within the access. The trial's abandon term reads
+  ``register_request`` in place of the write pulses, so the abandon comes one
+  edge after the pulse in every case (interface manual, section *Release 1.4*).
+
+The register map, the reset values and every other behaviour are release
+1.0's.
 
 The change is made in metal on release 1.0's routed database. Every cell, tap,
 fill and decap cell keeps its master, place and orientation, so the base
@@ -1230,23 +1238,42 @@ gated update and the request. The toggle's next state is then release 1.0's.
      - B2
      - select
      - synchronized request
+   * - abandon AO332 (``u_search._11561_``)
+     - B2
+     - write
+     - ``register_request``
+   * - 
+     - B3
+     - write
+     - ``register_request``
+
+The search controller's abandon gate is an AND-OR of three terms: trial mode
+with the trial not wanted, trial mode with the write (``tap_write`` OR
+``slip_commit``) on two pins, and round mode with the round not wanted. Both
+write pins of the second term move onto the true output of
+``register_request``, which the write pulse sets on its edge and the next
+commit clears. The write's other loads (``register_request`` and
+``prepared_once``) keep it.
 
 The change stage (``make metal``, ``flow/metal.tcl``) reads release 1.0's
 routed database and writes its netlist, and ``flow/metal_change.py`` finds the
-gates on it. It finds the reply registers and the toggle by name, and every
-gate by tracing their data inputs and matching its Liberty function and pins,
-never its drive strength or the name of a repair net. Where the structure
-differs from the one above it stops with a message. It checks the rewiring by
-simulating the whole netlist from random values before and after: the reply's
-next state must equal release 1.0's with the link out of reset and hold with
-it in reset, and no other net may change. The moved pins' nets lose their
+gates on it. It finds the reply registers, the toggle, ``register_request``
+and the two write pulses by name, and every gate by tracing from them and
+matching its Liberty function and pins, never its drive strength or the name of
+a repair net. Where the structure differs from the one above it stops with a
+message. It checks the rewiring by simulating the whole netlist from random
+values before and after. The reply's next state must equal release 1.0's with
+the link out of reset and hold with it in reset. The abandon may change only
+where ``register_request`` and the write differ, and only nets in its fan-out
+up to the registers may change with it. The moved pins' nets lose their
 wires and are routed again on the signal layers by incremental global and
 detailed routing, while the grid, the fill and every other net keep theirs.
 
 The reference for equivalence is release 1.0's synthesis with the same
 rewiring, proved equal to the patched RTL. The patches are in ``eco/metal``,
-one line of the register bank and the reply cases of the testbench, and make
-applies them to a copy in ``build/metal``. The sign-off configuration is
+one line of the register bank, the abandon term of the search controller and
+the reply cases of the testbench, and make applies them to a copy in
+``build/metal``. The sign-off configuration is
 ``ncal_metal``, which includes the locked limits of the change with goals of
 zero on added, removed, resized and moved cells. Release 1.4 is a copy of
 the chip's block like any other, so it keeps the block's share of the drop

@@ -3,7 +3,7 @@ Metal-only change of the register reply
 
 Release 1.4 is release 1.0 with the register reply left out of the link reset,
 made by moving pins of gates that release 1.0's routed database already holds
-(specification, section *Release 1.4: the register reply in metal*). The
+(specification, section *Release 1.4: the register reply and the trial's abandon in metal*). The
 change stage (``make metal``) starts from ``build/ncal/eco.odb``, writes that
 database's netlist, finds the rewiring on it with ``flow/metal_change.py``,
 moves the pins, routes the touched nets again and writes database, DEF,

@@ -10,7 +10,7 @@ Status of release 1.4
 
 Release 1.4 is release 1.0 with its register reply left out of the link
 reset, made by moving seven pins of two gates on release 1.0's routed database
-(specification, section *Release 1.4: the register reply in metal*). Its
+(specification, section *Release 1.4: the register reply and the trial's abandon in metal*). Its
 recorded whole sign-off run on the layout of ``177c96a`` gave **SIGNOFF PASS**
 with 29 checks and nothing pending for it, and every one of its make targets
 passed (run record *Metal-only change of the register reply*).
