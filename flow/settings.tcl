@@ -37,6 +37,7 @@ set fence_density 0.5
 
 # power grid
 set supply_pin_layer M9
+set core_m5_pitch 5.4
 
 # routing
 set signal_layer_min M2
