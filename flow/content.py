@@ -12,7 +12,9 @@ def digest(path):
 
 
 def stamp_of(build, target):
-    return os.path.join(build, "stamps", os.path.basename(target) + ".inputs")
+    # by the path below the build folder, since grid/rule and grid/own/rule hold files of one name
+    relative = os.path.relpath(target, build)
+    return os.path.join(build, "stamps", relative.replace(os.sep, "__") + ".inputs")
 
 
 def record(build, target, inputs):
