@@ -16,8 +16,8 @@ gds = "build/metal/metal.gds"
 [frozen]
 start = "build/ncal/eco.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-reason = "a metal-only change: seven pins of two gates move to other nets, and only wires and vias on M1 to M4 change"
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+reason = "a metal-only change: nine pins of three gates move to other nets, and only wires and vias on M1 to M5 change, since the write net that leaves the abandon gate reached M5 and is routed again"
 
 # Each rail is fed at the points of the worst landing that release 1.2's rule allows on this layout, in
 # either orientation and under either workload window (make metal-grid-rule writes them, make
