@@ -37,17 +37,18 @@ moved to other nets and those nets routed again (specification, section
 *Release 1.4: the register reply and the trial's abandon in metal*). Every cell, tap, fill and decap
 cell keeps its master, place and orientation, so the base layers are release
 1.0's. ``make metal-mask-layers`` compares the two GDS files layer by layer.
-The shapes of six mask layers differ from release 1.0's, all within a 19 x 4 um
-area of the register bank:
+The shapes of eight mask layers differ from release 1.0's, all within a 30 x
+13 um area that holds the rewired gates of the register bank and the search
+controller:
 
 .. list-table::
    :header-rows: 1
 
    * - Masks
      - Release 1.4 against release 1.0
-   * - V1, M2, V2, M3, V3, M4
+   * - V1, M2, V2, M3, V3, M4, V4, M5
      - changed
-   * - every layer below V1, M1, and V4 to M9
+   * - every layer below V1, M1, and V5 to M9
      - unchanged
 
 Release 1.4 is placed under release 1.2's landing rule (section *Landing
@@ -136,18 +137,18 @@ Timing and power at the pins
   functional mode; shift mode keeps release 1.0's 5 ns clocks.
 - Each memory is counted at its Liberty power plus 2.71 mW, against release
   1.0's 2.5 mW (specification, section *The 1.3 GHz grade*). Sign-off's power
-  check reads 88.92 mW for the block on its workload at TT.
-- Measured on the grade's layout (``make fast-checks``): lane skew 11.3 ps at
-  SS and 7.3 ps at FF (limit 30 ps); idle power 5.2% of workload power at
-  1.3 GHz (2.860 against 55.039 mW; limit 15%); ``core_clk`` skew 40.2 ps
-  and insertion 266.0 ps at SS; forwarded-clock insertion 65.1 and 65.2 ps at
+  check reads 89.28 mW for the block on its workload at TT.
+- Measured on the grade's layout (``make fast-checks``): lane skew 10.7 ps at
+  SS and 6.7 ps at FF (limit 30 ps); idle power 5.1% of workload power at
+  1.3 GHz (2.832 against 55.481 mW; limit 15%); ``core_clk`` skew 46.3 ps
+  and insertion 262.6 ps at SS; forwarded-clock insertion 63.8 and 64.5 ps at
   SS.
 
 Landing rule of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2's rule does not hold the grade: at its offset the grade reads
-2.08% on VDD. The grade's rule comes from the same sweep on the grade's
+Release 1.2's rule does not hold the grade: at its offset the grade reads up
+to 2.86% on VDD (``make fast-grid-rule-failure``). The grade's rule comes from the same sweep on the grade's
 routed layout, with the grade's power and 2.71 mW a macro, under sign-off's
 workload window, and the rule is judged under that window and under the
 project's own (run record *The 1.3 GHz grade*, section *Landing sweep and
@@ -183,17 +184,19 @@ grade's height maps no good row onto another good row.
      - 4.25, 54.25, 104.25
      - 12
 
-Rows are not moved onto straps, and the drop changes steeply with y: a scan
-in 0.5 um steps moved a rail by up to 1.06% between neighbouring values (run
-record, section *Landing sweep and rule*). The cause was not traced; the M8
+Rows are not moved onto straps. On the grade's first layout a scan in 0.5 um
+steps moved a rail by up to 1.06% between neighbouring values of y (run
+record, section *Landing sweep and rule*), for a cause not traced; the M8
 straps of each rail stand 6 um apart, and whether a point lies over one of
-its rail's may matter. So the rule was computed densely: at 55
+its rail's may matter. The scan was not run again on the present layout. So
+the rule is computed densely: at 55
 values of y across the placement step, 0.01 um apart, in each orientation
 (``make fast-grid-rule`` and ``make fast-grid-rule-own``). Every x within the
 step gives the same straps. The east VSS column then lies 0.33 to 0.43 um
-inside the east die edge. A copy placed 0.4 um or more east of the rule loses
-that column, and VSS then reads 2.56% to 2.58% near the rule's rows (sweep,
-R0 at (12.39, 30) and MX at (12.39, 45)).
+inside the east die edge. On an earlier layout of the grade, a copy placed
+0.4 um or more east of the rule lost that column, and VSS then read 2.56% to
+2.58% near the rule's rows (sweep, R0 at (12.39, 30) and MX at (12.39, 45)).
+That sweep was not run again on the present layout.
 
 .. list-table::
    :header-rows: 1
@@ -205,28 +208,34 @@ R0 at (12.39, 30) and MX at (12.39, 45)).
      - Worst place
      - Left for the chip at that landing
    * - VDD
-     - 1.568% to 1.610%
-     - up to 1.725%
-     - 1.610% (11.27 mV), R0 at y = 29.15 um, MX at 47.21 um
-     - clock buffer ``clkbuf_4_11__f__0059_``, (108.7, 21.9) um
-     - 1.390% (9.7 mV)
+     - 1.352% to 1.403%
+     - 1.331% to 1.375%
+     - 1.403% (9.82 mV), R0 at y = 29.08 um, MX at 47.21 um
+     - memory ``u_energy.g_bank[3].u_copy_b``, (181.0, 16.1) um
+     - 1.597% (11.2 mV)
    * - VSS
-     - 1.847% to 1.893%
-     - up to 2.055%
-     - 1.893% (13.25 mV), R0 at y = 29.19 um, MX at 47.17 um
-     - clock buffer ``clkbuf_4_11__f__0059_``, (108.7, 22.1) um
-     - 1.107% (7.7 mV)
+     - 1.172% to 1.215%
+     - 1.103% to 1.149%
+     - 1.215% (8.51 mV), R0 at y = 29.17 um, MX at 47.19 um
+     - memory ``u_energy.g_bank[1].u_copy_b``, (115.0, 16.1) um
+     - 1.785% (12.5 mV)
 
 The worst places are those of the rule's analysis with sign-off's power and
-solver (``make fast-grid-rule``). Under sign-off's window the block keeps its
-share of 2.0% at every allowed landing, with 0.11% to spare on VSS. Under the
-project's window the block draws 93.32 mW against sign-off's 88.92 mW, and VSS
-reads up to 2.055% at MX (11.946, 47.18) um, above the share. That is a listed
-miss of the grade's rule on its present layout: a chip that places the grade
-keeps 0.95% of its 1.0% there. The configuration ``signoff/ncal_fast.toml``
-feeds each rail at the points of its worst allowed landing under sign-off's
-window, and ``make fast-grid-sources`` checks that it does. The memories' power
-is an estimate (section *Estimates*).
+solver (``make fast-grid-rule``). The block keeps its share of 2.0% at every
+allowed landing under both windows, with 0.60% to spare on VDD and 0.79% on
+VSS under sign-off's. The project's window draws 93.76 mW against sign-off's
+89.28 mW, both with 2.71 mW a memory, and reads slightly less, because the
+worst places are the memories, whose power is the same estimate in both. The
+configuration ``signoff/ncal_fast.toml`` feeds each rail at the points of its
+worst allowed landing under sign-off's window, and ``make fast-grid-sources``
+checks that it does. The memories' power is an estimate (section
+*Estimates*).
+
+The grade's core M5 straps stand 2.7 um apart (specification, section
+*Outline of the grade*). At release 1.0's 5.4 um a row that ends at a memory's
+halo reached M5 only at the strap before the halo, and the grade's worst drop
+stood at the end of such a row, at a clock buffer 3.6 um past its last VSS
+via: 1.893% under sign-off's window and 2.055% under the project's.
 
 Hand-off views of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,8 +253,8 @@ input. Results on the grade's layout:
 - constraints: the routed netlist gives the same worst slacks under the
   handed SDC as under the project's, in all five sets;
 - Liberty abstracts: every port within 2 ps of the routed netlist, worst
-  difference 0.66 ps (SS), 0.43 ps (FF) and 0.53 ps (TT), at
-  ``dec_data`` ports; the reset ports are printed and not compared;
+  difference 0.80 ps (SS), 0.44 ps (FF) and 0.56 ps (TT) in functional mode,
+  at ``dec_data`` ports; the reset ports are printed and not compared;
 - abstract LEF: 173 pins equal to the DEF's, no routed shape on M1 to M7
   outside an obstruction or pin;
 - scan chains: 12 chains equal to the layout's chain report (nine of 1,141

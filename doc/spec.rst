@@ -724,7 +724,7 @@ The tap count ``NTAPS`` is 8. At the planned 12 taps the first synthesis gave
 range of 8 to 16 reaches the requirements' planned size of about 50,000 placed
 cells. Eight taps come nearest, and the filter bank alone then takes about
 39,000 cells. The releases place 63,591 (1.0 and 1.4), 65,306 (1.1 and 1.2)
-and 66,007 cells (1.3), 27% to 32% above the plan, which stands as a listed
+and 66,804 cells (1.3), 27% to 34% above the plan, which stands as a listed
 miss. The run record of the first synthesis gives the counts by unit.
 
 Floorplan
@@ -1155,6 +1155,14 @@ frozen with it, and ``flow/settings_fast.tcl`` holds it:
 The starting utilization is 51.9% (8,938.7 um2 of cells, 774.8 um2 of scan
 growth and 1,872.6 um2 of memories). The sign-off configuration ``ncal_fast``
 holds the die to 23,678 um2 with a goal on ``die_area_um2``.
+
+The grade's core M5 straps stand 2.7 um apart, half of release 1.0's pitch,
+and its grid is otherwise release 1.0's. A row that ends at a memory's halo
+loses the core strap inside the halo, so at 5.4 um its rails reach M5 only at
+the strap before it, up to 5.3 um back along 0.018 um rails. At 2.7 um no row
+end lies more than 2.7 um from a strap of each rail. The grade's share of the
+drop is then held by the memories' own grids rather than by row ends
+(integration notes, section *Landing rule of the grade*).
 
 Release 1.4: the register reply and the trial's abandon in metal
 ----------------------------------------------------------------
