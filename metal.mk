@@ -257,3 +257,6 @@ metal-lef-compare-failure: $(RELEASE_BUILD)/handoff/ncal.lef scripts/lef_compare
 	! python3 scripts/lef_compare.py $(RELEASE_BUILD)/handoff/ncal.lef $(METAL_FAILURES)/moved_pin.lef \
 	    --allow-obstructions $(METAL_OBSTRUCTION_LAYERS) > $(METAL_FAILURES)/lef_compare.log
 	grep 'lef_compare: FAIL pin dec_valid moved' $(METAL_FAILURES)/lef_compare.log
+
+# release 1.4's sign-off reads the patched RTL and bench and the reference, which its layout does not need
+signoff-1.4: $(METAL_SRC)/applied $(METAL_BUILD)/synth_metal.v
