@@ -19,3 +19,5 @@ eco,23.8,0,3.7,0,0,9571,2026-12-25,346b888
 basis,25.6,0,3.7,0,0,9854,2026-12-25,346b888
 fast-eco,24.7,0,7.9,0,0,9966,2026-12-25,346b888
 metal,23.8,0,3.7,0,0,9571,2026-12-25,346b888
+fast-eco,20.0,0,1.8,0,0,10061,2026-12-26,921bcf3
+metal,23.8,0,3.7,0,0,9571,2026-12-26,5354a14

@@ -40,19 +40,19 @@ ncal_fast,bench_idle_start_ns,1880
 ncal_fast,bench_samples_per_cycle,4
 ncal_fast,bench_window_end_ns,4389
 ncal_fast,bench_window_start_ns,1869
-ncal_fast,cell_area_um2,9966.1
+ncal_fast,cell_area_um2,10061.4
 ncal_fast,core_area_um2,22340.6
 ncal_fast,die_area_um2,23677.3
 ncal_fast,excepted_endpoints,1692
 ncal_fast,exceptions,14
-ncal_fast,hold_slack_ns,0.007941
+ncal_fast,hold_slack_ns,0.001778
 ncal_fast,max_delays_ns,5.76923
 ncal_fast,period_ns,0.769231
-ncal_fast,power_mw,88.9197
-ncal_fast,setup_slack_ns,0.024716
+ncal_fast,power_mw,89.2849
+ncal_fast,setup_slack_ns,0.01995
 ncal_fast,synth_cells,63854
 ncal_fast,timed_endpoints,43942
-ncal_fast,wire_length_um,306560
+ncal_fast,wire_length_um,311592
 ncal_grid,bench_idle_end_ns,2934
 ncal_grid,bench_idle_start_ns,1935
 ncal_grid,bench_samples_per_cycle,4
@@ -84,8 +84,8 @@ ncal_metal,exceptions,14
 ncal_metal,hold_slack_ns,0.003703
 ncal_metal,max_delays_ns,5.83333
 ncal_metal,period_ns,0.833333
-ncal_metal,power_mw,80.5165
+ncal_metal,power_mw,80.5166
 ncal_metal,setup_slack_ns,0.023767
 ncal_metal,synth_cells,60796
 ncal_metal,timed_endpoints,42446
-ncal_metal,wire_length_um,299068
+ncal_metal,wire_length_um,299069

@@ -15,9 +15,10 @@ signed off in functional and scan-shift modes at SS and FF.
   grid.
 - Release 1.3: a 1.3 GHz grade of release 1.1 for the 5.2 GS/s ADC, with its
   own synthesis, layout, landing rule and views.
-- Release 1.4: release 1.0 with its register reply mended in metal, by moving
-  seven pins of two gates on release 1.0's routed database, under release
-  1.2's landing rule.
+- Release 1.4: release 1.0 with its register reply and a `TAP` or `SLIP`
+  write lost at a trial's end or start mended in metal, by moving nine pins of
+  three gates on release 1.0's routed database, under release 1.2's landing
+  rule.
 
 <img src="doc/layout_fast.png" alt="routed block, release 1.3" width="360">
 
@@ -30,72 +31,78 @@ each release's views and landing rule, `doc/integration.rst`.
 | Target | Limit | Release 1.0 | Release 1.1 (1.2) | Release 1.3 | Release 1.4 | Run |
 |---|---|---|---|---|---|---|
 | Clocks | | 833.333 ps | 833.333 ps | 769.231 ps | 833.333 ps | |
-| Setup, both modes, SS and FF | met | +23.8 ps | +25.6 ps | +24.7 ps | +23.8 ps | sign-off `slack` |
-| Hold, both modes, SS and FF | met | +3.7 ps | +3.7 ps | +7.9 ps | +3.7 ps | sign-off `slack` |
-| Setup and hold at the register files' inputs, checks derated by 1.10 | met | +197.8 ps, +22.7 ps | +170.4 ps, +22.8 ps | +185.5 ps, +20.9 ps | +197.8 ps, +22.7 ps | `make macro-paths` |
-| Static drop per rail at the worst allowed landing, R0 and MX | block's share 2.0% | | 1.72% VDD, 1.51% VSS (release 1.2's rule) | 1.61% VDD, 1.89% VSS (the grade's rule) | 1.71% VDD, 1.50% VSS (release 1.2's rule) | sign-off `ir`, `goals`; `make grid-rule`, `fast-grid-rule`, `metal-grid-rule` |
-| Same, the project's workload window | block's share 2.0% | | | 1.73% VDD, **2.06% VSS, missed** | 1.73% VDD, 1.55% VSS | `make fast-grid-rule-own`, `metal-grid-rule-own` |
+| Setup, both modes, SS and FF | met | +23.8 ps | +25.6 ps | +20.0 ps | +23.8 ps | sign-off `slack` |
+| Hold, both modes, SS and FF | met | +3.7 ps | +3.7 ps | +1.8 ps | +3.7 ps | sign-off `slack` |
+| Setup and hold at the register files' inputs, checks derated by 1.10 | met | +197.8 ps, +22.7 ps | +170.4 ps, +22.8 ps | +197.6 ps, +18.6 ps | +197.8 ps, +22.7 ps | `make macro-paths` |
+| Static drop per rail at the worst allowed landing, R0 and MX | block's share 2.0% | | 1.72% VDD, 1.51% VSS (release 1.2's rule) | 1.40% VDD, 1.22% VSS (the grade's rule) | 1.71% VDD, 1.50% VSS (release 1.2's rule) | sign-off `ir`, `goals`; `make grid-rule`, `fast-grid-rule`, `metal-grid-rule` |
+| Same, the project's workload window | block's share 2.0% | | | 1.38% VDD, 1.15% VSS | 1.73% VDD, 1.55% VSS | `make fast-grid-rule-own`, `metal-grid-rule-own` |
 | Die area | 22,761 um2; grade 23,678 um2 | 22,760 um2 | 22,760 um2 | 23,677 um2 | 22,760 um2 | sign-off `goals` |
-| Placed cells | about 50,000 (requirements) | 63,591, missed | 65,306, missed | 66,007, missed | 63,591, missed | sign-off `placement` |
+| Placed cells | about 50,000 (requirements) | 63,591, missed | 65,306, missed | 66,804, missed | 63,591, missed | sign-off `placement` |
 | Synthesized cells | 1.5 times 50,000 | 60,796 | 62,394 | 63,854 | 60,796 | sign-off `size` |
-| Cells changed from release 1.0's layout | release 1.4: none | | | | 0 added, removed, moved or resized; 7 nets rerouted | sign-off `frozen` |
-| Mask layers that differ from release 1.0's GDS | release 1.4: no base layer | | | | V1, M2, V2, M3, V3, M4 | `make metal-mask-layers` |
-| Routed utilization | | 53.8% | 55.1% | 53.4% | 53.8% | sign-off `placement` |
-| Wire length | | 299,068 um | 316,323 um | 306,560 um | 299,068 um | sign-off `routing` |
-| Power, workload at TT | | 80.52 mW | 81.41 mW | 88.92 mW | 80.52 mW | sign-off `power` |
-| core_clk skew, insertion at SS | 80 ps, 350 ps | 50.2 ps, 267.8 ps | 49.9 ps, 268.0 ps | 40.2 ps, 266.0 ps | 50.2 ps, 267.8 ps | `make checks`, `basis-checks`, `fast-checks`, `metal-checks` |
-| Lane skew, SS and FF | 30 ps | 11.4 ps, 7.3 ps | 11.4 ps, 7.3 ps | 11.3 ps, 7.3 ps | 11.4 ps, 7.3 ps | same |
-| Idle against workload power | at most 15% | 4.6% | 5.3% | 5.2% | 4.6% | same |
-| SLVT share | at most 35% | 3.0% | 3.9% | 19.4% | 3.0% | same |
+| Cells changed from release 1.0's layout | release 1.4: none | | | | 0 added, removed, moved or resized; 9 nets rerouted | sign-off `frozen` |
+| Mask layers that differ from release 1.0's GDS | release 1.4: no base layer | | | | V1, M2, V2, M3, V3, M4, V4, M5 | `make metal-mask-layers` |
+| Routed utilization | | 53.8% | 55.1% | 53.8% | 53.8% | sign-off `placement` |
+| Wire length | | 299,068 um | 316,323 um | 311,592 um | 299,069 um | sign-off `routing` |
+| Power, workload at TT | | 80.52 mW | 81.41 mW | 89.28 mW | 80.52 mW | sign-off `power` |
+| core_clk skew, insertion at SS | 80 ps, 350 ps | 50.2 ps, 267.8 ps | 49.9 ps, 268.0 ps | 46.3 ps, 262.6 ps | 50.2 ps, 267.8 ps | `make checks`, `basis-checks`, `fast-checks`, `metal-checks` |
+| Lane skew, SS and FF | 30 ps | 11.4 ps, 7.3 ps | 11.4 ps, 7.3 ps | 10.7 ps, 6.7 ps | 11.4 ps, 7.3 ps | same |
+| Idle against workload power | at most 15% | 4.6% | 5.3% | 5.1% | 4.6% | same |
+| SLVT share | at most 35% | 3.0% | 3.9% | 18.3% | 3.0% | same |
 | Scan shift, all chains | 12 chains | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | same |
 | Latency, FIFO read register to `dec_data` | at most 8 cycles | 8 | 8 | 8 (RTL, synthesized and routed netlists) | 8 (RTL, reference and routed netlists) | same |
-| TAP or SLIP write at a trial's end | committed within the access | **lost, listed miss** | committed | committed | **lost, listed miss** | `make search-unit`, `basis-unit` |
+| TAP or SLIP write at a trial's end or start | committed within the access | **lost, listed miss** | committed | committed | committed | `make search-unit`, `basis-unit`, `metal-unit` |
 | Sustained stream | 4 samples a cycle | 4 | 4 | 4 | 4 | sign-off `goals` |
-| Mutants, all and control | 85%, 70% | 96.7%, 70% | 96.7%, 75% | 96.7%, 75% | 96.7%, 75% | sign-off `mutants` |
+| Mutants, all and control | 85%, 70% | 96.7%, 70% | 96.7%, 75% | 96.7%, 75% | 96.7%, 70% | sign-off `mutants` |
 | Coverage, lines and branches | 90% | 99.4%, 98.6% | 99.5%, 98.6% | 99.5%, 98.6% | 99.4%, 98.6% | sign-off `coverage` |
 | Calibration target on the model | below the nominal taps | missed | listed miss (gain errors up to +4.4 dB) | release 1.1's function | release 1.0's function | `runs/calibration-third.rst` |
 
-Every figure but the calibration row comes from the recorded run of
-`346b888` (`make signoff SIGNOFF_FLAGS="--record -j 7"` in a clean clone with
-an empty build folder and HOME, run record `runs/trial-end-and-derate.rst`),
-with the handoff, failure and path targets that failed there run again after
-`ce45ad6` mended their chain tracer and gate names.
+Release 1.3's figures come from the recorded run of `921bcf3` and release
+1.4's from the recorded run of `46925f2`, whose sign-off ran again in the same
+clone at `5354a14`, each in a clean clone with an empty build folder and HOME (run record `runs/trial-start-and-grade-drop.rst`), and
+the register files' rows from `make macro-paths` on the same layouts. Releases
+1.0 to 1.2 keep the figures of the recorded run of `346b888` (run record
+`runs/trial-end-and-derate.rst`): their layouts were made again and came out
+byte for byte the same, apart from the GDS dates. The calibration row comes
+from its own run records.
 
 ## Status
 
-Signed off, each with SIGNOFF PASS in the recorded run of `346b888`: release
-1.0 (`ncal`), 1.1 (`ncal_basis`), 1.2 (`ncal_grid`), 1.3 (`ncal_fast`, the
-1.3 GHz grade at its own landing rule, with its views) and 1.4 (`ncal_metal`,
-release 1.0's reply mended in metal, with no cell changed). Every layout was
-made again in that commit, with the register files' setup and hold checks
-derated and release 1.1's search controller mended, so every figure above is
-new (run record *Lost write at a trial's end, and the register files' check
-derate*). In that run the project's targets failed in three places: the chain tracers of
-releases 1.1 and 1.3's views and failure cases and release 1.4's path report,
-which `ce45ad6` mended and which passed when run again in the same clone, and
-release 1.3's landing rule under the project's workload window, a listed miss.
-CI passed on `db08d71` (13 steps, 12 minutes 43 seconds). No release run of a
-clean clone with `--release` has been made on these layouts yet. Releases 1.1 to 1.3 share release 1.1's
-calibration search, whose calibration target on the model is a listed miss,
-so they are not closed as a whole. The history of each release's status is in
-the release records (`runs/release-1.3.rst`, `runs/release-1.4.rst`).
+Signed off, each with SIGNOFF PASS in a recorded run: release 1.0 (`ncal`),
+1.1 (`ncal_basis`) and 1.2 (`ncal_grid`) in that of `346b888`, release 1.3
+(`ncal_fast`, the 1.3 GHz grade at its own landing rule, with its views) in
+that of `921bcf3`, and release 1.4 (`ncal_metal`, release 1.0's reply and lost
+trial write mended in metal, with no cell changed) in that of `46925f2` and
+`5354a14`.
+Release 1.4 now commits a `TAP` or `SLIP` write that meets a trial's end or
+start, by two more pins moved on the abandon gate, and release 1.3's core M5
+straps stand 2.7 um apart, which brought its worst allowed landing from 2.055%
+to 1.149% on VSS under the project's workload window. Release 1.4's write net
+from the abandon gate climbed to M5, so its frozen list now leaves V4 and M5
+free as well as V1 to M4, and its sign-off waits for the patched sources since
+`5354a14` (run record, section *Sign-off*). CI passed on `921bcf3` (13 steps,
+20 minutes 58 seconds beside the recorded run). No
+release run of a clean clone with `--release` has been made on these layouts
+yet. Releases 1.1 to 1.3 share release 1.1's calibration search, whose
+calibration target on the model is a listed miss, so they are not closed as a
+whole. The history of each release's status is in the release records
+(`runs/release-1.3.rst`, `runs/release-1.4.rst`).
 
 Open and listed (`signoff/pending` holds a row for each miss):
 
-- Planned size: the requirements plan about 50,000 placed cells; the releases place 63,591 to 66,007, 27% to 32% above, because the filter bank alone takes about 39,000 cells at 8 taps, the least that the requirements accept (specification, *Size*).
-- Releases 1.0 and 1.4 lose a `TAP` or `SLIP` write with `SEARCH_EN` at 0 that reaches the search controller between a trial's last state_done and its evaluation start. Release 1.4 can add no cell and release 1.0's layout is the start of releases 1.1 and 1.4, so neither takes the mend; `make search-unit` fails on the case (interface manual, *Changes from release 1.0*).
-- Release 1.3's landing rule under the project's own workload window reads up to 2.055% on VSS, above the 2.0% share (sign-off's window: 1.893%), and `make fast-grid-rule-own` fails (integration notes, *Landing rule of the grade*).
+- Planned size: the requirements plan about 50,000 placed cells; the releases place 63,591 to 66,804, 27% to 34% above, because the filter bank alone takes about 39,000 cells at 8 taps, the least that the requirements accept (specification, *Size*).
+- Release 1.0 loses a `TAP` or `SLIP` write with `SEARCH_EN` at 0 that reaches the search controller between a trial's last state_done and its evaluation start, or as a waiting trial starts. Release 1.0's layout is the start of releases 1.1 and 1.4 and stays as signed off, so `make search-unit` fails on both cases (interface manual, *Changes from release 1.0*).
+- Release 1.4 abandons a trial one edge after a write reaches the search controller, where the other releases abandon on that edge: a state committing on that edge still commits, and a write whose request meets the edge on which the trial's evaluation ends finds the trial complete, so the trial's chosen slip replaces a written `SLIP` (interface manual, *Release 1.4*; review row DR-41).
 - Calibration target of release 1.1, missed after three attempts (run record *Calibration along three directions*).
-- The trial-end unit case drives the search controller with stand-ins for the register bank and the energy unit, and the locked top-level bench has no such case; the workaround for releases 1.0 and 1.4 (clearing `TRIAL_EN` first) was not run. `basis_search_tb` fails in Verilator, which pops one of its queues twice, and passes in the project's simulator.
+- The trial-end, trial-start and trial-evaluation unit cases drive the search controller with stand-ins for the register bank and the energy unit, and the locked top-level bench has no such case; a trial started by `stream_running` or `restart` rather than `rx_en` was not run, and the workaround for release 1.0 (clearing `TRIAL_EN` first) was not run. `basis_search_tb` fails in Verilator, which pops one of its queues twice, and passes in the project's simulator.
 - The integration notes' sections on release 1.0 from *Outline* on keep the figures measured on the layout of `116ae09`; they were not measured again on the present layouts, whose figures are above and in each release's hand-off folder.
 - Memory power, paths and drop are estimates on a typical-only view; the drop moves with the workload window (up to 0.16% at the grade's rule) and steeply with the landing in y, so a copy must keep to its release's rule (integration notes, *Landing rule*, *Landing rule of the grade*).
-- Thin margins: hold +3.7 ps in releases 1.0, 1.1, 1.2 and 1.4.
-- The grade's full landing sweep under the project's own workload window did not finish (578 of 720 analyses, on the layout before this one); its rule was judged in full under both windows.
-- The grade's east VSS bump column stands 0.33 to 0.43 um inside the die edge under its rule; a copy 0.4 um further east read 2.56% on VSS on the layout before this one.
+- Thin margins: hold +3.7 ps in releases 1.0, 1.1, 1.2 and 1.4, and +1.8 ps in release 1.3 (FF).
+- The grade's full landing sweep under the project's own workload window did not finish (578 of 720 analyses, on an earlier layout), and the landing sweep and the scan in y were not run again on the present layout; its rule was judged in full under both windows.
+- The grade's east VSS bump column stands 0.33 to 0.43 um inside the die edge under its rule; a copy 0.4 um further east read 2.56% on VSS on an earlier layout.
 - DRC ran on 50 of the die's 247 windows; the views were not checked in a flat run of a real top (integration notes).
 - FIFO errors in steady state (DR-1) are checked by the bench only; mutant survivors are reasoned unobservable at the ports (run record *Mutants and coverage*).
 - Release 1.0 can return 0 for a read acknowledged after a register-port reset (integration notes, *Release 1.1*). Release 1.4 mends it in metal on release 1.0's layout; release 1.0 itself is unchanged.
-- Release 1.4's proof of its reference against the patched RTL takes 43 to 47 minutes, against about one for release 1.1's, for a cause not traced; the block holds no spare cells, so a later metal-only change that needs new logic is not possible.
+- Release 1.4's proof of its reference against the patched RTL takes 43 to 48 minutes, against about one for release 1.1's, for a cause not traced; the block holds no spare cells, so a later metal-only change that needs new logic is not possible.
 
 ## Building and testing
 
@@ -132,7 +139,8 @@ The steps of releases 1.3 and 1.4 run in a second lane beside the others.
 | `make picture`, `make basis-picture` | `doc/layout.png` and `doc/layout_basis.png` from the routed DEFs |
 | `make basis` | release 1.1: patches of `eco/basis` applied to a copy in `build/basis/src`, synthesis, change stage on release 1.0's routed database, GDS, frozen table compared |
 | `make basis-checks`, `make basis-unit`, `make basis-check-failures` | release 1.1: the project's checks on its layout, its unit benches, and each check shown to fail on a bad input (`make basis-unit-failure`: the trial-end case on the search controller without its mend) |
-| `make search-unit` | release 1.0's search controller's unit bench; its trial-end case fails, a listed miss |
+| `make search-unit` | release 1.0's search controller's unit bench; its trial-end and trial-start cases fail, a listed miss |
+| `make metal-unit` | release 1.4's search controller in the same bench, with the trial-end, trial-start and trial-evaluation cases |
 | `make macro-paths` | worst setup and hold at the register files' inputs in every release's layout, with and without the check derate |
 | `make basis-equivalence`, `make basis-equivalence-final` | release 1.1: placed and routed netlists against the patched RTL |
 | `make basis-synthesis-equivalence`, `make basis-synthesis-equivalence-failure` | release 1.1: the change's own synthesis (`files.synth`) against the patched RTL, and the same proof failing with release 1.0's search logic |
