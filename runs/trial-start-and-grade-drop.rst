@@ -175,12 +175,12 @@ layer) and the abstract comparison. Through the rewired gates and every
 rerouted net release 1.4 keeps at least +106.4 ps of setup and +32.3 ps of
 hold (``make metal-paths``). Paths through ``register_request``'s output lost
 the most, 318 ps at func SS, since that net now feeds the abandon, and keep
-+238.5 ps. The landing rule's steps (the rule under both windows, the points and their
-three failure checks) were still running in that clone when this record was
-written. On the working machine's build of the same layout (the same DEF) the
-rule read at most 1.714% VDD and 1.499% VSS under sign-off's window and 1.726%
-and 1.549% under the project's, the same as before the change, and the points
-check passed.
++238.5 ps. In the same run release 1.2's rule on release 1.4's layout read at most
+1.714% VDD and 1.499% VSS under sign-off's window and 1.726% and 1.549% under
+the project's, the same as before the change, and the points check passed.
+The rule's three failure checks, the last steps of that run, were still
+running when this record was written, and their outcome is not recorded
+here.
 
 CI passed on ``921bcf3`` (13 steps, 20 minutes 58 seconds), beside the first
 recorded run. Releases 1.0 to 1.2 were not signed off again (see the top of
